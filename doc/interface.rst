@@ -1,0 +1,537 @@
+Interface of srio_port
+======================
+
+``srio_port`` connects one x16 Serial RapidIO 2.x link to the fabric of the
+baseband processor. It moves two 32-bit symbols per ``lclk`` cycle in each
+direction between the PCS and two 128-bit AXI4-Stream ports, keeps the link
+layer (ackIDs, acknowledgement, replay, recovery) itself, and takes its
+configuration from a register ring. This page gives everything that is seen at
+the ports and registers, so that you can verify the block from it.
+
+Ports
+-----
+
+Every port is synchronous to the clock given in the table, except the resets.
+Scan ports are used only in shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``lclk``
+     - in
+     - 1
+     - 
+     - link clock, 1.25 GHz, from the SerDes transmit PLL
+   * - ``fclk``
+     - in
+     - 1
+     - 
+     - fabric clock, 1.0 GHz, asynchronous to ``lclk``
+   * - ``rclk``
+     - in
+     - 1
+     - 
+     - register-ring clock, 200 MHz, asynchronous to both
+   * - ``lrst_n``, ``frst_n``, ``rrst_n``
+     - in
+     - 1 each
+     - asynchronous
+     - resets of the lclk, fclk and rclk domains, active low
+   * - ``pcs_rx_data``
+     - in
+     - 64
+     - lclk
+     - two received symbols, slot 0 in bits 31:0 (earlier on the line), slot 1 in bits 63:32
+   * - ``pcs_rx_kind``
+     - in
+     - 4
+     - lclk
+     - kind of each received slot, slot 0 in bits 1:0
+   * - ``pcs_tx_data``, ``pcs_tx_kind``
+     - out
+     - 64, 4
+     - lclk
+     - two transmitted symbols and their kinds, same layout
+   * - ``pcs_link_up``
+     - in
+     - 1
+     - lclk
+     - the PCS has aligned and deskewed all 16 lanes
+   * - ``s_axis_tvalid``, ``s_axis_tready``, ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tlast``, ``s_axis_tuser``
+     - in (``tready`` out)
+     - 1, 1, 128, 16, 1, 2
+     - fclk
+     - packets from the fabric, ``tuser`` is the priority
+   * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tuser``
+     - out (``tready`` in)
+     - 1, 1, 128, 16, 1, 2
+     - fclk
+     - packets to the fabric, ``tuser`` is the priority
+   * - ``ring_in_valid``, ``ring_in_write``, ``ring_in_ack``, ``ring_in_addr``, ``ring_in_data``
+     - in
+     - 1, 1, 1, 16, 32
+     - rclk
+     - register-ring access arriving at this node
+   * - ``ring_out_valid``, ``ring_out_write``, ``ring_out_ack``, ``ring_out_addr``, ``ring_out_data``
+     - out
+     - 1, 1, 1, 16, 32
+     - rclk
+     - register-ring access leaving this node
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - scan shift enable, low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12, 12
+     - per chain
+     - scan chains 0 to 7 on lclk, 8 and 9 on fclk, 10 and 11 on rclk
+
+Symbols at the PCS
+------------------
+
+Each 64-bit PCS bus carries two symbol slots per ``lclk`` cycle. The kind of
+slot ``s`` is ``pcs_*_kind[2s+1:2s]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Code
+     - Meaning
+   * - idle
+     - ``2'b00``
+     - no symbol, the PCS sends or has received its idle sequence
+   * - control
+     - ``2'b01``
+     - a control symbol in bits 31:8 of the slot
+   * - data
+     - ``2'b10``
+     - four packet bytes, the first on the line in bits 31:24
+   * - error
+     - ``2'b11``
+     - the PCS decoded an invalid character in this slot
+
+The PCS takes two slots every cycle and has no ready. A control symbol has the
+layout of the RapidIO short control symbol used by the RapidIO serial testbench
+with parallel symbols:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:29
+     - stype0
+   * - 28:24
+     - parameter0
+   * - 23:19
+     - parameter1
+   * - 18:16
+     - stype1
+   * - 15:13
+     - cmd
+   * - 12:8
+     - CRC-5
+   * - 7:0
+     - zero when sent, ignored when received
+
+The CRC-5 is computed over bits 31:13, most significant bit first, with the
+polynomial x^5 + x^4 + x^2 + 1 and the register preset to ``5'b11111``. No final
+inversion is applied. The encodings of stype0, stype1, cmd, port status and the
+not-accepted causes are the RapidIO ones and stand in ``rtl/srio_pkg.sv``.
+
+The block sends only these control symbols:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stype0
+     - parameter0
+     - parameter1
+   * - packet-accepted
+     - ackID of the packet
+     - buffer status ``5'b11111``
+   * - packet-retry
+     - ackID of the packet
+     - buffer status ``5'b11111``
+   * - packet-not-accepted
+     - zero
+     - cause
+   * - status
+     - inbound expected ackID
+     - buffer status ``5'b11111``
+   * - link-response
+     - inbound expected ackID
+     - port status (OK)
+
+and as stype1: start-of-packet, end-of-packet, stomp, restart-from-retry,
+link-request with cmd input-status, and NOP. An acknowledgement and a delimiter
+may share one control symbol. Control symbols can be placed in either slot and
+may be embedded in a packet, between two of its data symbols. Idle slots may
+also fall inside a packet. The receiver accepts all of these.
+
+Packets
+-------
+
+On the fabric a packet runs from its first header byte to its last payload
+byte, with the ackID field zero and without CRC or pad. Byte ``k`` of a beat is
+``tdata[8k+7:8k]`` and is valid when ``tkeep[k]`` is set. A packet starts at
+byte 0 of a beat, ``tkeep`` is contiguous from byte 0 in every beat, and all
+beats but the last are full. The length is even and lies between 8 and 272
+bytes (one to 17 beats).
+
+The first two header bytes are laid out as follows. Byte 0 holds the ackID in
+bits 7:3 and a reserved bit in bit 2. Bits 1:0 are carried unchanged. Byte 1
+holds the priority in bits 7:6, the transport type ``tt`` in bits 5:4 and the
+format type in bits 3:0. The destination ID is byte 2 when ``tt`` is
+``2'b00`` and bytes 2 (high) and 3 (low) when ``tt`` is ``2'b01``.
+
+On the line the block sends the same bytes in order, four to a data symbol, the
+first in bits 31:24, with these additions:
+
+- the ackID assigned at transmission in byte 0, bits 7:3;
+- after the first 80 bytes of a packet longer than 80 bytes, the intermediate
+  CRC-16 of those 80 bytes;
+- after the last byte, the final CRC-16;
+- two zero bytes of pad when the total is not a multiple of four bytes.
+
+The CRC-16 uses the polynomial x^16 + x^12 + x^5 + 1, preset to ``16'hFFFF``,
+most significant bit of each byte first, with no final inversion. The six
+leading bits of byte 0 (ackID and reserved bit) are taken as zero. The
+calculation continues over the intermediate CRC to the end of the packet. A
+maximum packet of 272 bytes thus takes 276 bytes, 69 data symbols, on the line.
+
+A received packet ends at the next delimiter (start-of-packet, end-of-packet,
+stomp, restart-from-retry or link-request). Its last data symbol either ends
+in the CRC (two data bytes, then the CRC) or holds the CRC and two zero bytes of
+pad. The receiver takes the padded form when the last two bytes are zero and
+the CRC checks at the half-symbol boundary, and the unpadded form otherwise. A
+received packet must hold 8 to 272 bytes without CRC and pad and an even
+number of bytes, or it is not accepted (cause: general error).
+
+Link operation
+--------------
+
+Link initialization
+~~~~~~~~~~~~~~~~~~~
+
+While ``pcs_link_up`` is low, the block sends idle only and is not initialized.
+Once it is high, the block sends a status symbol every 16 cycles. The link is
+initialized when the block has sent at least 15 status symbols and has received
+seven error-free status symbols in a row (an error symbol or a bad CRC-5
+restarts the count). It stays initialized until ``pcs_link_up`` falls or the
+lclk domain is reset. Once initialized, the block sends a status symbol whenever
+256 cycles have passed without a control symbol sent.
+
+Each time the link is initialized, the output side learns the partner's
+expected ackID by a link-request (input-status) before it sends any packet.
+The link-response's ackID becomes the next outbound ackID. Every packet still
+in the replay buffer is then numbered from that ackID and sent again.
+
+The input side accepts no packet and answers no link-request until its
+expected ackID is known, which is set by the ``SET_INBOUND_ACKID`` command
+after each lclk reset. Until then, received packets are discarded without an
+acknowledgement. Software that knows the partner was reset too writes zero.
+
+Receiving packets
+~~~~~~~~~~~~~~~~~
+
+A received packet is accepted when all of the following hold, and the block
+then sends packet-accepted with the packet's ackID and increments the inbound
+expected ackID:
+
+- the input side is in the normal state and its expected ackID is known;
+- the ackID equals the inbound expected ackID;
+- the CRC-16 checks, at the end and at the intermediate position;
+- no error symbol or bad control symbol arrived during the packet;
+- its length is legal;
+- the inbound queue for its priority had room for a maximum packet (272
+  bytes) when the packet started.
+
+The outcomes of the other cases are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Response
+     - Input state afterwards
+   * - no room in the queue
+     - packet-retry (ackID)
+     - retry-stopped
+   * - stomp during the packet
+     - packet-retry (ackID)
+     - retry-stopped
+   * - wrong ackID
+     - packet-not-accepted (unexpected ackID)
+     - error-stopped
+   * - bad CRC-16
+     - packet-not-accepted (bad packet CRC)
+     - error-stopped
+   * - illegal length
+     - packet-not-accepted (general error)
+     - error-stopped
+   * - error symbol, inside a packet or not
+     - packet-not-accepted (invalid character)
+     - error-stopped
+   * - control symbol with a bad CRC-5
+     - packet-not-accepted (bad control CRC)
+     - error-stopped
+   * - destination ID differs from ``DEVICE_ID`` while ``DEST_CHECK`` is set
+     - packet-accepted, packet dropped and counted in ``DEST_DROPS``
+     - normal
+
+In retry-stopped every received packet is discarded without response until a
+restart-from-retry arrives, which returns the input to normal. In
+error-stopped every received packet is discarded without response until a
+link-request (input-status) arrives. The block answers it with a
+link-response carrying the inbound expected ackID and port status OK, and the
+input returns to normal. A link-request is answered in every input state once
+the inbound expected ackID is known. A link-request with the reset-device
+command is ignored.
+
+An accepted packet is filed into the queue of its priority (byte 1, bits 7:6)
+and reaches ``m_axis`` whole, with ``m_axis_tuser`` equal to that priority.
+Complete packets leave the queues highest priority first and in arrival order
+within a priority.
+
+Sending packets
+~~~~~~~~~~~~~~~
+
+A fabric packet is taken whole into the replay buffer before it is sent. The
+block assigns the ackID when it sends the packet. It sends the highest
+priority first and, within a priority, in arrival order. At most
+``WINDOW_DEPTH`` packets are outstanding, and the replay buffer holds 8 KB.
+A packet of priority p enters the replay buffer only when, after it, room
+remains for one maximum packet and one descriptor for each priority above p.
+A packet of priority 3 always waits only for room for itself.
+
+The responses from the partner are handled as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Received
+     - Outcome
+   * - packet-accepted for the oldest outstanding ackID, or a later outstanding one
+     - every outstanding packet up to that ackID is released
+   * - packet-accepted for an ackID that is not outstanding
+     - recovery by link-request, as for packet-not-accepted
+   * - packet-retry for an outstanding ackID
+     - a packet being sent is stomped; restart-from-retry is sent; every outstanding packet from that ackID on is numbered again from it and sent again, highest priority first
+   * - packet-retry while the output is already retry-stopped
+     - ignored
+   * - packet-not-accepted, or the timeout of the oldest outstanding packet
+     - a packet being sent is stomped; a link-request (input-status) is sent; on the link-response, every packet before its ackID is released and the rest are numbered from it and sent again
+   * - no link-response within the timeout
+     - the link-request is sent again
+   * - link-response that was not requested
+     - ignored
+
+The timeout is ``TIMEOUT`` x 64 lclk cycles, counted for the oldest outstanding
+packet from its (latest) transmission. When an acknowledgement and the timeout
+of the same packet fall in one cycle, the acknowledgement wins.
+
+Clock compensation
+~~~~~~~~~~~~~~~~~~
+
+The block leaves a gap of nine consecutive cycles with both transmit slots idle
+every ``CLOCK_COMP`` cycles, counted from the start of one gap to the start of
+the next. The gap may fall inside a packet. No control symbol is sent in it.
+
+Fabric streams
+--------------
+
+``s_axis`` takes packets into the outbound crossing FIFO (64 beats). A packet
+whose length is odd, below 8 or above 272 bytes is dropped whole and counted in
+``TX_DROPS``. ``s_axis_tready`` is low while the FIFO is full and while the
+logic behind the port is in reset (see Resets).
+
+``m_axis`` offers a packet only when all of it is in the inbound crossing FIFO,
+and then offers its beats without a gap. ``m_axis_tvalid`` stays high until
+``m_axis_tready`` takes each beat, and the beat stays unchanged meanwhile.
+
+Register ring
+-------------
+
+The ring is a pipeline of nodes on ``rclk``. This node registers every access
+it passes on, so ``ring_out_*`` is ``ring_in_*`` one rclk cycle later. It
+claims an access whose ``ring_in_valid`` is set, whose ``ring_in_ack`` is
+clear and whose ``ring_in_addr[15:8]`` equals ``8'h52``. A claimed read leaves
+with the register's value in ``ring_out_data`` and ``ring_out_ack`` set. A
+claimed write updates the register and leaves with its data unchanged and
+``ring_out_ack`` set. ``ring_in_addr[7:0]`` is the byte address, and bits 1:0
+are ignored. A claimed access to an address not in the table reads zero and
+writes nothing, and is acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - ``8'h00``
+     - ``ID``
+     - read
+     - ``32'h5352_0002``
+     - block identifier
+   * - ``8'h04``
+     - ``CONTROL``
+     - read/write
+     - ``32'h0000_0001``
+     - bit 0 ``DEST_CHECK``: drop received packets for another destination
+   * - ``8'h08``
+     - ``DEVICE_ID``
+     - read/write
+     - ``32'h0000_0000``
+     - bits 15:0 own device ID (bits 7:0 for 8-bit IDs)
+   * - ``8'h0C``
+     - ``TIMEOUT``
+     - read/write
+     - ``32'h0000_0100``
+     - bits 15:0 packet and link-request timeout in units of 64 lclk cycles, zero taken as one
+   * - ``8'h10``
+     - ``CLOCK_COMP``
+     - read/write
+     - ``32'h0000_1388``
+     - bits 13:0 clock-compensation interval in lclk cycles, taken as 64 when lower and 10,000 when higher
+   * - ``8'h14``
+     - ``COMMAND``
+     - write
+     - 
+     - bit 0 ``SET_INBOUND_ACKID`` with the ackID in bits 12:8, bit 1 ``LINK_REQUEST``, bit 2 ``CLEAR_COUNTERS``; reads zero
+   * - ``8'h18``
+     - ``STATUS``
+     - read
+     - 
+     - bit 0 link initialized, bit 1 inbound ackID set, bits 3:2 input state, bits 5:4 output state, bits 12:8 inbound expected ackID, bits 20:16 next outbound ackID, bits 29:24 outstanding packets
+   * - ``8'h20``
+     - ``RX_PACKETS``
+     - read
+     - 0
+     - bits 15:0 packets accepted from the link
+   * - ``8'h24``
+     - ``TX_PACKETS``
+     - read
+     - 0
+     - bits 15:0 packets accepted by the partner
+   * - ``8'h28``
+     - ``RX_ERRORS``
+     - read
+     - 0
+     - bits 15:0 packet-not-accepted sent
+   * - ``8'h2C``
+     - ``RX_RETRIES``
+     - read
+     - 0
+     - bits 15:0 packet-retry sent
+   * - ``8'h30``
+     - ``TX_RETRIES``
+     - read
+     - 0
+     - bits 15:0 packet-retry received
+   * - ``8'h34``
+     - ``TX_ERRORS``
+     - read
+     - 0
+     - bits 15:0 packet-not-accepted received and timeouts
+   * - ``8'h38``
+     - ``DEST_DROPS``
+     - read
+     - 0
+     - bits 15:0 received packets dropped for another destination
+   * - ``8'h3C``
+     - ``TX_DROPS``
+     - read
+     - 0
+     - bits 15:0 fabric packets dropped for their length
+
+The states in ``STATUS`` are coded 0 normal, 1 retry-stopped and 2
+error-stopped. The output state is 3 while the link is not initialized or its
+first link-request is not answered. Counters wrap at 65,535.
+
+Configuration (``CONTROL``, ``DEVICE_ID``, ``TIMEOUT``, ``CLOCK_COMP``) is
+copied as one set into lclk after each write and after each reset of either
+domain. The copy takes at most 12 rclk cycles and 6 lclk cycles. Until it
+lands, lclk logic uses the previous set, never a mix. ``STATUS`` and the
+counters are copied from lclk continuously, so a read returns a value at most
+16 rclk cycles old and never waits on another clock.
+
+Where requests meet on one resource, the outcomes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests in the same cycle
+     - Outcome
+   * - ring write to a configuration register and a copy in flight
+     - the copy in flight lands, then a second copy brings the new value
+   * - counter increment and ``CLEAR_COUNTERS`` in lclk
+     - the counter reads zero afterwards
+   * - ``SET_INBOUND_ACKID`` during a received packet
+     - the value takes effect at once, and the packet is discarded without response
+   * - ``LINK_REQUEST`` while a recovery is under way
+     - merged into it, one link-request exchange
+   * - acknowledgement and timeout of one packet
+     - the acknowledgement wins
+   * - packet-retry and packet-not-accepted in the two slots of one cycle
+     - handled in slot order
+   * - write to a read-only register
+     - ignored, acknowledged
+
+Commands are one-shot events. A reset never repeats them, and a command
+written while the lclk domain is in reset is lost.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released synchronously inside the
+block. At power-up all three are asserted together. No port accepts a transfer
+while the logic behind it is in reset.
+
+``lrst_n`` alone:
+
+- the link goes down (``pcs_tx_kind`` idle), and the window, the replay buffer
+  and the inbound queues are emptied; packets accepted from the link but not
+  yet in the inbound FIFO are lost;
+- ``s_axis_tready`` falls within three fclk cycles and stays low until the
+  outbound FIFO has been flushed after the release; beats of a fabric packet
+  cut by the flush are taken and dropped through its ``tlast``;
+- a packet in progress on ``m_axis`` is completed through its ``tlast`` from
+  the inbound FIFO, and then no packet is offered until the flush is over;
+- after the release the configuration is copied again, software must set the
+  inbound expected ackID, and the link initializes as above.
+
+``frst_n`` alone resets the fabric side of both streams together with the
+fabric endpoints attached to them:
+
+- ``s_axis_tready`` and ``m_axis_tvalid`` fall at once, asynchronously;
+- a partial packet in the outbound FIFO or in assembly is dropped;
+- the inbound queues return every packet whose ``tlast`` was not taken on
+  ``m_axis`` and offer it again, whole, after the reset; a packet whose
+  ``tlast`` was taken is never offered again;
+- the link and the replay buffer are not affected.
+
+``rrst_n`` alone returns the configuration to its reset values, which are then
+copied into lclk, and abandons any ring access in flight. ``ring_out_valid``
+is low while the rclk domain is in reset.
+
+Each of these holds when the other clocks are stopped during the reset and
+when the reset lasts only one cycle of its clock. A transfer offered in the
+first cycle after the flush has ended is taken.
+
+Scan
+----
+
+``scan_en`` high holds every regional clock gate open and every memory
+disabled. Chains are kept within one clock domain: chains 0 to 7 on lclk, 8 and
+9 on fclk, 10 and 11 on rclk. In functional mode ``scan_en`` must be low.

@@ -1,0 +1,290 @@
+Plan of srio_port
+=================
+
+``srio_port`` is the x16 Serial RapidIO 2.x port of the baseband processor,
+built flat in ASAP7 at 1.25 GHz. It holds the transport and link layers between
+the PCS, which sits in the notch of its L-shaped outline, and two 128-bit
+AXI4-Stream fabric ports. What is seen at its ports and registers is in
+``doc/interface.rst``, and the link protocol's state machines are in
+``doc/link_protocol.rst``. This page gives the units, their interfaces, the
+memories, the clocks, the floorplan and the budgets derived from them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Contents
+   * - ``u_rx``
+     - ``srio_rx``
+     - lclk, receive gate
+     - lane registers, retiming register, classification, CRC-5 check,
+       realignment around embedded control and idle symbols, CRC-16 over two
+       symbols a cycle, ackID and destination checks, accept decision, input
+       state machine
+   * - ``u_iq``
+     - ``srio_iq``
+     - lclk, queue gate
+     - write staging, four priority queues of two ``fakeram_256x64`` each,
+       packet descriptors, priority scheduling, realignment to byte 0,
+       read commit and rewind
+   * - ``u_tx``
+     - ``srio_tx``
+     - lclk, assembler, transmit and window gates
+     - outbound assembler, replay buffer (four ``fakeram_256x64``), descriptor
+       window, transmitter, control-symbol merge, lane registers and the
+       link-maintenance controller
+   * - ``u_ofifo``
+     - ``srio_afifo``
+     - fclk write, lclk read
+     - outbound crossing FIFO, 64 x 128 in two ``fakeregfile_64x64`` with a
+       sideband column, Gray pointers, flush handshake
+   * - ``u_ififo``
+     - ``srio_afifo``
+     - lclk write, fclk read
+     - inbound crossing FIFO, same structure
+   * - ``u_axis_in``
+     - ``srio_axis_in``
+     - fclk
+     - ``s_axis`` register slice, length check, drop through ``tlast`` after a
+       flush
+   * - ``u_axis_out``
+     - ``srio_axis_out``
+     - fclk
+     - ``m_axis`` register slice, whole-packet start, commit return
+   * - ``u_ring``
+     - ``srio_ring_node``
+     - rclk
+     - ring decode, configuration registers, command events, status mirror
+       read side
+   * - ``u_cfg``
+     - ``srio_cfg_cdc``
+     - rclk to lclk
+     - configuration copy by toggle handshake, command events
+   * - ``u_mirror``
+     - ``srio_status_mirror``
+     - lclk to rclk
+     - continuous status and counter copy
+   * - ``u_counters``
+     - ``srio_counters``
+     - lclk
+     - event counters
+   * - ``u_gate_rx``, ``u_gate_queue``, ``u_gate_asm``, ``u_gate_tx``, ``u_gate_win``
+     - ``srio_clock_gate``
+     - lclk
+     - regional clock gates at the trunk root
+
+Every memory is used through ``srio_sram_256x64`` or ``srio_regfile_64x64``,
+every clock gate through ``srio_clock_gate``, every synchronizer through
+``srio_sync`` (stages ``stage1_q`` and ``stage2_q``) and every reset
+synchronizer through ``srio_reset_sync``. A register whose value crosses to
+another clock as a Gray count is named with the suffix ``_gray_q``.
+
+Unit interfaces
+---------------
+
+All signals between units are active high and registered at their source
+unless the table says otherwise. ``rst`` of a unit is the synchronous reset of
+its clock domain. Gated units also take the ungated ``clk`` for their
+ungated registers.
+
+Receive unit to transmit unit (lclk):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``rx_cs_valid``
+     - 2
+     - a control symbol with a good CRC-5 arrived in slot 0 or slot 1 (slot 0 earlier)
+   * - ``rx_cs_stype0``, ``rx_cs_param0``, ``rx_cs_param1``
+     - 6, 10, 10
+     - its stype0 fields, slot 0 in the low bits
+   * - ``rx_sym_error``
+     - 1
+     - an error symbol or a control symbol with a bad CRC-5 arrived
+   * - ``ack_req_valid``
+     - 1
+     - request to send an stype0 (at most one a cycle, never refused)
+   * - ``ack_req_stype0``, ``ack_req_param0``, ``ack_req_param1``
+     - 3, 5, 5
+     - the stype0 and its parameters (accepted, retry, not-accepted, link-response)
+   * - ``rx_expected_ackid``
+     - 5
+     - inbound expected ackID, sent in status symbols
+   * - ``rx_input_state``, ``rx_ackid_set``
+     - 2, 1
+     - input state and whether the inbound expected ackID is known
+
+The transmit unit places each requested stype0 in the next control symbol it
+sends, in request order, and keeps an eight-entry queue for them, which covers
+the nine-cycle clock-compensation gap. It inserts a control symbol with stype1
+NOP when no delimiter is due.
+
+Receive unit to inbound queues (lclk):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``iq_wr_valid``
+     - 1
+     - eight packet bytes (or fewer at the end) are offered
+   * - ``iq_wr_data``
+     - 64
+     - packet bytes in order, byte 0 in bits 7:0
+   * - ``iq_wr_bytes``
+     - 4
+     - valid bytes, 2 to 8, only the last word of a packet is short
+   * - ``iq_wr_first``, ``iq_wr_prio``
+     - 1, 2
+     - first word of a packet, and the packet's priority (valid with ``iq_wr_first``)
+   * - ``iq_commit``, ``iq_abort``
+     - 1, 1
+     - the packet is accepted, or is discarded (one of the two, once, after its last word)
+   * - ``iq_room``
+     - 4
+     - from the queues: queue p has room for a maximum packet (combinational, sampled at the packet's first word)
+
+The receive unit never writes more than one word a cycle, and the queues take
+every word offered: the write staging has room for the realignment of two
+packets.
+
+Inbound queues to the inbound FIFO (lclk side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``ififo_wr_valid``, ``ififo_wr_ready``
+     - 1, 1
+     - a beat is offered, and the FIFO takes it
+   * - ``ififo_wr_data``
+     - 128
+     - beat, byte 0 in bits 7:0
+   * - ``ififo_wr_bytes``
+     - 5
+     - valid bytes in the beat, 1 to 16
+   * - ``ififo_wr_last``, ``ififo_wr_prio``
+     - 1, 2
+     - last beat of a packet, and its priority
+   * - ``iq_read_commit``
+     - 1
+     - from the FIFO unit: the fabric took the ``tlast`` of the oldest uncommitted packet
+   * - ``iq_read_rewind``
+     - 1
+     - from the FIFO unit: the fclk side was flushed, so every read since the last commit is undone
+
+Outbound FIFO to the transmit unit (lclk side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``ofifo_rd_valid``, ``ofifo_rd_ready``
+     - 1, 1
+     - a beat is available, and the transmit unit takes it
+   * - ``ofifo_rd_data``, ``ofifo_rd_bytes``, ``ofifo_rd_last``, ``ofifo_rd_prio``
+     - 128, 5, 1, 2
+     - beat, valid bytes (1 to 16), last beat, priority
+   * - ``ofifo_flush``
+     - 1
+     - the FIFO was flushed: the packet in assembly is dropped
+
+Configuration and commands (lclk, from ``u_cfg``): ``cfg_dest_check``,
+``cfg_device_id[15:0]``, ``cfg_timeout[15:0]``, ``cfg_clock_comp[13:0]``, and
+the one-cycle events ``cmd_set_inbound_ackid`` with ``cmd_inbound_ackid[4:0]``,
+``cmd_link_request`` and ``cmd_clear_counters``.
+
+Status (lclk, to ``u_mirror``): ``link_initialized``, ``rx_ackid_set``,
+``rx_input_state[1:0]``, ``tx_output_state[1:0]``, ``rx_expected_ackid[4:0]``,
+``tx_next_ackid[4:0]``, ``tx_outstanding[5:0]``, and the counter events
+``ev_rx_accepted``, ``ev_rx_not_accepted``, ``ev_rx_retry``, ``ev_dest_drop``
+from the receive unit and ``ev_tx_released[5:0]`` (packets released this
+cycle), ``ev_tx_retry``, ``ev_tx_error``, ``ev_tx_drop`` from the transmit
+unit.
+
+Gate enables (lclk, to the gates): ``gate_rx_en`` from the receive unit,
+``gate_queue_en`` from the queues, ``gate_asm_en``, ``gate_tx_en`` and
+``gate_win_en`` from the transmit unit. The top adds the reset of the lclk
+domain to every enable, and the FIFO unit's commit, rewind and flush events to
+the queue and assembler enables, from ungated registers.
+
+Latency of an acknowledgement
+-----------------------------
+
+A received packet's last data symbol is at ``pcs_rx_*`` in cycle 0. Its
+packet-accepted is at ``pcs_tx_*`` in cycle 8, one cycle inside the limit of
+nine. Each edge below is one register stage of the receive and transmit units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 1
+     - lane register takes the last data symbol
+   * - 2
+     - lane register takes the ending control symbol (when the data ended in slot 1)
+   * - 3
+     - retiming register at the notch corner, the first behind the receive gate
+   * - 4
+     - classification, CRC-5, delimiter detection
+   * - 5
+     - CRC-16 residue, ackID and room checks, accept decision
+   * - 6
+     - control symbol built with its CRC-5 and merged into the outgoing slot pair
+   * - 7
+     - retiming register at the notch corner
+   * - 8
+     - lane register at the pins
+   * - 9
+     - spare
+
+Regional clock gates
+--------------------
+
+The five gates sit at the lclk trunk root at the notch corner. Each region's
+pipeline carries a valid bit in every stage, and each enable includes any valid
+bit still set, so a gate closes only after its pipeline has drained.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Behind it
+     - Enable
+   * - receive
+     - receive pipeline from the retiming register to the queue write staging
+     - a non-idle kind in the lane registers, or a drain counter reloaded with
+       the pipeline depth on each one
+   * - queue
+     - inbound-queue macros, queue control, lclk side of the inbound FIFO
+     - a queue write or read in the next cycle, a commit or rewind from the FIFO unit, reset
+   * - assembler
+     - lclk side of the outbound FIFO, line packing
+     - outbound FIFO not empty, a packet in assembly, a flush, reset
+   * - transmit
+     - transmitter pipeline and the replay macros
+     - a packet being sent or replayed, an assembler write in the next cycle, reset
+   * - window
+     - descriptor window
+     - an allocation, acknowledgement, restamp, rewind or timeout check due, reset
+
+The gate enable's budget is the period less the launch latency through the
+trunk, the uncertainty, the gate's setup and the scan multiplexer:
+800 - 1.05 x 350 - 25 - 20 - 18 = about 370 ps. An enable term that starts more
+than about 150 um from the notch corner is registered near the gates one cycle
+earlier.
