@@ -462,7 +462,9 @@ first link-request is not answered. Counters wrap at 65,535.
 Configuration (``CONTROL``, ``DEVICE_ID``, ``TIMEOUT``, ``CLOCK_COMP``) is
 copied as one set into lclk after each write and after each reset of either
 domain. The copy takes at most 12 rclk cycles and 6 lclk cycles. Until it
-lands, lclk logic uses the previous set, never a mix. ``STATUS`` and the
+lands, lclk logic uses the previous set, never a mix, and after an lclk reset
+it uses the reset values. The clamps of ``TIMEOUT`` and ``CLOCK_COMP`` are
+applied to the copy, and a read returns the value written. ``STATUS`` and the
 counters are copied from lclk continuously, so a read returns a value at most
 16 rclk cycles old and never waits on another clock.
 
@@ -487,6 +489,8 @@ Where requests meet on one resource, the outcomes are:
      - handled in slot order
    * - write to a read-only register
      - ignored, acknowledged
+   * - a second command written before the first has reached lclk
+     - merged with it: the command bits are ORed and the later ackID is used
 
 Commands are one-shot events. A reset never repeats them, and a command
 written while the lclk domain is in reset is lost.
@@ -515,7 +519,8 @@ while the logic behind it is in reset.
 fabric endpoints attached to them:
 
 - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once, asynchronously;
-- a partial packet in the outbound FIFO or in assembly is dropped;
+- every packet in the outbound FIFO that the transmit side has not taken yet,
+  and a packet in assembly, is dropped;
 - the inbound queues return every packet whose ``tlast`` was not taken on
   ``m_axis`` and offer it again, whole, after the reset; a packet whose
   ``tlast`` was taken is never offered again;
