@@ -1,0 +1,38 @@
+# Tool calls of each step
+
+# Synthesis: gatesyn runs the script, which takes its inputs from the environment
+synth_step = gatesyn tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Place and route: laypnr runs one flow script, which takes OpenROAD commands
+layout_step = laypnr -exit flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/$(1).log
+
+# Constraint check of the placed database in one mode, against the modes checked before it
+constraint_check = CHECK_MODE=$(1) CHECK_SDC=$(2) CHECK_OTHER=$(3) \
+  laypnr -exit flow/check_constraints.tcl 2>&1 | tee $(LAYOUT_DIR)/check_constraints.$(1).log
+
+# Floorplan and scan targets of a DEF
+floorplan_check = CHECK_DEF=$(1) laypnr -exit scripts/check_floorplan.tcl 2>&1 | tee $(2)
+
+# Hook: stop on a synthesis log that reports a constraint it could not apply
+synth_log_check = ! grep 'SDC-002' $(SYNTH_DIR)/synth.log
+
+# Equivalence of the synthesized netlist and the RTL. eqcheck refuses paths through links and inputs in
+# its working folder, so it runs in the build folder's real path with its inputs one folder below.
+EQUIV_DIR = $(shell readlink -f $(BUILD_DIR))/equiv
+equiv_libs = $(shell echo 'source flow/settings.tcl; puts [concat $$slow_libs $$macro_libs]' | tclsh)
+define equiv_step
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(equiv_libs)) -o $(EQUIV_DIR)/in/ref.v \
+	  --findings $(EQUIV_DIR)/in/findings.txt $(RTL_FILES)
+	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: $(DESIGN)" "verilog_design2_top: $(DESIGN)" \
+	  "liberty_files: [$(subst $() ,$(comma) ,$(equiv_libs))]" \
+	  "mode: replace" "golden_x: dont_care" "coarse_cells: true" "clock: [lclk, fclk, rclk]" "control_rule: off" \
+	  "hints: ['in/stages']" "budget_wall_s: 900" "threads: $(NUM_THREADS)" \
+	  "report_json: report.json" "log_file: equiv.log" > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml
+endef
+comma = ,
