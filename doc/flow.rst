@@ -1,0 +1,213 @@
+Implementation flow
+===================
+
+The block is built by ``make`` in stages, each a Tcl script in ``flow/`` that
+reads the checkpoint of the stage before and writes its own as a database and a
+DEF file under ``build/layout/``. The tools behind each step are listed in
+``tools/README.rst``. A stage runs again only when the content of one of its
+inputs changes, so touching a file does not rebuild anything.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Stage
+     - Checkpoint
+   * - ``synth``
+     - synthesis of ``rtl/`` with the functional constraints
+     - ``build/synth/srio_port.synth.v``
+   * - ``floorplan``
+     - outline, macros, pins, notch blockage, taps
+     - ``floorplan``
+   * - ``pdn``
+     - power grid
+     - ``pdn``
+   * - ``scan``
+     - flops replaced by scan flops
+     - ``scan``
+   * - ``place``
+     - global placement, scan stitch, timing-driven placement, repair,
+       detailed placement
+     - ``place_global``, ``place_detail``
+   * - ``ci-flow``
+     - the flow through global placement and its checks
+     -
+
+You can set ``NUM_THREADS`` (4 by default) and ``BUILD_DIR`` on the make
+command line. Settings are grouped by stage in ``flow/settings.tcl``.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is an L. Its bounding box is W x H with W = 1.5 H, and the notch
+at the lower left, which holds the PCS, is 0.4 W wide and 0.5 H high. The L
+therefore covers 0.8 W H = 1.2 H\ :sup:`2`.
+
+The floorplan stage sizes the L from the synthesized netlist. It sums the area
+of the standard cells, counting each flop at the size of the scan flop that
+will replace it, adds the macros, and divides by the starting utilization of
+52%:
+
+.. math::
+
+   H = \sqrt{\frac{A_\mathrm{cells} + A_\mathrm{macros}}{0.52 \times 1.2}},
+   \qquad W = 1.5\,H
+
+H is then rounded to the nearest multiple of 2.16 um and W to the nearest
+multiple of 1.08 um.
+The step of 2.16 um is the least common multiple of the row height
+(0.27 um, taken twice so that the notch ends on a row boundary) and the M4
+track pitch (0.048 um). With it, a memory placed flush with the top edge
+has its M4 pins on tracks, and half of H is a whole number of rows.
+
+Two lower bounds apply, so that the macro rows fit whatever the cell area:
+the transmit arm (0.4 W) must hold the row of four replay macros with two pin
+channels, and half of W must hold that row and the outbound FIFO pair, which
+gives W of at least 227.7 um. The right edge must hold three inbound-queue
+macros with two gaps, which gives H of at least 151.9 um. Neither binds at
+the present size.
+
+The synthesis of the RTL gave the figures below; the floorplan stage
+recomputes them from every synthesis and writes them to
+``build/layout/floorplan.rpt``. The cell area is a quarter above the
+architecture's first estimate of 6,000 um\ :sup:`2`, so the L is about 10%
+larger than its estimate of W 235 um by H 157 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells with scan flops
+     - 7,501 um\ :sup:`2`
+   * - Macros (12 x 702.2 + 4 x 234.1)
+     - 9,363 um\ :sup:`2`
+   * - L area needed at 52%
+     - 32,431 um\ :sup:`2`
+   * - H from the area, after rounding
+     - 164.40 um, 164.16 um
+   * - W
+     - 246.24 um
+   * - Notch
+     - 98.496 x 82.080 um
+   * - L area
+     - 32,338 um\ :sup:`2`
+   * - Utilization over the L at the floorplan
+     - 52.1%
+
+The die is the L itself, as a six-corner polygon. The core has the same
+outline, except that it starts one row above the notch's top edge: the power
+grid leaves out a rail that lies on an inner edge of the outline, and the row
+beside it would then have no ground. The notch carries no rows, a placement
+blockage and a routing obstruction on every layer. The obstruction stops
+0.5 um short of the notch's edges, so that it keeps its spacing to the PCS
+pins.
+
+Macros
+~~~~~~
+
+Every memory is found by its master and instance name (``u_replay``,
+``u_iq``, ``u_ofifo``, ``u_ififo``) and placed in name order. The memories
+stand upright, in facing pairs: the left one of each pair is mirrored (MY),
+so that both pin edges face a common channel of 10.8 um (6.48 um for the
+register files). Each pair lies flush with a die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memories
+     - Place
+   * - Replay buffer, four ``fakeram_256x64``
+     - one row of two pairs along the top edge of the transmit arm, from the
+       left edge
+   * - Inbound queues, eight ``fakeram_256x64``
+     - two pairs on the bottom edge ending at the lower right corner, one pair
+       at mid-height on the right edge, one pair at the upper right corner
+   * - Outbound FIFO, two ``fakeregfile_64x64``
+     - top edge, left of the centre
+   * - Inbound FIFO, two ``fakeregfile_64x64``
+     - top edge, right of the centre
+
+The bottom pairs leave the receive arm's part next to the notch free for the
+parser, and the queue reads meet the inbound FIFO from the upper right. The
+memories' lower edges lie on the 2.16 um grid, except those of the register
+files, which end 0.016 um under the top edge so that their pins still meet M4
+tracks.
+
+Rows within 2 um of a memory are removed, and so is any row piece under
+14 um long, because such a piece would get no tap. This empties the pin
+channels of cells, so only wires use them.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+   * - ``pcs_*`` bytes 0 to 3 and slot 0 kinds, then ``lclk``
+     - notch top edge, left to right towards the notch corner, each byte's
+       receive and transmit bits alternating
+   * - ``pcs_link_up``, slot 1 kinds, bytes 4 to 7
+     - notch right edge, downwards from the notch corner
+   * - ``s_axis_*``, ``fclk``, ``m_axis_*``
+     - top edge: ``s_axis`` between the replay row and the centre, ``fclk`` at
+       the centre, ``m_axis`` from the centre to the upper right queue pair
+   * - ``ring_in_*``, ``rclk``, ``ring_out_*``
+     - right edge, in the two gaps between the queue pairs
+   * - resets, ``scan_en``, ``scan_in``, ``scan_out``
+     - left edge of the transmit arm, each chain's input beside its output
+
+Pins on vertical edges are on M4 and those on horizontal edges on M5, each on
+a track and 0.2 um long.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 carry the rails, M5 and M6 the straps of the stock grid, M7 straps
+every 10.8 um, and M8 and M9 a mesh of 1.6 um straps every 21.6 um. The M9
+straps are the block's supply pins. The vias from M6 up are spaced at
+0.078 um (M6 to M8) and 0.114 um (M8 to M9), as the design rules require. The
+memories' M4 straps join the M5 straps that cross them.
+
+Scan
+~~~~
+
+After the floorplan every flop without an asynchronous reset is replaced by
+the scan flop of the same drive, with SE on ``scan_en``. The reset
+synchronizers keep their flops and stay out of the chains. After the first
+global placement, the flops of each clock are ordered as a serpentine over
+5.4 um bands, cut into equal chains (eight on lclk, two on fclk, two on rclk)
+and stitched from ``scan_in[i]`` to ``scan_out[i]``, each chain starting at
+its end nearer the left edge. A chain whose last flop is a synchronizer's
+first stage has that flop moved to its start. The design is then placed again,
+driven by timing.
+
+Checks
+------
+
+``make ci-flow`` runs the flow through global placement and then stops on any
+of the following:
+
+* a constraint that reads with a warning in either mode, such as a name that
+  matches nothing;
+* an endpoint that neither mode constrains;
+* a supply pin that is not on its supply net, or a supply net whose shapes
+  are not all connected;
+* a floorplan or scan target that ``scripts/check_floorplan.tcl`` finds missed.
+
+The floorplan check reads a DEF and holds it, and the settings, to these
+targets: the L's proportions, utilization over the L (50 to 65% once placed),
+an empty notch, each port on its interface's edge and the PCS bytes in lane
+order, supply pins on M9 alone, sixteen memories upright (R0 or MY) in facing
+pairs flush with a die edge and in their regions, signal layers within M1 to
+M7, and twelve chains of one clock each that cover every scan flop and end on
+no synchronizer's first stage. Before legalization, cells over the notch are
+only noted. ``make test-check-floorplan`` runs the check on
+``tests/cases/macro_flipped.def``, which holds the floorplan's memories and
+pins with one replay macro turned upside down, and passes only if the check
+fails on that macro's orientation.

@@ -1,0 +1,76 @@
+# Flow settings by stage
+
+set design srio_port
+
+# Platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+  $platform_dir/lef/fakeram_256x64.lef \
+  $platform_dir/lef/fakeregfile_64x64.lef]
+set macro_libs [list \
+  $lib_dir/fakeram_256x64.lib \
+  $lib_dir/fakeregfile_64x64.lib]
+
+# LVT comes first, so it sets the units and is the default flavour.
+proc corner_libs {corner} {
+  global lib_dir
+  set files {}
+  foreach flavour {LVT SLVT} {
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]
+    }
+  }
+  return $files
+}
+set slow_libs [corner_libs SS]
+set fast_libs [corner_libs FF]
+
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+
+# Synthesis
+# DFFHQx4 has no scan twin, and scan flops come only from the swap after the floorplan.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ*}
+set slvt_share_limit 0.25
+
+# Floorplan
+# The outline is an L: bounding box W x H with W = 1.5 H, notch 0.4 W by 0.5 H at the lower left.
+set aspect 1.5
+set notch_width_share 0.4
+set notch_height_share 0.5
+set target_utilization 0.52
+set row_height 0.270
+
+# Macros stand on a 2.16 um grid in y, the common pitch of rows and M4 tracks, so their pins meet tracks.
+set macro_y_grid 2.16
+set width_grid 1.08
+set macro_channel 10.8
+set fifo_channel 6.48
+set fifo_gap 2.16
+set macro_gap 12.96
+set macro_halo 2.0
+set tap_distance 25
+set tap_row_min_width 14
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_length 0.2
+
+# Layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_pin_layer M9
+
+# Placement
+set place_density 0.62
+set place_seed 1
+set port_buffer BUFx4_ASAP7_75t_L
+set num_threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
