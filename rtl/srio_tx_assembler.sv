@@ -1,0 +1,284 @@
+// Outbound packet assembler
+
+module srio_tx_assembler
+  import srio_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         ofifo_rd_valid,
+  output logic         ofifo_rd_ready,
+  input  logic [127:0] ofifo_rd_data,
+  input  logic [4:0]   ofifo_rd_bytes,
+  input  logic         ofifo_rd_last,
+  input  logic [1:0]   ofifo_rd_prio,
+  input  logic         ofifo_flush,
+
+  input  logic         write_phase,
+  output logic [1:0]   wr_valid,
+  output logic [9:0]   wr_addr0,
+  output logic [9:0]   wr_addr1,
+  output logic [63:0]  wr_data0,
+  output logic [63:0]  wr_data1,
+
+  input  logic [10:0]  reclaim_pointer,
+  input  logic [5:0]   free_descriptors,
+  output logic         assembly_req,
+  output logic [9:0]   assembly_start,
+  output logic [7:0]   assembly_halfwords,
+  output logic [1:0]   assembly_prio,
+  input  logic         assembly_grant,
+
+  output logic         drop,
+  output logic         busy
+);
+
+  localparam int STAGE_DEPTH = 4;
+  localparam logic [10:0] BUFFER_WORDS = 11'd1024;
+  localparam logic [10:0] MAX_PACKET_WORDS = 11'(MAX_PACKET_BYTES / 8);
+
+  logic         in_packet_q;
+  logic         dropping_q;
+  logic [10:0]  start_q;
+  logic [10:0]  alloc_q;
+  logic [8:0]   bytes_q;
+  logic [8:0]   bytes_left_q;
+  logic [1:0]   last_words_q;
+  logic [1:0]   prio_q;
+  logic [3:0]   room_q;
+  logic [3:0]   room_reserved_q;
+  logic         drop_q;
+
+  logic [9:0]   stage_addr_q [STAGE_DEPTH];
+  logic [63:0]  stage_data_q [STAGE_DEPTH];
+  logic         stage_end_q [STAGE_DEPTH];
+  logic [2:0]   stage_count_q;
+  logic [1:0]   stage_read_q;
+  logic [1:0]   stage_write_q;
+
+  logic         pending_valid_q;
+  logic         pending_written_q;
+  logic [9:0]   pending_start_q;
+  logic [7:0]   pending_halfwords_q;
+  logic [1:0]   pending_prio_q;
+
+  // size up the beat on offer
+  logic [1:0]   beat_words;
+  logic [1:0]   packet_prio;
+  logic [10:0]  packet_start;
+  logic [8:0]   bytes_total;
+  logic         too_long;
+  logic         bad_end;
+  logic         room_for_words;
+  logic         room_for_descriptor;
+  logic [6:0]   descriptors_left;
+  logic [6:0]   descriptors_needed;
+  logic         stage_room;
+
+  assign beat_words = (ofifo_rd_bytes > 5'd8) ? 2'd2 : 2'd1;
+  assign packet_prio = in_packet_q ? prio_q : ofifo_rd_prio;
+  assign packet_start = in_packet_q ? start_q : alloc_q;
+  assign bytes_total = (in_packet_q ? bytes_q : 9'd0) + {4'd0, ofifo_rd_bytes};
+  assign too_long = in_packet_q && {4'd0, ofifo_rd_bytes} > bytes_left_q;
+  assign bad_end = ofifo_rd_last
+                   && ((in_packet_q && (bytes_q[0] ^ ofifo_rd_bytes[0]))
+                       || (!in_packet_q && (ofifo_rd_bytes[0] || ofifo_rd_bytes < 5'(MIN_PACKET_BYTES))));
+
+  // Keep room for a maximum packet and a descriptor per higher priority. The
+  // room flags lag one cycle, so the words taken in the last cycle are added,
+  // and flag k tells that k + 1 words fit.
+  logic [1:0] words_wanted;
+
+  assign words_wanted = beat_words + last_words_q - 2'd1;
+  assign room_for_words = (packet_prio == 2'd3) ? room_q[words_wanted]
+                                                : room_reserved_q[words_wanted];
+  assign descriptors_left = {1'b0, free_descriptors} - {6'd0, pending_valid_q};
+  assign descriptors_needed = 7'd4 - {5'd0, ofifo_rd_prio};
+  assign room_for_descriptor = in_packet_q || descriptors_left >= descriptors_needed;
+  assign stage_room = stage_count_q <= 3'(STAGE_DEPTH - 2);
+
+  always_comb begin
+    if (ofifo_flush) begin
+      ofifo_rd_ready = 1'b0;
+    end else if (dropping_q || too_long || bad_end) begin
+      ofifo_rd_ready = 1'b1;
+    end else if (ofifo_rd_last && pending_valid_q) begin
+      ofifo_rd_ready = 1'b0;
+    end else begin
+      ofifo_rd_ready = stage_room && room_for_words && room_for_descriptor;
+    end
+  end
+
+  // classify the accepted beat
+  logic accept;
+  logic accept_words;
+  logic drop_now;
+  logic complete;
+
+  assign accept = ofifo_rd_valid && ofifo_rd_ready;
+  assign drop_now = accept && !dropping_q && (too_long || bad_end);
+  assign accept_words = accept && !dropping_q && !too_long && !bad_end;
+  assign complete = accept_words && ofifo_rd_last;
+
+  // track the packet in assembly
+  logic [10:0] alloc_d;
+  logic [10:0] free_words;
+
+  assign free_words = BUFFER_WORDS - (alloc_q - reclaim_pointer);
+
+  always_comb begin
+    alloc_d = alloc_q;
+    if (ofifo_flush || drop_now) begin
+      alloc_d = packet_start;
+    end else if (accept_words) begin
+      alloc_d = alloc_q + {9'd0, beat_words};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_packet_q <= 1'b0;
+      dropping_q <= 1'b0;
+      start_q <= '0;
+      alloc_q <= '0;
+      bytes_q <= '0;
+      prio_q <= '0;
+      room_q <= '0;
+      room_reserved_q <= '0;
+      last_words_q <= '0;
+      drop_q <= 1'b0;
+    end else begin
+      alloc_q <= alloc_d;
+      for (int k = 0; k < 4; k++) begin
+        room_q[k] <= free_words >= 11'(k + 1);
+        room_reserved_q[k] <= free_words >= 11'(k + 1) + MAX_PACKET_WORDS;
+      end
+      last_words_q <= accept_words ? beat_words : 2'd0;
+      drop_q <= drop_now;
+      if (ofifo_flush) begin
+        in_packet_q <= 1'b0;
+        dropping_q <= 1'b0;
+      end else if (accept) begin
+        if (dropping_q) begin
+          dropping_q <= !ofifo_rd_last;
+        end else if (drop_now) begin
+          in_packet_q <= 1'b0;
+          dropping_q <= !ofifo_rd_last;
+        end else begin
+          in_packet_q <= !ofifo_rd_last;
+          bytes_q <= bytes_total;
+          bytes_left_q <= 9'(MAX_PACKET_BYTES) - bytes_total;
+          if (!in_packet_q) begin
+            start_q <= alloc_q;
+            prio_q <= ofifo_rd_prio;
+          end
+        end
+      end
+    end
+  end
+
+  // stage words for the write slots
+  logic [1:0] stage_pop;
+  logic [1:0] stage_second;
+  logic [1:0] push_first;
+  logic [1:0] push_second;
+  logic [1:0] head_valid;
+
+  // take two words only when they fall into different halves of a line
+  assign stage_second = stage_read_q + 2'd1;
+  assign head_valid[0] = stage_count_q != 3'd0;
+  assign head_valid[1] = stage_count_q >= 3'd2
+                         && stage_addr_q[stage_second][0] != stage_addr_q[stage_read_q][0];
+  assign stage_pop = write_phase ? 2'd0 : {1'b0, head_valid[0]} + {1'b0, head_valid[1]};
+  assign push_first = stage_write_q;
+  assign push_second = stage_write_q + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_count_q <= '0;
+      stage_read_q <= '0;
+      stage_write_q <= '0;
+    end else begin
+      stage_read_q <= stage_read_q + stage_pop;
+      if (accept_words) begin
+        stage_write_q <= stage_write_q + beat_words;
+        stage_count_q <= stage_count_q + {1'b0, beat_words} - {1'b0, stage_pop};
+      end else begin
+        stage_count_q <= stage_count_q - {1'b0, stage_pop};
+      end
+    end
+    if (accept_words) begin
+      stage_addr_q[push_first] <= alloc_q[9:0];
+      stage_data_q[push_first] <= ofifo_rd_data[63:0];
+      stage_end_q[push_first] <= ofifo_rd_last && beat_words == 2'd1;
+      if (beat_words == 2'd2) begin
+        stage_addr_q[push_second] <= alloc_q[9:0] + 10'd1;
+        stage_data_q[push_second] <= ofifo_rd_data[127:64];
+        stage_end_q[push_second] <= ofifo_rd_last;
+      end
+    end
+  end
+
+  // Load the write request in the cycle before each write slot, so that the
+  // bank request registers see registers only.
+  logic [1:0]  request_valid_q;
+  logic [9:0]  request_addr_q [2];
+  logic [63:0] request_data_q [2];
+
+  always_ff @(posedge clk) begin
+    if (rst || write_phase) begin
+      request_valid_q <= '0;
+    end else begin
+      request_valid_q <= head_valid;
+    end
+    if (!write_phase) begin
+      request_addr_q[0] <= stage_addr_q[stage_read_q];
+      request_data_q[0] <= stage_data_q[stage_read_q];
+      request_addr_q[1] <= stage_addr_q[stage_second];
+      request_data_q[1] <= stage_data_q[stage_second];
+    end
+  end
+
+  assign wr_valid = request_valid_q;
+  assign wr_addr0 = request_addr_q[0];
+  assign wr_data0 = request_data_q[0];
+  assign wr_addr1 = request_addr_q[1];
+  assign wr_data1 = request_data_q[1];
+
+  // hand the complete packet to the window once its last word is written
+  logic end_written;
+
+  assign end_written = (head_valid[0] && stage_end_q[stage_read_q])
+                       || (head_valid[1] && stage_end_q[stage_second]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_valid_q <= 1'b0;
+      pending_written_q <= 1'b0;
+    end else if (complete) begin
+      pending_valid_q <= 1'b1;
+      pending_written_q <= 1'b0;
+    end else begin
+      if (assembly_grant) begin
+        pending_valid_q <= 1'b0;
+      end
+      if (end_written && !write_phase) begin
+        pending_written_q <= 1'b1;
+      end
+    end
+    if (complete) begin
+      pending_start_q <= packet_start[9:0];
+      pending_halfwords_q <= bytes_total[8:1];
+      pending_prio_q <= packet_prio;
+    end
+  end
+
+  assign assembly_req = pending_valid_q && pending_written_q;
+  assign assembly_start = pending_start_q;
+  assign assembly_halfwords = pending_halfwords_q;
+  assign assembly_prio = pending_prio_q;
+  assign drop = drop_q;
+  assign busy = in_packet_q || dropping_q || stage_count_q != 3'd0 || request_valid_q != 2'b00
+                || pending_valid_q || drop_q;
+
+endmodule
