@@ -1,0 +1,377 @@
+Link protocol
+=============
+
+The link layer of ``srio_port`` keeps two state machines in the
+link-maintenance controller. The input side checks every received packet and
+answers it with one acknowledgement. The output side numbers packets as it
+sends them, keeps each one in the replay buffer until the partner has accepted
+it, and sends it again after a retry or an error. ackIDs are five bits wide and
+at most ``WINDOW_DEPTH`` packets (16 to 31) are outstanding, so the window is
+always smaller than the 32 ackIDs. The control symbols and their fields are
+given in ``doc/interface.rst``.
+
+Input side
+----------
+
+The input side holds the inbound expected ackID and one of three states. In
+normal it accepts a packet when the packet's ackID equals the expected ackID,
+its CRCs check, its length is legal and the queue of its priority had room for
+a maximum packet when the packet started. It then sends packet-accepted with
+that ackID and increments the expected ackID. The other outcomes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Received
+     - In normal
+     - In retry-stopped
+     - In error-stopped
+   * - packet, accepted as above
+     - packet-accepted, stays normal
+     - discarded
+     - discarded
+   * - packet, no room in its queue
+     - packet-retry (ackID), to retry-stopped
+     - discarded
+     - discarded
+   * - packet with a wrong ackID, a bad CRC or an illegal length
+     - packet-not-accepted, to error-stopped
+     - discarded
+     - discarded
+   * - stomp
+     - packet-retry (expected ackID), to retry-stopped
+     - discarded
+     - discarded
+   * - restart-from-retry
+     - packet-not-accepted, to error-stopped
+     - to normal
+     - discarded
+   * - error symbol or control symbol with a bad CRC-5
+     - packet-not-accepted, to error-stopped
+     - packet-not-accepted, to error-stopped
+     - discarded
+   * - link-request (input-status)
+     - link-response, stays normal
+     - link-response, to normal
+     - link-response, to normal
+
+A link-response carries the inbound expected ackID and port status OK. Note
+that the RapidIO serial testbench with parallel symbols reports the input state
+in the port status instead (test case TC3, steps 9, 12 and 13). The sender uses
+only the ackID, so either is safe.
+
+The packet-retry for a stomp carries the expected ackID and not the ackID of
+the stomped packet, because a stomp can arrive before the packet's ackID (test
+case TC3, step 6).
+
+A link-request must be answered in every input state. If the input side
+discarded it in retry-stopped, the link would hang without any fault. The
+partner's packet timeout fires while this side is retrying one of its packets.
+The partner ignores the retry during its recovery and sends a link-request,
+and this side would never leave retry-stopped.
+
+Output side
+-----------
+
+Numbering and order
+~~~~~~~~~~~~~~~~~~~
+
+A packet gets its ackID when it is selected for transmission, not when it
+enters the replay buffer. The next packet selected is the one of the highest
+priority among those not yet sent and, within that priority, the one that
+arrived first. Each priority is therefore sent in arrival order, and a
+higher-priority packet can overtake a lower one.
+
+After a packet-retry or a link-response, the packets that are outstanding from
+the named ackID on become unsent again. They are numbered again from that
+ackID by the same rule, highest priority first. Replaying them in their old
+order is not allowed, because the link can hang. When the partner's
+priority-0 queue is full and its processor frees it only after it has received
+your priority-1 response, a replay in storage order sends the request at the
+retried ackID every time, the partner retries it every time and discards the
+response behind it.
+
+Admission
+~~~~~~~~~
+
+A packet of priority p enters the replay buffer only when, after it, room
+remains for one maximum packet and one descriptor for each priority above p.
+Without the rule, requests can fill the window while they are retried, and the
+response that would free the partner never enters.
+
+The rule works only when a packet of higher priority can reach the replay
+buffer ahead of one that waits for admission. ``s_axis`` is one ordered stream
+through one crossing FIFO, so a priority-0 packet that waits at its head also
+holds back a priority-1 response behind it, and the link hangs as before. How
+the fabric side lets each priority enter on its own is open, and test case
+LP-3 must be decided with it.
+
+Responses from the partner
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output state is normal, retry-stopped or error-stopped. Error-stopped
+first sends a link-request and then awaits the link-response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Received
+     - In normal
+     - In retry-stopped
+     - In error-stopped
+   * - packet-accepted for an outstanding ackID
+     - releases every outstanding packet up to it
+     - releases every outstanding packet up to it
+     - releases every outstanding packet up to it
+   * - packet-accepted for an ackID that is not outstanding
+     - to error-stopped
+     - to error-stopped
+     - ignored
+   * - packet-retry for an outstanding ackID
+     - to retry-stopped
+     - ignored
+     - ignored
+   * - packet-retry for an ackID that is not outstanding
+     - to error-stopped
+     - ignored
+     - ignored
+   * - packet-not-accepted
+     - to error-stopped
+     - to error-stopped
+     - ignored
+   * - link-response
+     - ignored
+     - ignored
+     - ends recovery if the link-request has been sent, else ignored
+   * - status
+     - ignored
+     - ignored
+     - ignored
+
+On entering retry-stopped, the packets from the retried ackID on become unsent,
+any packet in transmission is cancelled or stomped, and restart-from-retry is
+sent once the transmitter is empty. The output then returns to normal. A
+packet-not-accepted received meanwhile abandons the retry for recovery.
+
+On entering error-stopped, any packet in transmission is cancelled or stomped,
+and a link-request (input-status) is sent once the transmitter is empty. The
+link-response's ackID n must lie between the oldest outstanding ackID and the
+next ackID to be assigned. Every outstanding packet before n is released, the
+rest become unsent and are numbered from n, and the output returns to normal.
+A link-response with any other ackID cannot come from a partner that follows
+these rules, and the models never produce one. The RapidIO serial testbench
+with parallel symbols restarts the link in that case (test case TC4, step 8).
+
+Timeouts
+~~~~~~~~
+
+The packet timeout is measured for the oldest outstanding packet only, from
+its latest transmission. Acknowledgements arrive in ackID order, so no later
+packet can have waited longer. The timeout is taken only while the output is
+normal.
+
+If no link-response arrives within the timeout, the link-request is sent
+again. Both timeouts are ``TIMEOUT`` x 64 lclk cycles. You must set ``TIMEOUT``
+so that this exceeds the longest round trip from a link-request to its
+link-response, including the SerDes and any clock-compensation gap on either
+side. With a shorter timeout a second link-request goes out while the first
+link-response is under way. The first link-response ends the recovery,
+packets are sent, and if the output stops again the second link-response is
+taken as the answer to the new link-request. Packets that the partner has
+already accepted are then sent again.
+
+Transmit window
+---------------
+
+The window holds the descriptor table and the ackID map, both in flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Contents
+   * - descriptor table, ``WINDOW_DEPTH`` entries
+     - state (free, unsent, sent), priority, start line, length, timeout
+       stamp, arrival order
+   * - ackID map, 32 entries
+     - descriptor of each outstanding ackID
+   * - ``next_ackid``, ``oldest_ackid``, outstanding count
+     - the outstanding ackIDs run from ``oldest_ackid`` to ``next_ackid``
+   * - timeout register
+     - copy of the oldest outstanding packet's stamp
+   * - event registers
+     - packet-accepted (latest ackID), packet-retry (ackID), link-response
+       (ackID), assembler request (priority), restamp due
+
+Symbols from the partner are taken into the event registers in the cycle
+after they arrive. Two packet-accepted symbols that wait together merge into
+the later ackID. Each cycle exactly one event reads and writes the tables,
+the first in this order that is due:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Event
+     - Table update
+   * - 1
+     - link-response rewind
+     - release before the ackID, the rest unsent, ``next_ackid`` set to it
+   * - 2
+     - retry rewind
+     - outstanding from the ackID on unsent, ``next_ackid`` set to it
+   * - 3
+     - acknowledgement
+     - release through the ackID, or drop it if a rewind already released it
+   * - 4
+     - send
+     - select an unsent descriptor, map ``next_ackid`` to it, stamp it
+   * - 5
+     - assembly
+     - take a free descriptor for the assembler's packet
+   * - 6
+     - restamp
+     - load the timeout register from the new oldest outstanding packet
+
+A packet-accepted can wait behind a link-response rewind when both arrive in
+one cycle (packet-accepted in slot 0, link-response in slot 1). The rewind
+releases the packet first, so the waiting packet-accepted is dropped and does
+not start a recovery.
+
+A descriptor selected in cycle n has its first symbol on the line in cycle
+n+2. Whenever the output leaves normal, every packet in the transmitter is
+cancelled if its first symbol has not left, or stomped if it has. Cancelling
+only in the cycle of the rewind is too late. A packet-not-accepted that
+arrives in the cycle a packet is selected lets the link-request leave first,
+and the selected packet would follow it, be accepted by the partner after its
+link-response and then be numbered again by the rewind. The link-request and
+restart-from-retry therefore wait until the transmitter is empty.
+
+The send into an empty window loads the timeout register with the new stamp.
+An acknowledgement that leaves packets outstanding sets restamp due, and the
+restamp event loads the register from the new oldest packet's descriptor. An
+expiry of the timer is not taken while a restamp is due, because the register
+still holds the released packet's stamp, or while a packet-accepted is arriving
+or waiting, because the acknowledgement wins. A restamp can wait while
+acknowledgements keep arriving, which is harmless because each one also
+releases the oldest packet.
+
+With one event per cycle each packet needs three events (assembly, send and
+acknowledgement), so minimum packets, two cycles on the line each, can start
+only every third cycle. Maximum packets are not affected.
+
+Collisions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - packet-accepted and timeout of one packet in one cycle
+     - the acknowledgement wins, no link-request
+   * - timeout while a restamp is due
+     - held until the restamp is done
+   * - packet-accepted in slot 0, link-response in slot 1
+     - the rewind releases the packet, the packet-accepted is dropped
+   * - packet-accepted in slot 0, packet-retry in slot 1
+     - the retry rewind first, then the release
+   * - packet-retry in the cycle after a selection
+     - the selected packet is cancelled and never reaches the line
+   * - packet-retry while a packet's first symbol leaves
+     - the packet is stomped, then restart-from-retry
+   * - packet-retry again while retry-stopped, for any ackID
+     - ignored, one restart-from-retry
+   * - packet-retry or packet-not-accepted while error-stopped
+     - ignored
+   * - packet-not-accepted while retry-stopped
+     - recovery by link-request, the retry is abandoned
+   * - timeout while a packet is being sent
+     - the packet is stomped, then a link-request, which the partner answers
+       in retry-stopped as well
+   * - link-response after the recovery has ended
+     - ignored
+
+Test cases
+----------
+
+Each case below is a counterexample that the models found, or a collision that
+they showed to be handled, and each is a testbench case. The partner is the
+testbench's link model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 54 40
+
+   * - ID
+     - Case
+     - Expected outcome
+   * - LP-1
+     - The partner's priority-0 queue is full and it frees it only after it
+       receives a priority-1 packet. You send a priority-0 request at ackID 5
+       and a priority-1 response at ackID 6, and the partner retries 5.
+     - restart-from-retry, then the response at ackID 5 and the request at
+       ackID 6, both delivered once
+   * - LP-2
+     - The same partner. Priority-0 requests arrive until the replay buffer
+       keeps only the reserved room, then a priority-1 response arrives.
+     - further requests wait, the response enters, is sent first and frees
+       the partner, and every packet is delivered once
+   * - LP-3
+     - The same partner. A priority-0 request waits for admission at the head
+       of ``s_axis`` with a priority-1 response behind it.
+     - open, see Admission (the response must enter)
+   * - LP-4
+     - The first link-response of a recovery is lost.
+     - a second link-request after ``TIMEOUT`` x 64 cycles, then normal
+       recovery, no packet sent twice
+   * - LP-5
+     - The packet timeout fires while a packet is being sent, and the partner
+       answers the stomp with packet-retry.
+     - the retry is ignored, the link-request is answered, and every packet is
+       delivered once
+   * - LP-6
+     - A received packet finds no room, and the partner sends a link-request
+       instead of restart-from-retry.
+     - packet-retry, then a link-response with the expected ackID, and the
+       input returns to normal
+   * - LP-7
+     - packet-not-accepted arrives in the cycle a packet is selected.
+     - the packet never reaches the line before the link-response, and no
+       packet is delivered twice
+   * - LP-8
+     - packet-retry arrives one cycle after a selection, and again two cycles
+       after one.
+     - first case cancelled with no symbol sent, second case stomped, then
+       restart-from-retry and the packets again from the retried ackID
+   * - LP-9
+     - packet-accepted for the oldest packet in the cycle its timeout expires.
+     - the packet is released, no link-request
+   * - LP-10
+     - packet-accepted in slot 0 and link-response in slot 1 of one cycle.
+     - packets released once, no further link-request
+   * - LP-11
+     - packet-retry repeated while the output is retry-stopped and a stomp is
+       still on the line.
+     - ignored, one restart-from-retry
+   * - LP-12
+     - The oldest packet is accepted, and the next one's timeout expires before
+       the window is idle.
+     - the timeout is measured from the next packet's own transmission
+   * - LP-13
+     - ``WINDOW_DEPTH`` packets outstanding across the ackID wrap (31 to 29),
+       then a link-response naming the oldest ackID.
+     - every packet sent again from that ackID, none released
+   * - LP-14
+     - packet-accepted and packet-retry each for an ackID that is not
+       outstanding (test case TC4, steps 10 and 11).
+     - recovery by link-request
+
+Model checking
+--------------
+
+The rules on this page were checked with two Murphi models before the RTL was
+written, one of the messages between two ports and one of the window, cycle by
+cycle. ``make model`` runs them and shows each counterexample again.
+``model/README.rst`` gives their sizes, what they leave out and the decisions
+taken where this page was silent.

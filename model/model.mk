@@ -1,0 +1,133 @@
+# Link protocol models
+
+MODEL_DIR ?= model
+MODEL_BUILD ?= build/model
+MODEL_THREADS ?= 4
+MODEL_TIME_LIMIT ?= 300
+MODEL_CC ?= cc
+MODEL_CFLAGS ?= -O2 -mcx16
+
+RUMUR_FLAGS = --threads $(MODEL_THREADS) --deadlock-detection stuck
+
+# set a model constant: $(call model_set,NAME,VALUE)
+model_set = -e 's/^\( *$(1) :\).*;/\1 $(2);/'
+
+# Each run names its source, its edits and its expected outcome: pass, or
+# the text of the property or assertion that must fail.
+link_protocol.source := link_protocol
+link_protocol.edits :=
+link_protocol.expect := pass
+
+link_protocol_wide.source := link_protocol
+link_protocol_wide.edits := $(call model_set,ACKID_MODULUS,4) $(call model_set,WINDOW,3) $(call model_set,PACKETS,4)
+link_protocol_wide.expect := pass
+
+link_fifo_replay.source := link_protocol
+link_fifo_replay.edits := $(call model_set,REPLAY_BY_PRIORITY,false)
+link_fifo_replay.expect := every packet is delivered and released
+
+link_no_reservation.source := link_protocol
+link_no_reservation.edits := $(call model_set,RESERVATION,false)
+link_no_reservation.expect := every packet is delivered and released
+
+link_ordered_fabric.source := link_protocol
+link_ordered_fabric.edits := $(call model_set,FABRIC_PER_PRIORITY,false)
+link_ordered_fabric.expect := every packet is delivered and released
+
+link_short_link_timeout.source := link_protocol
+link_short_link_timeout.edits := $(call model_set,LINK_TIMEOUT_EXCEEDS_ROUND_TRIP,false)
+link_short_link_timeout.expect := receiver never ahead of the sender
+
+link_retry_stopped_deaf.source := link_protocol
+link_retry_stopped_deaf.edits := $(call model_set,LINK_REQUEST_IN_RETRY_STOPPED,false)
+link_retry_stopped_deaf.expect := every packet is delivered and released
+
+link_window_equals_modulus.source := link_protocol
+link_window_equals_modulus.edits := $(call model_set,ACKID_MODULUS,2)
+link_window_equals_modulus.expect := packet delivered out of order, twice or after a loss
+
+window_pipeline.source := window_pipeline
+window_pipeline.edits :=
+window_pipeline.expect := pass
+
+window_pipeline_progress.source := window_pipeline
+window_pipeline_progress.edits := $(call model_set,STAMP_CLOCK,false) $(call model_set,CHECK_PROGRESS,true)
+window_pipeline_progress.expect := pass
+
+window_pipeline_modulus_8.source := window_pipeline
+window_pipeline_modulus_8.edits := $(call model_set,ACKID_MODULUS,8)
+window_pipeline_modulus_8.expect := pass
+
+window_cancel_on_rewind.source := window_pipeline
+window_cancel_on_rewind.edits := $(call model_set,CANCEL_ON_STOP,false)
+window_cancel_on_rewind.expect := partner never ahead of the window
+
+window_timeout_beats_ack.source := window_pipeline
+window_timeout_beats_ack.edits := $(call model_set,ACK_HOLDS_TIMEOUT,false)
+window_timeout_beats_ack.expect := timeout taken for a packet whose packet-accepted had arrived
+
+window_stale_timer.source := window_pipeline
+window_stale_timer.edits := $(call model_set,RESTAMP_HOLDS_TIMEOUT,false)
+window_stale_timer.expect := timeout compared a stamp other than the oldest outstanding one
+
+window_stale_ack.source := window_pipeline
+window_stale_ack.edits := $(call model_set,DROP_STALE_ACK,false)
+window_stale_ack.expect := pending packet-accepted no longer outstanding
+
+window_silent_partner.source := window_pipeline
+window_silent_partner.edits := $(call model_set,STAMP_CLOCK,false) $(call model_set,CHECK_PROGRESS,true) -e 's/link_response_due := true;/link_response_due := false;/'
+window_silent_partner.expect := window drains
+
+MODEL_RUNS := \
+  link_protocol link_protocol_wide link_fifo_replay link_no_reservation \
+  link_ordered_fabric link_short_link_timeout link_retry_stopped_deaf \
+  link_window_equals_modulus \
+  window_pipeline window_pipeline_progress window_pipeline_modulus_8 \
+  window_cancel_on_rewind window_timeout_beats_ack window_stale_timer \
+  window_stale_ack window_silent_partner
+
+.PHONY: model model-tools
+
+# Runs go one at a time, because each verifier already takes MODEL_THREADS cores
+.NOTPARALLEL: model
+
+model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .result,$(MODEL_RUNS)))
+	@sed 's/^/model: /' $^
+	@echo "model: $(words $(MODEL_RUNS)) runs as expected"
+
+# Install the model checker when it is missing
+model-tools:
+	@if ! command -v rumur >/dev/null 2>&1; then \
+	  echo "model: installing rumur"; \
+	  apt-get update -q && apt-get install -y -q rumur; \
+	fi
+	@command -v rumur >/dev/null 2>&1 || { echo "model: rumur is not available"; exit 1; }
+	@command -v timeout >/dev/null 2>&1 || { echo "model: timeout is not available"; exit 1; }
+
+$(MODEL_BUILD)/%.result: $(MODEL_DIR)/link_protocol.m $(MODEL_DIR)/window_pipeline.m $(MODEL_DIR)/model.mk | model-tools
+	@mkdir -p $(MODEL_BUILD)
+	@rm -f $@
+	@echo "model: $* (expect $($*.expect))"
+	@sed -e '' $($*.edits) $(MODEL_DIR)/$($*.source).m > $(MODEL_BUILD)/$*.m
+	@if [ -n "$(strip $($*.edits))" ] && cmp -s $(MODEL_DIR)/$($*.source).m $(MODEL_BUILD)/$*.m; then \
+	  echo "model: $* FAIL, its edits changed nothing"; exit 1; \
+	fi
+	@rumur $(RUMUR_FLAGS) --output $(MODEL_BUILD)/$*.c $(MODEL_BUILD)/$*.m > $(MODEL_BUILD)/$*.rumur.log
+	@$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
+	@start=$$(date +%s); \
+	timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	states=$$(grep -Eo '[0-9]+ states' $(MODEL_BUILD)/$*.log | tail -1); \
+	if [ $$status -eq 124 ]; then \
+	  echo "model: $* FAIL, ran past $(MODEL_TIME_LIMIT) s"; exit 1; \
+	elif [ "$($*.expect)" = pass ]; then \
+	  if [ $$status -ne 0 ]; then \
+	    echo "model: $* FAIL, see $(MODEL_BUILD)/$*.log"; \
+	    grep -A2 -E 'error trace for|violated' $(MODEL_BUILD)/$*.log | head -4; exit 1; \
+	  fi; \
+	elif [ $$status -ne 1 ] || ! grep -qF "$($*.expect)" $(MODEL_BUILD)/$*.log; then \
+	  echo "model: $* FAIL, the expected counterexample was not found"; exit 1; \
+	fi; \
+	echo "model: $* ok, $$states in $$seconds s"; \
+	echo "$* ok $$states $$seconds s" > $@
