@@ -41,9 +41,11 @@ module srio_cfg_cdc (
   logic                   config_received_seen;
   logic                   config_valid_seen;
   logic                   config_load;
+  logic                   handshake_rst;
   logic                   config_received_q;
   logic                   config_valid_q;
   logic                   config_send_seen;
+  logic                   config_take;
   logic [CONFIG_BITS-1:0] config_shadow_q;
 
   // apply the documented limits before the copy
@@ -59,42 +61,54 @@ module srio_cfg_cdc (
     end
   end
 
+  // The return synchronizers are not reset, so that rclk sees the true lclk
+  // state through its own reset and never mistakes a copy for landed.
   srio_sync u_config_received_sync (
     .clk (ring_clk),
-    .rst (ring_rst),
+    .rst (1'b0),
     .d   (config_received_q),
     .q   (config_received_seen)
   );
 
   srio_sync u_config_valid_sync (
     .clk (ring_clk),
-    .rst (ring_rst),
+    .rst (1'b0),
     .d   (config_valid_q),
     .q   (config_valid_seen)
   );
 
-  // Send a new set when the last one has landed and a write is pending, or
-  // when lclk reports that it holds no set since its reset.
+  // Restart both handshakes only while rclk is in reset and lclk holds no set
+  // since its own reset, as at power-up. An rclk reset alone leaves them
+  // running, so it can neither drop nor fake a transfer in flight.
+  assign handshake_rst = ring_rst & ~config_valid_seen;
+
+  // send a set after each write, after an rclk reset, and while lclk holds none
   assign config_load = (config_received_seen == config_send_q) & (config_pending_q | ~config_valid_seen);
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
-      config_send_q <= 1'b0;
       config_pending_q <= 1'b1;
-      config_transfer_q <= CONFIG_DEFAULT;
     end else begin
       config_pending_q <= ring_config_write | (config_pending_q & ~config_load);
-      if (config_load) begin
-        config_send_q <= ~config_send_q;
-        config_transfer_q <= {ring_dest_check, ring_device_id, timeout_taken, clock_comp_taken};
-      end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (handshake_rst) begin
+      config_send_q <= 1'b0;
+    end else if (config_load) begin
+      config_send_q <= ~config_send_q;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (config_load) begin
+      config_transfer_q <= {ring_dest_check, ring_device_id, timeout_taken, clock_comp_taken};
     end
   end
 
   // configuration, lclk
 
-  // The synchronizer is not reset, so that lclk follows the toggle during its
-  // own reset and takes only sets sent after it.
   srio_sync u_config_send_sync (
     .clk (link_clk),
     .rst (1'b0),
@@ -102,13 +116,19 @@ module srio_cfg_cdc (
     .q   (config_send_seen)
   );
 
+  // Follow the toggle during the lclk reset too, so that lclk takes only sets
+  // sent after it.
+  always_ff @(posedge link_clk) begin
+    config_received_q <= config_send_seen;
+  end
+
+  assign config_take = ~link_rst & (config_send_seen != config_received_q);
+
   always_ff @(posedge link_clk) begin
     if (link_rst) begin
-      config_received_q <= config_send_seen;
       config_valid_q <= 1'b0;
       config_shadow_q <= CONFIG_DEFAULT;
-    end else if (config_send_seen != config_received_q) begin
-      config_received_q <= config_send_seen;
+    end else if (config_take) begin
       config_valid_q <= 1'b1;
       config_shadow_q <= config_transfer_q;
     end
@@ -121,44 +141,50 @@ module srio_cfg_cdc (
 
   // commands, rclk
 
-  logic       command_pending_q;
+  logic [2:0] command_written;
   logic [2:0] command_bits_q;
   logic [4:0] command_ackid_q;
   logic [2:0] command_transfer_q;
   logic [4:0] command_ackid_transfer_q;
-  logic       command_send_q;
-  logic       command_received_seen;
+  logic       command_request_q;
+  logic       command_taken_seen;
   logic       command_load;
-  logic [2:0] command_written;
-  logic       command_send_seen;
-  logic       command_received_q;
+  logic       command_request_seen;
+  logic       command_taken_q;
+  logic       command_take;
   logic [2:0] command_event_q;
   logic [4:0] command_ackid_event_q;
 
-  srio_sync u_command_received_sync (
+  // Commands use a four-phase handshake: lclk acts only on a rising request,
+  // so a request dropped by a reset is never taken as a new command.
+  srio_sync u_command_taken_sync (
     .clk (ring_clk),
-    .rst (ring_rst),
-    .d   (command_received_q),
-    .q   (command_received_seen)
+    .rst (1'b0),
+    .d   (command_taken_q),
+    .q   (command_taken_seen)
   );
 
   // merge commands written while one is in flight
   assign command_written = ring_command_write
                          ? {ring_command_clear_counters, ring_command_link_request, ring_command_set_inbound_ackid}
                          : 3'b000;
-  assign command_load = (command_received_seen == command_send_q) & command_pending_q;
+  assign command_load = (command_bits_q != 3'b000) & ~command_request_q & ~command_taken_seen;
 
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
-      command_pending_q <= 1'b0;
+    if (handshake_rst) begin
       command_bits_q <= '0;
-      command_send_q <= 1'b0;
     end else begin
-      command_pending_q <= (command_written != 3'b000) | (command_pending_q & ~command_load);
       command_bits_q <= command_written | (command_load ? 3'b000 : command_bits_q);
-      if (command_load) begin
-        command_send_q <= ~command_send_q;
-      end
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (handshake_rst) begin
+      command_request_q <= 1'b0;
+    end else if (command_load) begin
+      command_request_q <= 1'b1;
+    end else if (command_taken_seen) begin
+      command_request_q <= 1'b0;
     end
   end
 
@@ -174,29 +200,29 @@ module srio_cfg_cdc (
 
   // commands, lclk
 
-  // A command that lands during the lclk reset is followed, not issued.
-  srio_sync u_command_send_sync (
+  srio_sync u_command_request_sync (
     .clk (link_clk),
     .rst (1'b0),
-    .d   (command_send_q),
-    .q   (command_send_seen)
+    .d   (command_request_q),
+    .q   (command_request_seen)
   );
 
+  // A request that rises during the lclk reset is acknowledged and lost.
   always_ff @(posedge link_clk) begin
-    if (link_rst) begin
-      command_received_q <= command_send_seen;
-      command_event_q <= '0;
-    end else begin
-      command_received_q <= command_send_seen;
-      command_event_q <= (command_send_seen != command_received_q) ? command_transfer_q : 3'b000;
-    end
+    command_taken_q <= command_request_seen;
   end
+
+  assign command_take = command_request_seen & ~command_taken_q;
 
   always_ff @(posedge link_clk) begin
     if (link_rst) begin
+      command_event_q <= '0;
       command_ackid_event_q <= '0;
-    end else if (command_send_seen != command_received_q) begin
-      command_ackid_event_q <= command_ackid_transfer_q;
+    end else begin
+      command_event_q <= command_take ? command_transfer_q : 3'b000;
+      if (command_take) begin
+        command_ackid_event_q <= command_ackid_transfer_q;
+      end
     end
   end
 

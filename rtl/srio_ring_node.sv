@@ -72,8 +72,10 @@ module srio_ring_node
   logic [15:0] out_addr_q;
   logic [31:0] out_data_q;
 
-  // claim accesses to this node
-  assign claim = ring_in_valid & ~ring_in_ack & (ring_in_addr[15:8] == RING_NODE_ID);
+  // Claim accesses to this node. The ring reset reaches rst two cycles after
+  // rrst_n falls, so port_enable, which falls at once, stops the claims
+  // whose acknowledgement would never leave the node.
+  assign claim = port_enable & ring_in_valid & ~ring_in_ack & (ring_in_addr[15:8] == RING_NODE_ID);
   assign claim_write = claim & ring_in_write;
   assign word = ring_in_addr[7:2];
 

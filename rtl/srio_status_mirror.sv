@@ -13,14 +13,18 @@ module srio_status_mirror #(
 );
 
   logic             send_q;
+  logic             live_q;
   logic [WIDTH-1:0] snapshot_q;
   logic             received_seen;
+  logic             send_step;
   logic             send_seen;
+  logic             live_seen;
+  logic             handshake_rst;
   logic             received_q;
   logic [WIDTH-1:0] ring_value_q;
 
-  // The lclk side follows the ring side's toggle during its own reset and
-  // keeps the snapshot, so the ring never takes a snapshot that is changing.
+  // snapshots, lclk
+
   srio_sync u_received_sync (
     .clk (link_clk),
     .rst (1'b0),
@@ -28,35 +32,63 @@ module srio_status_mirror #(
     .q   (received_seen)
   );
 
-  // take a new snapshot each time the last one has landed
+  assign send_step = (received_seen == send_q);
+
+  // The toggle is not pulled back by the lclk reset, because the ring could
+  // then take a snapshot while it changes. It starts from the rclk side.
   always_ff @(posedge link_clk) begin
-    if (link_rst) begin
-      send_q <= received_seen;
-    end else if (received_seen == send_q) begin
-      send_q <= ~send_q;
-    end
+    send_q <= ~received_seen;
   end
 
+  // take a new snapshot each time the last one has landed
   always_ff @(posedge link_clk) begin
-    if (!link_rst && (received_seen == send_q)) begin
+    if (send_step) begin
       snapshot_q <= link_value;
     end
   end
 
-  // capture each snapshot in rclk
+  // mark snapshots taken since the lclk reset
+  always_ff @(posedge link_clk) begin
+    if (link_rst) begin
+      live_q <= 1'b0;
+    end else if (send_step) begin
+      live_q <= 1'b1;
+    end
+  end
+
+  // capture, rclk
+
   srio_sync u_send_sync (
     .clk (ring_clk),
-    .rst (ring_rst),
+    .rst (1'b0),
     .d   (send_q),
     .q   (send_seen)
   );
 
+  srio_sync u_live_sync (
+    .clk (ring_clk),
+    .rst (1'b0),
+    .d   (live_q),
+    .q   (live_seen)
+  );
+
+  // Restart the handshake only while rclk is in reset and lclk has sent
+  // nothing since its own reset, as at power-up. An rclk reset alone keeps
+  // the copy running, so a read right after it is current.
+  assign handshake_rst = ring_rst & ~live_seen;
+
   always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
+    if (handshake_rst) begin
       received_q <= 1'b0;
-      ring_value_q <= '0;
-    end else if (send_seen != received_q) begin
+    end else begin
       received_q <= send_seen;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (handshake_rst) begin
+      ring_value_q <= '0;
+    end else if (live_seen && (send_seen != received_q)) begin
       ring_value_q <= snapshot_q;
     end
   end
