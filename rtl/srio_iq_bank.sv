@@ -27,6 +27,7 @@ module srio_iq_bank
   logic [7:0]  addr_q [2];
   logic [63:0] wdata_q [2];
   logic [1:0]  returned_q;
+  bit          reset_seen_q;
   logic [63:0] rdata [2];
 
   // even half-lines in the low macro, odd ones in the high macro
@@ -105,9 +106,13 @@ module srio_iq_bank
     end
   end
 
-  // a staged write never meets the next one for the same macro
+  // Check that a staged write never meets the next one for the same macro, from the first
+  // reset on. The flag is a two-state variable, so it starts at zero whatever the power-up
+  // state of the logic.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen_q <= 1'b1;
+    end else if (reset_seen_q) begin
       assert ((incoming & pending_q & {2{write_phase}}) == '0);
     end
   end

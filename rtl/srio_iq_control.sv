@@ -37,6 +37,10 @@ module srio_iq_control
 
   localparam int QUEUES = 4;
   localparam int DESC_DEPTH = 16;
+  // Room is sampled at a packet's first data symbol, and a commit reaches room_q
+  // five or six cycles after the packet's delimiter. Minimum packets end every
+  // two cycles, so up to three earlier packets are not yet counted.
+  localparam int DESC_RESERVE = 4;
   localparam int HALF_LINES = 512;
   localparam int MAX_HALVES = MAX_PACKET_BYTES / 8;
   // room for a maximum packet and the words still on their way from the receive unit
@@ -91,6 +95,7 @@ module srio_iq_control
   read_tag_t   tag_a_q;
   read_tag_t   tag_b_q;
   read_tag_t   tag_c_q;
+  bit          reset_seen_q;
 
   logic [1:0]  wr_queue;
   logic [1:0]  close_queue;
@@ -145,7 +150,7 @@ module srio_iq_control
     end
   end
 
-  // room for a maximum packet and two descriptors, registered
+  // room for a maximum packet and the descriptors of packets in flight, registered
   always_ff @(posedge clk) begin
     if (rst) begin
       room_q <= '0;
@@ -154,7 +159,7 @@ module srio_iq_control
       moved_q <= iq_wr_valid | iq_commit | iq_abort | iq_read_commit;
       for (int q = 0; q < QUEUES; q++) begin
         room_q[q] <= ((wr_ptr_q[q] - rd_commit_q[q]) <= 10'(HALF_LINES - ROOM_HALVES))
-                     & ((desc_wr_q[q] - desc_commit_q[q]) <= 5'(DESC_DEPTH - 2));
+                     & ((desc_wr_q[q] - desc_commit_q[q]) <= 5'(DESC_DEPTH - DESC_RESERVE));
       end
     end
   end
@@ -223,8 +228,10 @@ module srio_iq_control
       tag.low_bytes = last_bytes;
       remain = '0;
       half = half + 10'd1;
-      // take the next packet of this queue from the same line
-      piggyback = ~replay & ~(|higher) & (start ? avail_two[read_queue] : avail[read_queue]);
+      // Take the next packet of this queue from the same line while the read
+      // order has room. A chain of such reads would otherwise never recheck it.
+      piggyback = ~replay & ~(|higher) & order_room
+                  & (start ? avail_two[read_queue] : avail[read_queue]);
       if (piggyback) begin
         remain = halves_of(next_bytes) - 6'd1;
         last_bytes = tail_bytes(next_bytes[2:0]);
@@ -385,13 +392,18 @@ module srio_iq_control
     end
   end
 
-  // writes never overrun the committed reads
+  // Check that writes and reads never overrun the committed reads, from the first reset on.
+  // The flag is a two-state variable, so it starts at zero whatever the power-up state of
+  // the logic.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen_q <= 1'b1;
+    end else if (reset_seen_q) begin
       for (int q = 0; q < QUEUES; q++) begin
         assert ((wr_ptr_q[q] - rd_commit_q[q]) <= 10'(HALF_LINES));
         assert ((desc_wr_q[q] - desc_commit_q[q]) <= 5'(DESC_DEPTH));
       end
+      assert ((order_wr_q - order_commit_q) <= 6'(ORDER_DEPTH));
     end
   end
 

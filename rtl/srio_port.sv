@@ -260,6 +260,7 @@ module srio_port (
     .cfg_device_id         (cfg_device_id),
     .cmd_set_inbound_ackid (cmd_set_inbound_ackid),
     .cmd_inbound_ackid     (cmd_inbound_ackid),
+    .link_initialized      (link_initialized),
     .ev_rx_accepted        (ev_rx_accepted),
     .ev_rx_not_accepted    (ev_rx_not_accepted),
     .ev_rx_retry           (ev_rx_retry),

@@ -14,6 +14,8 @@ module srio_rx
   input  logic [15:0] cfg_device_id,
   input  logic        cmd_set_inbound_ackid,
   input  logic [4:0]  cmd_inbound_ackid,
+  // link state from the transmit unit
+  input  logic        link_initialized,
   // control symbols toward the transmit unit
   output logic [1:0]  rx_cs_valid,
   output logic [5:0]  rx_cs_stype0,
@@ -126,6 +128,7 @@ module srio_rx
     .cmd_set_inbound_ackid (cmd_set_inbound_ackid),
     .cmd_inbound_ackid     (cmd_inbound_ackid),
     .iq_room               (iq_room),
+    .link_initialized      (link_initialized),
     .response_valid        (response_valid),
     .response0             (response0),
     .response1             (response1),

@@ -24,6 +24,7 @@ module srio_rx_packet
   input  logic        cmd_set_inbound_ackid,
   input  logic [4:0]  cmd_inbound_ackid,
   input  logic [3:0]  iq_room,
+  input  logic        link_initialized,
   // responses, up to two a cycle in slot order
   output logic [1:0]  response_valid,
   output logic [12:0] response0,
@@ -113,6 +114,7 @@ module srio_rx_packet
   logic        icrc_late_bad;
   logic [15:0] icrc_expect;
   logic        dest_match;
+  logic        input_live;
 
   // find the first symbol of a packet in this cycle
   always_comb begin
@@ -156,6 +158,10 @@ module srio_rx_packet
       default: dest_match = 1'b0;
     endcase
   end
+
+  // Before the link is initialized, only a link-request is answered, so that the
+  // partner can learn the expected ackID as soon as its own side is up.
+  assign input_live = ackid_set_q & link_initialized;
 
   // walk both slots in line order
   always_comb begin
@@ -214,7 +220,7 @@ module srio_rx_packet
         used = used + 2'd1;
       end else if (slot_error[s]) begin
         // error symbol or bad control symbol
-        if (ackid_set_q & (state != INPUT_ERROR_STOPPED)) begin
+        if (input_live & (state != INPUT_ERROR_STOPPED)) begin
           response[responses[0]] = {STYPE0_PACKET_NOT_ACCEPTED, 5'd0,
                                     slot_invalid_char[s] ? CAUSE_INVALID_CHARACTER
                                                          : CAUSE_BAD_CONTROL_CRC};
@@ -232,8 +238,9 @@ module srio_rx_packet
             crc_good = crc_held_zero & ~icrc_bad;
           end
           length_ok = (count >= 7'(MIN_SYMBOLS)) & (count <= 7'(MAX_SYMBOLS));
-          // a link-request cancels the packet, its link-response follows below
-          if (~discard & (state == INPUT_NORMAL) & ~slot_link_request[s]) begin
+          // a link-request or restart-from-retry cancels the packet, its own answer follows below
+          if (~discard & input_live & (state == INPUT_NORMAL)
+              & ~slot_link_request[s] & ~slot_restart[s]) begin
             if (slot_stomp[s]) begin
               response[responses[0]] = {STYPE0_PACKET_RETRY, expected, BUF_STATUS_DEFAULT};
               responses = responses + 2'd1;
@@ -281,13 +288,20 @@ module srio_rx_packet
           responses = responses + 2'd1;
           state = INPUT_NORMAL;
         end
-        if (slot_restart[s] & (state == INPUT_RETRY_STOPPED)) begin
-          state = INPUT_NORMAL;
+        if (slot_restart[s]) begin
+          if (state == INPUT_RETRY_STOPPED) begin
+            state = INPUT_NORMAL;
+          end else if (input_live & (state == INPUT_NORMAL)) begin
+            response[responses[0]] = {STYPE0_PACKET_NOT_ACCEPTED, 5'd0, CAUSE_UNEXPECTED_CONTROL};
+            responses = responses + 2'd1;
+            not_accepted = 1'b1;
+            state = INPUT_ERROR_STOPPED;
+          end
         end
         if (slot_sop[s]) begin
           in_packet = 1'b1;
           count = '0;
-          discard = ~ackid_set_q | (state != INPUT_NORMAL);
+          discard = ~input_live | (state != INPUT_NORMAL);
           writing = 1'b0;
         end
       end

@@ -20,6 +20,7 @@ module srio_rx_response
   logic [1:0]  read_q;
   logic [1:0]  write_q;
   logic [2:0]  count_q;
+  bit          reset_seen_q;
 
   logic [12:0] first_new;
   logic        first_valid;
@@ -75,9 +76,12 @@ module srio_rx_response
     {ack_req_stype0, ack_req_param0, ack_req_param1} <= send;
   end
 
-  // responses never outrun the queue
+  // Check that responses never outrun the queue, from the first reset on. The flag is a
+  // two-state variable, so it starts at zero whatever the power-up state of the logic.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      reset_seen_q <= 1'b1;
+    end else if (reset_seen_q) begin
       assert (count_q + {1'b0, pushes} - {2'b0, pop} <= 3'(DEPTH));
     end
   end
