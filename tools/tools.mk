@@ -36,3 +36,9 @@ define equiv_step
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml
 endef
 comma = ,
+
+# Own checks of a DEF: a script of scripts/, the DEF and the log
+script_check = CHECK_DEF=$(2) laypnr -exit scripts/$(1).tcl 2>&1 | tee $(3)
+
+# A hand-off view in a session of its own: one corner or mode at a time
+view_step = VIEW=$(2) laypnr -exit flow/$(1).tcl 2>&1 | tee $(VIEWS_DIR)/$(1).$(2).log
