@@ -3,7 +3,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth equiv-synth floorplan pdn scan place ci-flow check-floorplan test-check-floorplan FORCE
+.PHONY: synth equiv-synth floorplan pdn scan place ci-flow check-floorplan test-check-floorplan FORCE \
+  cts route finish gds image views check-final test-final-checks
 
 DESIGN = srio_port
 NUM_THREADS ?= 4
@@ -91,3 +92,82 @@ test-check-floorplan:
 	@echo "test-check-floorplan: the check fails on a flipped macro, as it must"
 
 FORCE:
+
+# ---------------------------------------------------------------------------
+# Clock trees, routing, finishing and hand-off views
+# ---------------------------------------------------------------------------
+
+VIEWS_DIR = $(BUILD_DIR)/views
+TESTS_DIR = $(BUILD_DIR)/tests
+FINAL_DEF = $(LAYOUT_DIR)/final.def
+export VIEWS_DIR
+
+cts: $(LAYOUT_DIR)/cts.odb
+route: $(LAYOUT_DIR)/route_detail.odb
+finish: $(LAYOUT_DIR)/final.odb
+gds: $(LAYOUT_DIR)/final.gds
+image: $(LAYOUT_DIR)/final.png
+
+$(LAYOUT_DIR)/cts.sha: $(LAYOUT_DIR)/place_detail.odb flow/cts.tcl flow/clock_tree.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(stamp)
+$(LAYOUT_DIR)/route.sha: $(LAYOUT_DIR)/cts.odb flow/route.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(stamp)
+$(LAYOUT_DIR)/finish.sha: $(LAYOUT_DIR)/route_detail.odb flow/finish.tcl flow/clock_tree.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(stamp)
+$(LAYOUT_DIR)/gds.sha: $(LAYOUT_DIR)/final.odb flow/stream_gds.py flow/settings.tcl FORCE
+	$(stamp)
+
+$(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.sha
+	$(call layout_step,cts)
+$(LAYOUT_DIR)/route_detail.odb: $(LAYOUT_DIR)/route.sha
+	$(call layout_step,route)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/finish.sha
+	$(call layout_step,finish)
+
+# Stream the GDS from the final DEF with the platform's layer map, the cells kept as instances
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.sha
+	$(PYTHON_EXE) flow/stream_gds.py $(FINAL_DEF) $@ 2>&1 | tee $(LAYOUT_DIR)/stream_gds.log
+
+# Draw the routed layout
+$(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$@ openroad -no_splash -exit flow/image.tcl \
+	  2>&1 | tee $(LAYOUT_DIR)/image.log
+	test -s $@
+
+# Hand-off views: GDS, LEF abstract, Liberty for each corner, netlist, SPEF for each corner, SDC of both modes
+views: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.odb flow/views.tcl flow/view_timing.tcl
+	@mkdir -p $(VIEWS_DIR)
+	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(LAYOUT_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
+	$(call view_step,views,abstract)
+	$(call view_step,views,func)
+	$(call view_step,views,shift)
+	$(call view_step,view_timing,slow)
+	$(call view_step,view_timing,typical)
+	$(call view_step,view_timing,fast)
+
+# Targets that sign-off does not measure, on the final DEF
+check-final: $(LAYOUT_DIR)/final.odb
+	$(call script_check,clock_report,$(FINAL_DEF),$(LAYOUT_DIR)/clock_report.log)
+	$(call script_check,gating_share,$(FINAL_DEF),$(LAYOUT_DIR)/gating_share.log)
+	$(call script_check,vt_share,$(FINAL_DEF),$(LAYOUT_DIR)/vt_share.log)
+	$(call floorplan_check,$(FINAL_DEF),$(LAYOUT_DIR)/check_floorplan.final.log)
+
+# Each check must fail on a bad input: a layout without clock trees, the placed trees with a regional
+# gate replaced by a buffer, every cell in SLVT
+define expect_failure
+	@if $(call script_check,$(1),$(2),$(TESTS_DIR)/$(1).bad.log) > /dev/null; then \
+	  echo "test-final-checks: $(1) passed the bad input $(2)"; exit 1; fi
+	@grep -q '^FAIL' $(TESTS_DIR)/$(1).bad.log || { echo "test-final-checks: $(1) stopped without a verdict"; exit 1; }
+	@echo "test-final-checks: $(1) fails on $(notdir $(2)), as it must"
+endef
+
+test-final-checks: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(TESTS_DIR)
+	sed -e 's/^\( *\)- u_gate_queue\.u_icg ICGx5_ASAP7_75t_L /\1- u_gate_queue.u_icg BUFx12f_ASAP7_75t_L /' \
+	  -e 's/( u_gate_queue\.u_icg \(ENA\|SE\) )//; s/( u_gate_queue\.u_icg CLK )/( u_gate_queue.u_icg A )/' \
+	  -e 's/( u_gate_queue\.u_icg GCLK )/( u_gate_queue.u_icg Y )/' $(LAYOUT_DIR)/cts.def > $(TESTS_DIR)/gate_removed.def
+	sed -e 's/_ASAP7_75t_L\b/_ASAP7_75t_SL/g' $(FINAL_DEF) > $(TESTS_DIR)/all_slvt.def
+	$(call expect_failure,clock_report,$(LAYOUT_DIR)/place_detail.def)
+	$(call expect_failure,gating_share,$(TESTS_DIR)/gate_removed.def)
+	$(call expect_failure,vt_share,$(TESTS_DIR)/all_slvt.def)

@@ -1,0 +1,84 @@
+# Last repair, fill and final checks of srio_port
+
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
+open_checkpoint route_detail 0
+set_dont_use $dont_use_cells
+
+# Route changes on eight threads
+set routing_threads 8
+set_thread_count $routing_threads
+
+# Settings of the last repair
+set delay_cell BUFx2_ASAP7_75t_L
+set delay_step 20
+set hold_margin 10
+
+# Time the routed wires: extract first, so that port budgets count from the mean arrival on them,
+# and leave scan_en free so that the repair keeps the shift paths' hold. The timer takes the
+# extraction only through a SPEF file.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/route_detail.spef
+read_spef $out/route_detail.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+puts "finish: timing on the extracted wires before the last repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Balance the lclk branches again on the extracted wires, which the estimates before routing
+# only approach, then repair setup and hold, and route the changes
+global_route -start_incremental
+lassign [balance_branches $delay_cell $delay_step 0] means delay_cells
+puts "finish: $delay_cells delay cells added to the lclk branches"
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $out/finish.drc.rpt -verbose 1
+
+# Fill every gap in the rows; decap cells are left out, as they can break spacing to the wires
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement $fill_cells
+connect_supplies
+
+# Check the placement, the wiring and the design rules
+check_placement -verbose
+set antennas [check_antennas -report_file $out/final.antenna.rpt]
+drt::check_drc -output_file $out/final.drc.rpt
+set markers 0
+if {[file exists $out/final.drc.rpt]} {
+  set file [open $out/final.drc.rpt]
+  foreach line [split [read $file] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $file
+}
+puts "finish: $markers design rule markers, $antennas antenna violations"
+
+# Write the layout before extraction, which drops the router's patches
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $out/final.v
+puts "finish: wrote $out/final.odb, $out/final.def and $out/final.v"
+
+# Report timing on the extracted wires: setup at the slow corner, hold at both
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/final.spef
+read_spef $out/final.spef
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/final.timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 >> $out/final.timing.rpt
+report_checks -path_delay min -scenes slow -group_path_count 5 >> $out/final.timing.rpt
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $out/final.limits.rpt
+report_clock_latency -scenes slow > $out/final.latency.rpt
+foreach name {slow fast} {
+  set scene [sta::find_scene $name]
+  puts [format "finish: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $name \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+report_design_area
