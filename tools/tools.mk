@@ -42,3 +42,22 @@ script_check = CHECK_DEF=$(2) laypnr -exit scripts/$(1).tcl 2>&1 | tee $(3)
 
 # A hand-off view in a session of its own: one corner or mode at a time
 view_step = VIEW=$(2) laypnr -exit flow/$(1).tcl 2>&1 | tee $(VIEWS_DIR)/$(1).$(2).log
+
+# Equivalence of the placed netlist, scan stitched, and the RTL in functional mode: scan_en held low, and
+# scan_out taken off both sides, since the RTL ties it low and the chains drive it.
+PLACED_EQUIV_DIR = $(shell readlink -f $(BUILD_DIR))/equiv_placed
+define equiv_placed_step
+	rm -rf $(PLACED_EQUIV_DIR)
+	mkdir -p $(PLACED_EQUIV_DIR)/in
+	python3 scripts/strip_port.py $(DESIGN) scan_out $(1) $(PLACED_EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(PLACED_EQUIV_DIR)/in/stages
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(equiv_libs)) --remove-port scan_out \
+	  -o $(PLACED_EQUIV_DIR)/in/ref.v --findings $(PLACED_EQUIV_DIR)/in/findings.txt $(RTL_FILES)
+	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: $(DESIGN)" "verilog_design2_top: $(DESIGN)" \
+	  "liberty_files: [$(subst $() ,$(comma) ,$(equiv_libs))]" \
+	  "mode: replace" "golden_x: dont_care" "coarse_cells: true" "clock: [lclk, fclk, rclk]" "control_rule: off" \
+	  "constants: {scan_en: 0}" "hints: ['in/stages']" "budget_wall_s: 900" "threads: $(NUM_THREADS)" \
+	  "report_json: report.json" "log_file: equiv.log" > $(PLACED_EQUIV_DIR)/job.yaml
+	cd $(PLACED_EQUIV_DIR) && eqcheck --config job.yaml
+endef
