@@ -171,3 +171,33 @@ test-final-checks: $(LAYOUT_DIR)/final.odb
 	$(call expect_failure,clock_report,$(LAYOUT_DIR)/place_detail.def)
 	$(call expect_failure,gating_share,$(TESTS_DIR)/gate_removed.def)
 	$(call expect_failure,vt_share,$(TESTS_DIR)/all_slvt.def)
+
+# ---------------------------------------------------------------------------
+# Continuous integration, sign-off and models
+# ---------------------------------------------------------------------------
+
+.PHONY: ci ci-signoff ci-early equiv-placed signoff signoff-scripts
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_ONLY ?= lock,design,bench
+
+# Sign-off's function checks on the sources
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_ONLY) --out $(BUILD_DIR)/signoff_ci
+
+# Equivalence of the placed netlist with the RTL
+equiv-placed: $(LAYOUT_DIR)/place_global.odb
+	$(call equiv_placed_step,$(LAYOUT_DIR)/place_global.v)
+
+# Constraints and taps of the placed layout, before routing
+ci-early: $(LAYOUT_DIR)/place_global.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place_global.def --out $(BUILD_DIR)/signoff_early
+
+# The test command
+ci: ci-signoff ci-flow equiv-placed ci-early test-check-floorplan
+	@echo "ci: every step passed"
+
+# A whole rebuild to GDS, then the sign-off command and the project's own checks
+signoff: gds check-final test-final-checks
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/$(DESIGN)
+
+include model/model.mk

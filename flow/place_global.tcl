@@ -24,3 +24,6 @@ report_checks -path_delay max -group_path_count 5 -scenes slow > $out/place_glob
 report_design_area
 
 save_checkpoint place_global
+
+# Write the netlist that continuous integration proves against the RTL
+write_verilog $out/place_global.v
