@@ -230,6 +230,12 @@ restarts the count). It stays initialized until ``pcs_link_up`` falls or the
 lclk domain is reset. Once initialized, the block sends a status symbol whenever
 256 cycles have passed without a control symbol sent.
 
+Until the link is initialized, an error symbol or a control symbol with a bad
+CRC-5 only restarts the count of error-free status symbols. The block sends no
+packet-not-accepted for it and discards any received packet without a
+response, as the RapidIO serial testbench with parallel symbols expects in its
+test case TC2.
+
 Each time the link is initialized, the output side learns the partner's
 expected ackID by a link-request (input-status) before it sends any packet.
 The link-response's ackID becomes the next outbound ackID. Every packet still
@@ -253,7 +259,11 @@ expected ackID:
 - no error symbol or bad control symbol arrived during the packet;
 - its length is legal;
 - the inbound queue for its priority had room for a maximum packet (272
-  bytes) when the packet started.
+  bytes) and held at most 12 packets when the packet started.
+
+Each queue keeps at most 16 packets, accepted or in reception, so a stream of
+short packets can be retried while most of the queue's 4 KB is free. The four
+packets above 12 cover those still being received when room is judged.
 
 The outcomes of the other cases are:
 
@@ -283,6 +293,9 @@ The outcomes of the other cases are:
      - error-stopped
    * - control symbol with a bad CRC-5
      - packet-not-accepted (bad control CRC)
+     - error-stopped
+   * - restart-from-retry while the input is normal
+     - packet-not-accepted (unexpected control symbol)
      - error-stopped
    * - destination ID differs from ``DEVICE_ID`` while ``DEST_CHECK`` is set
      - packet-accepted, packet dropped and counted in ``DEST_DROPS``
@@ -500,7 +513,13 @@ Resets
 
 Each reset is asserted asynchronously and released synchronously inside the
 block. At power-up all three are asserted together. No port accepts a transfer
-while the logic behind it is in reset.
+while the logic behind it is in reset. A reset input must stay low for at
+least one cycle of its clock. The logic of a domain leaves reset on the fourth
+rising edge of its clock after the reset input rises (two stages of the reset
+synchronizer and two plain stages), so the ring and the PCS side take the
+transfer presented at the fifth rising edge. The fabric ports come out of
+reset when the flush below has ended, which ``s_axis_tready`` and
+``m_axis_tvalid`` show.
 
 ``lrst_n`` alone:
 

@@ -1,0 +1,34 @@
+Runs
+====
+
+Each row is a run that decided something. Figures are at the slow corner for
+setup and the fast corner for hold, with 5% OCV and the specification's
+uncertainties. The record of each run is the file named in its first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - Router markers
+     - Cell area um2
+   * - ``r001_trial_netlist``
+     - detailed placement, ideal clocks
+     - +45.5 ps
+     - 0
+     - -13.5 ps (not repaired)
+     - 
+     - 
+     - 7,501
+   * - ``r002_first_routed_layout``
+     - routed GDS, timing sign-off
+     - +21.8 ps
+     - 0
+     - +10.1 ps
+     - 0
+     - 307
+     - 8,445
