@@ -29,6 +29,18 @@ inputs changes, so touching a file does not rebuild anything.
      - global placement, scan stitch, timing-driven placement, repair,
        detailed placement
      - ``place_global``, ``place_detail``
+   * - ``cts``
+     - clock trees, repair of setup and hold after the tree
+     - ``cts``
+   * - ``route``
+     - global routing, judged before detailed routing
+     - ``route_global``, ``route_detail``
+   * - ``finish``
+     - extracted repair, fill, final netlist
+     - ``final``
+   * - ``gds``, ``image``, ``views``
+     - GDS stream, layout picture, hand-off views
+     -
    * - ``ci-flow``
      - the flow through global placement and its checks
      -
@@ -186,6 +198,48 @@ and stitched from ``scan_in[i]`` to ``scan_out[i]``, each chain starting at
 its end nearer the left edge. A chain whose last flop is a synchronizer's
 first stage has that flop moved to its start. The design is then placed again,
 driven by timing.
+
+Clock trees
+-----------
+
+lclk enters at the notch corner. The five regional gates are resized to
+ICGx5 and placed in a column within 10 um of the lclk pin, beside a root
+buffer for the ungated branch. Each gate drives its own trunk to a tap buffer
+at the centre of its flops, on M6 and M7 under a non-default rule of 0.16 um
+width and double spacing. Below each tap the tree builder makes a leaf tree
+of BUFx12 cells (``-clk_nets`` names the tap nets, wire values of M5,
+``-max_skew`` 20 ps). fclk and rclk get their own trees.
+
+The memories' clock pins are taken off before the tree is built and hung
+afterwards from taps of their own, about 60 ps ahead of their registers. This
+halves the hold buffers at the memory inputs, which need 50 ps of hold, while
+the memory setup keeps more than 380 ps. The branches are then balanced with
+delay cells placed ahead of each gate, which also gives each gate enable its
+latency back. The constraints are read again once the tree is built, so the
+port budgets follow the mean clock arrival, and setup and hold are repaired
+at both corners with a hold margin of 10 ps. ``scan_en`` is left free in the
+repair, so shift paths get their hold repair too.
+
+Routing and finishing
+---------------------
+
+Signals and clocks route on M1 to M7. Global routing runs, the timing is read
+on its estimates and repaired, and global routing runs again. The stage stops
+unless overflow is zero and setup WNS is above -40 ps, so detailed routing
+starts only on a layout that can close. Detailed routing runs on eight
+threads. The finishing stage extracts the routed wires, writes and reads them
+back as SPEF (the timer sees the extraction only that way), balances the
+branches again, repairs setup and hold as an incremental change with the
+touched nets routed again, fills the rows, joins the supplies, and writes
+``final.odb``, ``final.def`` and ``final.v``. The GDS is streamed from the DEF
+with KLayout, with the platform's layer map and the memories as empty cells.
+
+The project's scripts measure what sign-off does not: insertion and skew per
+region against 350 ps and 80 ps (``scripts/clock_report.tcl``, which writes
+the trunk plan's table), the gated share and every gate enable's setup
+against its own clock (``scripts/gating_share.tcl``), and the Vt mix and
+utilization (``scripts/vt_share.tcl``). ``make check-final`` runs them on the
+final DEF, and ``make test-final-checks`` shows each failing on a bad input.
 
 Checks
 ------
