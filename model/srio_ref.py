@@ -199,7 +199,7 @@ class Receiver:
         return self._not_accepted(CAUSE_INVALID_CHARACTER)
 
     def restart_from_retry(self):
-        # unexpected in normal; the cause is not named by the specification
+        # refused as an unexpected control symbol while the input is normal
         if self.state == NORMAL:
             return self._not_accepted(CAUSE_UNEXPECTED_CONTROL)
         if self.state == RETRY_STOPPED:
