@@ -241,6 +241,11 @@ expected ackID by a link-request (input-status) before it sends any packet.
 The link-response's ackID becomes the next outbound ackID. Every packet still
 in the replay buffer is then numbered from that ackID and sent again.
 
+A link-request is answered as soon as the inbound expected ackID is known,
+even before the link is initialized, so that a partner that initializes first
+can learn it. When ``pcs_link_up`` falls, ``pcs_tx_kind`` shows idle from the
+fourth cycle on.
+
 The input side accepts no packet and answers no link-request until its
 expected ackID is known, which is set by the ``SET_INBOUND_ACKID`` command
 after each lclk reset. Until then, received packets are discarded without an
@@ -476,10 +481,12 @@ Configuration (``CONTROL``, ``DEVICE_ID``, ``TIMEOUT``, ``CLOCK_COMP``) is
 copied as one set into lclk after each write and after each reset of either
 domain. The copy takes at most 12 rclk cycles and 6 lclk cycles. Until it
 lands, lclk logic uses the previous set, never a mix, and after an lclk reset
-it uses the reset values. The clamps of ``TIMEOUT`` and ``CLOCK_COMP`` are
+it uses the reset values. A command takes effect in lclk within the same bound
+after its access leaves the node. The clamps of ``TIMEOUT`` and ``CLOCK_COMP`` are
 applied to the copy, and a read returns the value written. ``STATUS`` and the
-counters are copied from lclk continuously, so a read returns a value at most
-16 rclk cycles old and never waits on another clock.
+counters are copied from lclk continuously, also while the lclk domain is in
+reset, so a read returns a value at most 16 rclk cycles old and never waits on
+another clock.
 
 Where requests meet on one resource, the outcomes are:
 
