@@ -21,6 +21,8 @@ module srio_status_mirror #(
   logic             live_seen;
   logic             handshake_rst;
   logic             received_q;
+  logic             snapshot_arrived;
+  logic             settled_q;
   logic [WIDTH-1:0] ring_value_q;
 
   // snapshots, lclk
@@ -40,14 +42,15 @@ module srio_status_mirror #(
     send_q <= ~received_seen;
   end
 
-  // take a new snapshot each time the last one has landed
+  // Take a new snapshot each time the last one has landed, also during the
+  // lclk reset, so the ring shows the reset values then.
   always_ff @(posedge link_clk) begin
     if (send_step) begin
       snapshot_q <= link_value;
     end
   end
 
-  // mark snapshots taken since the lclk reset
+  // mark a step since the lclk reset
   always_ff @(posedge link_clk) begin
     if (link_rst) begin
       live_q <= 1'b0;
@@ -72,10 +75,12 @@ module srio_status_mirror #(
     .q   (live_seen)
   );
 
-  // Restart the handshake only while rclk is in reset and lclk has sent
-  // nothing since its own reset, as at power-up. An rclk reset alone keeps
+  // Restart the handshake only while rclk is in reset and lclk has taken no
+  // step since its own reset, as at power-up. An rclk reset alone keeps
   // the copy running, so a read right after it is current.
   assign handshake_rst = ring_rst & ~live_seen;
+
+  assign snapshot_arrived = (send_seen != received_q);
 
   always_ff @(posedge ring_clk) begin
     if (handshake_rst) begin
@@ -85,10 +90,20 @@ module srio_status_mirror #(
     end
   end
 
+  // Skip the first snapshot after a restart. At power-up lclk may have
+  // raised the toggle without taking it, so it can hold any value.
+  always_ff @(posedge ring_clk) begin
+    if (handshake_rst) begin
+      settled_q <= 1'b0;
+    end else if (snapshot_arrived) begin
+      settled_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge ring_clk) begin
     if (handshake_rst) begin
       ring_value_q <= '0;
-    end else if (live_seen && (send_seen != received_q)) begin
+    end else if (settled_q && snapshot_arrived) begin
       ring_value_q <= snapshot_q;
     end
   end
