@@ -61,3 +61,12 @@ define equiv_placed_step
 	  "report_json: report.json" "log_file: equiv.log" > $(PLACED_EQUIV_DIR)/job.yaml
 	cd $(PLACED_EQUIV_DIR) && eqcheck --config job.yaml
 endef
+
+# Scan shift simulation of a netlist in four states without timing: the folder $(1) with the chain table
+# and cell models, the netlist $(2), the log $(3)
+scan_sim_step = poppy sim --top scan_shift_tb -I$(1) tests/scan/scan_shift_tb.sv $(1)/cells.v $(SIM_MODELS) $(2) \
+  -nospecify --seed 1 --threads $(NUM_THREADS) 2>&1 | tee $(3)
+
+# Four-state simulation from reset of the sources $(1), the log $(2)
+xcheck_step = poppy sim --top xcheck_tb $(1) tests/xcheck/xcheck_tb.sv -nospecify --seed 1 --threads $(NUM_THREADS) \
+  2>&1 | tee $(2)
