@@ -193,11 +193,83 @@ ci-early: $(LAYOUT_DIR)/place_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place_global.def --out $(BUILD_DIR)/signoff_early
 
 # The test command
-ci: ci-signoff ci-flow equiv-placed ci-early test-check-floorplan
+ci: ci-signoff ci-flow equiv-placed ci-early test-check-floorplan scan-sim test-scan-sim xcheck test-xcheck
 	@echo "ci: every step passed"
 
 # A whole rebuild to GDS, then the sign-off command and the project's own checks
 signoff: gds check-final test-final-checks
+	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v
+	$(MAKE) xcheck
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/$(DESIGN)
 
 include model/model.mk
+
+# ---------------------------------------------------------------------------
+# Scan shift simulation and unknown outputs after reset
+# ---------------------------------------------------------------------------
+
+.PHONY: scan-sim test-scan-sim xcheck test-xcheck
+SCAN_NETLIST ?= $(LAYOUT_DIR)/place_global.v
+SCAN_SIM_DIR = $(BUILD_DIR)/scan_sim
+XCHECK_NETLIST ?=
+XCHECK_DIR = $(BUILD_DIR)/xcheck
+KIT_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_MODELS = $(sort $(wildcard sim/*.sv))
+scan_chains = python3 tests/scan/scan_chains.py $(1) --kit-models $(KIT_CELL_MODELS) --project-models $(SIM_MODELS)
+
+# The netlists are written with their checkpoints
+$(LAYOUT_DIR)/place_global.v: $(LAYOUT_DIR)/place_global.odb ;
+$(LAYOUT_DIR)/final.v: $(LAYOUT_DIR)/final.odb ;
+
+# Trace the chains of the netlist, then shift a pattern through each of them
+scan-sim: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_SIM_DIR)
+	$(call scan_chains,$(SCAN_NETLIST)) --include $(SCAN_SIM_DIR)/scan_chains.svh --models $(SCAN_SIM_DIR)/cells.v
+	$(call scan_sim_step,$(SCAN_SIM_DIR),$(SCAN_NETLIST),$(SCAN_SIM_DIR)/scan_sim.log)
+
+# The simulation must fail on broken copies of the netlist, given the chains of the good one: two scan
+# inputs of an lclk chain swapped, and the scan input of a flop on an fclk chain left unconnected
+define expect_scan_failure
+	@if $(call scan_sim_step,$(SCAN_SIM_DIR)/broken,$(SCAN_SIM_DIR)/broken/$(1).v,$(SCAN_SIM_DIR)/broken/$(1).log) \
+	  > /dev/null; then echo "test-scan-sim: the simulation passed $(1).v"; exit 1; fi
+	@grep -q '^FAIL scan shift' $(SCAN_SIM_DIR)/broken/$(1).log || \
+	  { echo "test-scan-sim: $(1).v stopped without a verdict"; exit 1; }
+	@echo "test-scan-sim: the simulation fails on $(1).v, as it must"
+endef
+
+test-scan-sim: $(SCAN_NETLIST)
+	@rm -rf $(SCAN_SIM_DIR)/broken && mkdir -p $(SCAN_SIM_DIR)/broken
+	$(call scan_chains,$(SCAN_NETLIST)) --include $(SCAN_SIM_DIR)/broken/scan_chains.svh \
+	  --models $(SCAN_SIM_DIR)/broken/cells.v --swap 2 100 200 $(SCAN_SIM_DIR)/broken/swapped.v \
+	  --cut 9 300 $(SCAN_SIM_DIR)/broken/cut.v
+	@if $(call scan_chains,$(SCAN_SIM_DIR)/broken/swapped.v) > $(SCAN_SIM_DIR)/broken/trace.log; then \
+	  echo "test-scan-sim: the trace passed swapped.v"; exit 1; fi
+	@grep -q '^FAIL scan trace' $(SCAN_SIM_DIR)/broken/trace.log || \
+	  { echo "test-scan-sim: the trace of swapped.v stopped without a verdict"; exit 1; }
+	@echo "test-scan-sim: the trace fails on swapped.v, as it must"
+	$(call expect_scan_failure,swapped)
+	$(call expect_scan_failure,cut)
+
+# Check the control outputs for unknowns after reset, on the RTL or on the netlist XCHECK_NETLIST
+XCHECK_SOURCES = $(if $(XCHECK_NETLIST),rtl/srio_pkg.sv $(SIM_MODELS) $(XCHECK_DIR)/cells.v $(XCHECK_NETLIST), \
+  $(RTL_FILES) $(SIM_MODELS))
+
+xcheck: $(XCHECK_NETLIST)
+	@mkdir -p $(XCHECK_DIR)
+	$(if $(XCHECK_NETLIST),$(call scan_chains,$(XCHECK_NETLIST)) --models $(XCHECK_DIR)/cells.v)
+	$(call xcheck_step,$(XCHECK_SOURCES),$(XCHECK_DIR)/xcheck.log)
+
+# The check must fail on a copy of the RTL whose inbound FIFO keeps the head's sideband through reset
+NO_RESET_SOURCES = $(addprefix $(XCHECK_DIR)/no_reset/,$(notdir $(RTL_FILES))) $(SIM_MODELS)
+
+test-xcheck:
+	@rm -rf $(XCHECK_DIR)/no_reset && mkdir -p $(XCHECK_DIR)/no_reset
+	cp $(RTL_FILES) $(XCHECK_DIR)/no_reset/
+	sed -i "/^ *head_side_q <= '0;/d" $(XCHECK_DIR)/no_reset/srio_afifo.sv
+	@if cmp -s rtl/srio_afifo.sv $(XCHECK_DIR)/no_reset/srio_afifo.sv; then \
+	  echo "test-xcheck: the reset to remove was not found"; exit 1; fi
+	@if $(call xcheck_step,$(NO_RESET_SOURCES),$(XCHECK_DIR)/no_reset.log) > /dev/null; then \
+	  echo "test-xcheck: the check passed the RTL without the reset"; exit 1; fi
+	@grep -q '^FAIL unknown outputs' $(XCHECK_DIR)/no_reset.log || \
+	  { echo "test-xcheck: the run stopped without a verdict"; exit 1; }
+	@echo "test-xcheck: the check fails on the RTL without the reset, as it must"

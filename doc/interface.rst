@@ -565,4 +565,5 @@ Scan
 
 ``scan_en`` high holds every regional clock gate open and every memory
 disabled. Chains are kept within one clock domain: chains 0 to 7 on lclk, 8 and
-9 on fclk, 10 and 11 on rclk. In functional mode ``scan_en`` must be low.
+9 on fclk, 10 and 11 on rclk. In functional mode ``scan_en`` must be low, and
+``scan_out`` is not specified (it follows the last flop of each chain).
