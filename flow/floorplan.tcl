@@ -64,9 +64,16 @@ puts [format "floorplan: W %.3f um, H %.3f um, notch %.3f x %.3f um, L area %.1f
   $width $height $notch_width $notch_height [expr {$width * $height - $notch_width * $notch_height}]]
 
 # Make the L-shaped die and core with their rows and tracks. The core starts one row above the
-# notch, because the grid leaves out a rail that lies on an inner edge of the outline.
+# notch, because the grid leaves out a rail that lies on an inner edge of the outline. Beside the
+# notch's right edge it starts past the PCS pins there, which lie on M2 and would short to the M2
+# inside the flops. The rails then also end clear of the notch's corners, whose keep-out the router
+# would otherwise count against them.
 set core_notch [expr {$notch_height + $row_height}]
-set core [list $notch_width 0 $width 0 $width $height 0 $height 0 $core_notch $notch_width $core_notch]
+set notch_pin_inset 0.036
+set site_width 0.054
+set pin_clearance 0.018
+set core_notch_right [expr {$notch_width + ceil(($notch_pin_inset + $pin_length + $pin_clearance) / $site_width) * $site_width}]
+set core [list $core_notch_right 0 $width 0 $width $height 0 $height 0 $core_notch $core_notch_right $core_notch]
 initialize_floorplan -die_area $outline -core_area $core -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
@@ -133,33 +140,68 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Spread pins evenly along one edge, each on a track of its layer
-proc place_edge {ports edge position from to} {
-  global pin_layer_horizontal pin_layer_vertical pin_length
+# Keep M3 and M5 pins clear of the grid's M5 strap pairs (flow/pdn.tcl) and of the via stacks from
+# the rails up to them. The pairs repeat every 5.4 um and span 0.24 um to 0.552 um of each period,
+# and pins keep the 0.072 um that wide metal needs from them. Keep M2 pins off the rails.
+set strap_pitch 5.4
+set strap_columns {0.24 0.552}
+set wide_spacing 0.072
+
+# Free tracks of a layer along an edge, in um
+proc edge_tracks {layer edge from to} {
+  global dbu strap_pitch strap_columns wide_spacing row_height
+  set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+  set grid [[ord::get_db_block] findTrackGrid $tech_layer]
+  set positions [expr {$edge in {top bottom} ? [$grid getGridX] : [$grid getGridY]}]
+  set half_width [expr {[$tech_layer getWidth] / 2}]
+  set reach [expr {$half_width + round($wide_spacing * $dbu)}]
+  set pitch [expr {round($strap_pitch * $dbu)}]
+  lassign [lmap edge_of $strap_columns { expr {round($edge_of * $dbu)} }] column_low column_high
+  set row_pitch [expr {round($row_height * $dbu)}]
+  set rail_reach [expr {2 * $half_width}]
+  set tracks {}
+  foreach position $positions {
+    if {$position < $from * $dbu || $position > $to * $dbu} continue
+    if {$layer in {M3 M5}} {
+      set phase [expr {$position % $pitch}]
+      if {$phase + $reach > $column_low && $phase - $reach < $column_high} continue
+    }
+    if {$layer eq "M2"} {
+      set phase [expr {$position % $row_pitch}]
+      if {$phase < $rail_reach || $phase > $row_pitch - $rail_reach} continue
+    }
+    lappend tracks [expr {double($position) / $dbu}]
+  }
+  return $tracks
+}
+
+# Spread pins evenly over the free tracks along one edge, each set in from the edge by inset
+proc place_edge {ports edge position from to {layer ""} {inset 0.0}} {
+  global pin_layer_horizontal pin_layer_vertical pin_length dbu
   set count [llength $ports]
   if {$count == 0} return
-  if {$edge in {top bottom}} {
-    set layer $pin_layer_vertical
-    set size [list 0.024 $pin_length]
-    set offset [expr {$edge eq "top" ? -$pin_length / 2 : $pin_length / 2}]
-  } else {
-    set layer $pin_layer_horizontal
-    set size [list $pin_length 0.024]
-    set offset [expr {$edge eq "right" ? -$pin_length / 2 : $pin_length / 2}]
+  if {$layer eq ""} {
+    set layer [expr {$edge in {top bottom} ? $pin_layer_vertical : $pin_layer_horizontal}]
   }
-  set step [expr {($to - $from) / $count}]
-  if {$step < 0.096} {
-    error "floorplan: $count pins do not fit on the $edge edge from $from to $to"
+  set pin_width [expr {double([[[[ord::get_db] getTech] findLayer $layer] getWidth]) / $dbu}]
+  if {$edge in {top bottom}} {
+    set size [list $pin_width $pin_length]
+  } else {
+    set size [list $pin_length $pin_width]
+  }
+  set depth [expr {$inset + $pin_length / 2}]
+  set across [expr {$edge in {top right} ? $position - $depth : $position + $depth}]
+  set tracks [edge_tracks $layer $edge $from $to]
+  if {[llength $tracks] < 2 * $count} {
+    error "floorplan: $count pins do not fit on [llength $tracks] free $layer tracks of the $edge edge from $from to $to"
   }
   set index 0
   foreach port $ports {
-    # M4 and M5 tracks both run every 0.048 um from 0.012 um
-    set along [expr {$from + ($index + 0.5) * $step}]
-    set along [expr {0.012 + round(($along - 0.012) / 0.048) * 0.048}]
+    set along [lindex $tracks [expr {int(($index + 0.5) * [llength $tracks] / $count)}]]
     if {$edge in {top bottom}} {
-      set location [list $along [expr {$position + $offset}]]
+      set location [list $along $across]
     } else {
-      set location [list [expr {$position + $offset}] $along]
+      set location [list $across $along]
     }
     place_pin -pin_name $port -layer $layer -location $location -pin_size $size
     incr index
@@ -184,7 +226,7 @@ proc lanes {rx tx low high} {
   return $names
 }
 
-# Place the PCS pins in byte order around the notch: slot 0 on its top edge
+# Order the PCS pins by byte around the notch: slot 0 on its top edge
 # towards the corner, then slot 1 down its right edge, kinds beside the corner
 set corner_margin 1.0
 set slot0 {}
@@ -196,8 +238,12 @@ set slot1 [list pcs_link_up {*}[lanes pcs_rx_kind pcs_tx_kind 2 3]]
 for {set byte 4} {$byte < 8} {incr byte} {
   lappend slot1 {*}[lanes pcs_rx_data pcs_tx_data [expr {8 * $byte}] [expr {8 * $byte + 7}]]
 }
-place_edge $slot0 bottom $notch_height $corner_margin [expr {$notch_width - $corner_margin}]
-place_edge [lreverse $slot1] left $notch_width $corner_margin [expr {$notch_height - $corner_margin}]
+
+# Place the PCS pins just inside the notch's edges. The router counts the notch as a wide obstruction,
+# which a pin may not touch and which M4 and M5 must clear by 0.072 um. The notch's pins therefore lie
+# on M3 and M2, which have no wide-metal spacing, set in only past their end-of-line spacing.
+place_edge $slot0 bottom $notch_height $corner_margin [expr {$notch_width - $corner_margin}] M3 $notch_pin_inset
+place_edge [lreverse $slot1] left $notch_width $corner_margin [expr {$notch_height - $corner_margin}] M2 $notch_pin_inset
 
 # Place the fabric streams on the top edge, fclk at its centre
 set stream_in [list s_axis_tvalid s_axis_tready s_axis_tlast {*}[bits s_axis_tuser 0 1] \

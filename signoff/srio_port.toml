@@ -62,3 +62,50 @@ output_pct = [0, 20]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["lrst_n", "frst_n", "rrst_n"]
+reason = "each reset pin is asserted asynchronously and released through its own domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_link_reset_sync.stage2_q", "u_fabric_reset_sync.stage2_q"]
+reason = "the lclk and fabric resets are each carried into the other clock by a two-flop synchronizer, so both sides of a crossing FIFO see either reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ofifo.read_gray_q", "u_ofifo.packet_gray_q", "u_ififo.read_gray_q", "u_ififo.packet_gray_q"]
+gated_by = ["u_ofifo.u_write_flush.request_q", "u_ofifo.u_write_flush.release_q", "u_ofifo.u_write_flush.acknowledge_q", "u_ofifo.u_read_flush.request_q", "u_ofifo.u_read_flush.release_q", "u_ofifo.u_read_flush.acknowledge_q", "u_ififo.u_write_flush.request_q", "u_ififo.u_write_flush.release_q", "u_ififo.u_write_flush.acknowledge_q", "u_ififo.u_read_flush.request_q", "u_ififo.u_read_flush.release_q", "u_ififo.u_read_flush.acknowledge_q"]
+reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer that the receiving side's flush handshake holds at zero"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_commit.commit_gray_q"]
+reason = "Gray-coded commit count of the inbound queue, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ofifo.u_read_flush.request_q", "u_ofifo.u_read_flush.acknowledge_q", "u_ofifo.u_write_flush.request_q", "u_ofifo.u_write_flush.acknowledge_q", "u_ififo.u_read_flush.request_q", "u_ififo.u_read_flush.acknowledge_q", "u_ififo.u_write_flush.request_q", "u_ififo.u_write_flush.acknowledge_q"]
+reason = "request and acknowledge levels of the crossing FIFOs' flush handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.config_send_q", "u_cfg.config_received_q", "u_cfg.config_valid_q", "u_cfg.command_request_q", "u_cfg.command_taken_q", "u_mirror.send_q", "u_mirror.received_q", "u_mirror.live_q"]
+reason = "toggles and levels of the configuration copy, the command handshake and the status mirror"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ofifo.side_q", "u_ififo.side_q"]
+reason = "sideband column of the crossing FIFOs (last, byte count, priority), written before the packet pointer moves and read only below the synchronized pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.config_transfer_q", "u_cfg.command_transfer_q", "u_cfg.command_ackid_transfer_q"]
+reason = "configuration and command words held in rclk until the receiving side has seen their synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mirror.snapshot_q"]
+reason = "status snapshot held in lclk until rclk has seen the synchronized send toggle"
