@@ -32,3 +32,11 @@ uncertainties. The record of each run is the file named in its first column.
      - 0
      - 307
      - 8,445
+   * - ``r003_first_signoff``
+     - routed GDS, whole sign-off
+     - +17.5 ps
+     - 0
+     - +10.9 ps
+     - 0
+     - 2
+     - 8,422
