@@ -111,9 +111,10 @@ larger than its estimate of W 235 um by H 157 um.
      - 52.1%
 
 The die is the L itself, as a six-corner polygon. The core has the same
-outline, except that it starts one row above the notch's top edge: the power
-grid leaves out a rail that lies on an inner edge of the outline, and the row
-beside it would then have no ground. The notch carries no rows, a placement
+outline, except that it starts one row above the notch's top edge and five
+sites (0.27 um) right of its right edge: the power grid leaves out a rail that
+lies on an inner edge of the outline, the row beside it would then have no
+ground, and the M2 rails would end too close to the notch. The notch carries no rows, a placement
 blockage and a routing obstruction on every layer. The obstruction stops
 0.5 um short of the notch's edges, so that it keeps its spacing to the PCS
 pins.
@@ -174,14 +175,19 @@ Pins
    * - resets, ``scan_en``, ``scan_in``, ``scan_out``
      - left edge of the transmit arm, each chain's input beside its output
 
-Pins on vertical edges are on M4 and those on horizontal edges on M5, each on
-a track and 0.2 um long.
+Pins on the outer edges are on M4 (vertical edges) and M5 (horizontal edges),
+each on a free track and 0.2 um long. A track under an M5 strap column, or
+under a rail, is skipped. The PCS pins on the notch's edges are on M3 (top
+edge) and M2 (right edge), set 0.036 um inside the die, because the router
+counts the notch as wide metal and M4 or M5 pins there would need 0.072 um of
+clearance.
 
 Power grid
 ~~~~~~~~~~
 
 M1 and M2 carry the rails, M5 and M6 the straps of the stock grid, M7 straps
-every 10.8 um, and M8 and M9 a mesh of 1.6 um straps every 21.6 um. The M9
+every 10.8 um, and M8 and M9 a mesh of 1.6 um straps every 21.6 um, with the
+VDD and VSS straps of a pair 1.0 um apart as the spacing table requires. The M9
 straps are the block's supply pins. The vias from M6 up are spaced at
 0.078 um (M6 to M8) and 0.114 um (M8 to M9), as the design rules require. The
 memories' M4 straps join the M5 straps that cross them.

@@ -38,5 +38,5 @@ uncertainties. The record of each run is the file named in its first column.
      - 0
      - +10.9 ps
      - 0
-     - 2
+     - 0
      - 8,422

@@ -10,8 +10,11 @@ Before the run, the router's checker left 307 markers on the layout of r002.
 The M8 and M9 straps stood 0.32 um apart where the spacing table needs
 1.0 um, some top-edge pins sat in M5 strap columns, two M2 rails ended too
 close at the notch, and 276 markers lay between the PCS pins and the notch,
-which the router counts as an obstruction. After the floorplan and grid fixes
-the final layout has two router markers, and sign-off's own routing check
+which the router counts as an obstruction (sign-off's routing check does not
+count these, as a run on that layout showed). The straps are now 1.0 um apart,
+pins use only free tracks, the core beside the notch's right edge starts
+0.27 um in, and the notch-edge pins are on M3 and M2, 0.036 um inside the
+die. The final layout has no router marker, and sign-off's routing check
 passes.
 
 .. code-block:: text
@@ -46,5 +49,11 @@ The misses and their causes:
   simulating the routed netlist with its clock tree and balancing delay cells.
   The cause was not diagnosed.
 - IR drop is 0.3 points over the limit at the outbound FIFO's register file on
-  the top edge. The grid is fed over twelve M9 straps. A denser M8 and M9 mesh
-  over the top-edge macros is the next step and has not been tried.
+  the top edge. The drop lies in the register files' own supply: their M4
+  straps join the grid only where the core's M5 straps cross them, and over
+  each upper bank only one VDD and one VSS strap crosses. The drops follow the
+  number of crossing straps (3.32% and 3.16% at the upper banks, 2.71% and
+  2.43% at the lower ones, at most 0.95% at the larger memories). A macro grid
+  of dense M5 straps over the register files is the next step and has not
+  been tried. Each register file draws about 4.8 mW by its Liberty data plus
+  the specified 1.0 mW, which sign-off adds on top.
