@@ -1,4 +1,4 @@
-# Clock tree helpers
+# Clock tree procedures
 
 proc um {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
