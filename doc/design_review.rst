@@ -6,7 +6,9 @@ working from the requirements and the plan alone. Each row is a fault they
 showed with a concrete case, the fix now in the plan or the reason for none,
 and the test or run that covers it. Test names are the testbench runs
 (``+test=NAME``). The second table holds the cases of a later review of the
-plan, with their state in the design as it stands.
+plan, with their state in the design as it stands. The third holds the review
+of the architecture change that added ``s_axis_credit``, made from the
+requirements and the plan alone.
 
 First review
 ------------
@@ -139,15 +141,11 @@ Second review
      - serious
      - ackIDs are assigned at transmission, and after a retry or a
        link-response the unacknowledged packets are numbered again and sent
-       highest priority first. A packet enters the replay buffer only if room
-       for one maximum packet and one descriptor remains for each higher
-       priority. Still open: the fabric delivers every priority on one
-       ordered ``s_axis`` stream, so a priority-0 packet that waits for
-       admission at its head holds the priority-1 response behind it. Closing
-       this needs flow control per priority at the fabric port, which the
-       port list does not have.
-     - link protocol model; ``retry`` (priority case, passes);
-       ``admission`` (fails, listed in ``signoff/pending``)
+       highest priority first. Room in the replay buffer is reserved for
+       each priority by credits at the fabric port, which changed the
+       architecture (third review below), so a priority-0 packet no longer
+       waits at the head of ``s_axis``.
+     - link protocol model; ``retry`` (priority case); ``admission``
    * - R2-2
      - A reset synchronizer's asynchronously asserting output drops
        ``s_axis_tready`` inside the fabric's setup window, or reaches lclk
@@ -186,3 +184,112 @@ Second review
      - frst_n resets the fabric endpoints and both streams' packet state
        together. The drop through ``tlast`` applies to an lclk reset alone.
      - ``freset``
+
+Third review: fabric credits
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R3-1
+     - The lclk side cannot tell which packet holds a credit. A first beat
+       held over an lrst_n flush is taken afterwards without a credit, takes a
+       credit granted for a later packet, and from then on the fabric sees one
+       credit more than is reserved; in the LP-3 state that packet waits at
+       the FIFO head and the link hangs.
+     - serious
+     - The first beat carries a credited bit in the FIFO sideband. The
+       assembler drops a packet without it (counted in ``TX_DROPS``) and
+       returns credits only for marked packets, so nothing ever waits at the
+       FIFO head.
+     - ``lreset`` (first beats held over the flush); ``errors`` and
+       ``retry`` (packets started without a credit)
+   * - R3-2
+     - The replay buffer frees room and descriptors in storage order. While
+       a retried priority-0 packet is the oldest, acknowledged responses
+       behind it free nothing, so a partner that needs three responses before
+       it accepts priority 0 again hangs the link.
+     - moderate
+     - None in this design: it would need an allocator that frees each packet
+       on its own. The bound (the credits held plus the unreserved room) is
+       stated in the interface, and the link protocol cases need one
+       response.
+     - ``admission`` (one response frees the partner)
+   * - R3-3
+     - A fabric with registered outputs decides its next start from the
+       credit of the cycle before and spends one credit twice on back-to-back
+       single-beat packets.
+     - moderate
+     - The fabric acts on the credit of the cycle before. With one credit
+       left the bit is shown only every other cycle, so a credit shown is
+       never taken twice.
+     - every run (the source starts on the credit of the cycle before, and
+       the bench fails a start without one)
+   * - R3-4
+     - The section on sending packets still gave the old admission rule,
+       which contradicts the credit rule.
+     - moderate
+     - The section now refers to the credits, and packets without a credit
+       are dropped rather than admitted by another rule.
+     - document
+   * - R3-5
+     - Clearing the Gray count of grants during a flush changes several bits
+       at once, and the fclk side could leave the flush with a false count.
+     - moderate
+     - The fclk synchronizers are held at zero until the fclk side leaves the
+       flush, which it does only after the lclk side has acknowledged it, and
+       the lclk count is cleared before that (the plan gives the order).
+     - ``lreset``, ``freset``
+   * - R3-6
+     - ``tuser`` and the header's priority can disagree, so a request is
+       ordered and reserved as a response.
+     - moderate
+     - The fabric must set ``tuser`` to the header's priority. The block
+       orders by ``tuser`` and sends the header unchanged.
+     - document (fabric rule)
+   * - R3-7
+     - The reservation of 34 words assumes that the replay buffer holds the
+       fabric bytes without CRC or pad.
+     - moderate
+     - Stated in the interface: fabric bytes, eight to a word; CRC and pad
+       are added as the packet is sent.
+     - ``retry`` (exact counts with the acknowledgements held)
+   * - R3-8
+     - "About eight fclk cycles" to a new credit cannot be met for maximum
+       packets and cannot be checked.
+     - minor
+     - The time is now given from the packet's last word in the replay
+       buffer.
+     - ``workload`` (maximum packets at full rate)
+   * - R3-9
+     - Two credits per priority limit a stream of short packets of one
+       priority.
+     - minor
+     - Stated as a limit. The specification's rate is for maximum packets.
+     - ``workload``
+   * - R3-10
+     - After a flush, a credit is not granted to every priority when the
+       replay buffer is full, and a transfer in the first cycle after the
+       flush cannot start a new packet.
+     - minor
+     - Credits follow the normal rule after a flush, and ``s_axis_tready``
+       rises in the cycle after the first credit is shown.
+     - ``lreset``, ``freset``
+   * - R3-11
+     - A packet with beats that are not full takes more words than its
+       length, and more than its credit.
+     - minor
+     - A packet with a beat other than the last that is not full is dropped
+       and counted.
+     - ``errors``
+   * - R3-12
+     - The counts with the acknowledgements held assume ``WINDOW_DEPTH`` = 31.
+     - minor
+     - Written as min(⌊820 / 34⌋, ``WINDOW_DEPTH`` - 6).
+     - ``retry``

@@ -67,6 +67,11 @@ Scan ports are used only in shift mode.
      - 1, 1, 128, 16, 1, 2
      - fclk
      - packets from the fabric, ``tuser`` is the priority
+   * - ``s_axis_credit``
+     - out
+     - 4
+     - fclk
+     - bit p high: a packet of priority p may start on ``s_axis``
    * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata``, ``m_axis_tkeep``, ``m_axis_tlast``, ``m_axis_tuser``
      - out (``tready`` in)
      - 1, 1, 128, 16, 1, 2
@@ -327,9 +332,11 @@ A fabric packet is taken whole into the replay buffer before it is sent. The
 block assigns the ackID when it sends the packet. It sends the highest
 priority first and, within a priority, in arrival order. At most
 ``WINDOW_DEPTH`` packets are outstanding, and the replay buffer holds 8 KB.
-A packet of priority p enters the replay buffer only when, after it, room
-remains for one maximum packet and one descriptor for each priority above p.
-A packet of priority 3 always waits only for room for itself.
+The replay buffer holds the fabric bytes of each packet, eight to a word, in
+1,024 words; CRC and pad are added as the packet is sent. Room is handed out
+ahead of time as credits at the fabric port (see Fabric streams). Room and
+descriptors are freed in storage order, once the oldest stored packet has been
+acknowledged.
 
 The responses from the partner are handled as follows.
 
@@ -371,6 +378,61 @@ Fabric streams
 whose length is odd, below 8 or above 272 bytes is dropped whole and counted in
 ``TX_DROPS``. ``s_axis_tready`` is low while the FIFO is full and while the
 logic behind the port is in reset (see Resets).
+
+Each priority has its own flow control through ``s_axis_credit``. A credit
+stands for room for one maximum packet (34 words) and one descriptor that the
+block has reserved in its replay buffer, so a packet started on a credit never
+waits for room behind the FIFO, and the FIFO always drains. The fabric must
+follow these rules:
+
+- start a packet of priority p (offer its first beat) in a cycle only if
+  ``s_axis_credit[p]`` was high in the cycle before, that is, at the clock
+  edge that begins the cycle;
+- once a packet has started, keep it offered through ``tlast``, as
+  AXI4-Stream requires, with every beat but the last full;
+- set ``tuser`` to the priority in the packet's header (byte 1, bits 7:6).
+  The block orders, reserves and counts by ``tuser`` and sends the header
+  unchanged.
+
+The block holds up to two credits for each priority. Taking the first beat of
+a packet uses one. Because the fabric acts on the value of the cycle before,
+``s_axis_credit[p]`` is high while two or more credits are left, and while one
+is left it is high only in every other cycle, so a credit shown is never
+taken twice. A credit comes back when its packet is complete in the replay
+buffer or dropped. It is granted again only while the room left unreserved
+after it still holds a maximum packet and a descriptor for each higher
+priority that has no credit, highest priority first, at most one grant every
+three lclk cycles. The grant takes about four lclk cycles after the packet's
+last word is written and the crossing three fclk cycles more. Two credits
+keep maximum packets at the full rate; a stream of short packets of one
+priority is limited to two packets per credit round trip.
+
+A priority-0 request that cannot start does not delay a priority-1 response:
+the fabric starts the response on its own credit, and the block sends it
+first (see the link protocol page, Admission). With the acknowledgements held
+and the other priorities idle, one priority is given credits for exactly
+min(⌊820 / 34⌋, ``WINDOW_DEPTH`` - 6) = 24 maximum packets, or
+``WINDOW_DEPTH`` - 6 = 25 packets of up to 256 bytes, since the other six
+credits keep 204 of the 1,024 words and six descriptors.
+
+Room and descriptors are freed in storage order. While the oldest stored
+packet is retried, the packets behind it free nothing when they are
+acknowledged, so the higher priorities can pass it with the credits they hold
+and with the room left unreserved. A partner that needs more responses than
+that before it accepts the retried packet hangs the link.
+
+These packets are taken and dropped whole, and counted in ``TX_DROPS``: a
+packet whose first beat is taken while no credit is left for its priority, a
+packet with a beat other than the last that is not full, and the length
+errors above. Packets cut by a flush or still in the FIFO at a flush are lost
+without being counted.
+
+After a flush, credits are granted again by the same rule, and new packets
+are taken from the cycle after the first credit is shown, which
+``s_axis_tready`` shows. The rest of a packet cut by the flush is taken before
+that, through its ``tlast``, and dropped. A packet whose first beat was
+offered while the flush was under way never holds a credit, so it is taken
+with the first new packets and dropped.
 
 ``m_axis`` offers a packet only when all of it is in the inbound crossing FIFO,
 and then offers its beats without a gap. ``m_axis_tvalid`` stays high until
@@ -471,7 +533,7 @@ writes nothing, and is acknowledged.
      - ``TX_DROPS``
      - read
      - 0
-     - bits 15:0 fabric packets dropped for their length
+     - bits 15:0 fabric packets dropped for their length, a beat that is not full before the last, or a start without a credit
 
 The states in ``STATUS`` are coded 0 normal, 1 retry-stopped and 2
 error-stopped. The output state is 3 while the link is not initialized or its
@@ -533,9 +595,10 @@ reset when the flush below has ended, which ``s_axis_tready`` and
 - the link goes down (``pcs_tx_kind`` idle), and the window, the replay buffer
   and the inbound queues are emptied; packets accepted from the link but not
   yet in the inbound FIFO are lost;
-- ``s_axis_tready`` falls within three fclk cycles and stays low until the
-  outbound FIFO has been flushed after the release; beats of a fabric packet
-  cut by the flush are taken and dropped through its ``tlast``;
+- ``s_axis_tready`` and ``s_axis_credit`` fall within three fclk cycles and
+  stay low until the outbound FIFO has been flushed after the release; beats
+  of a fabric packet cut by the flush are taken and dropped through its
+  ``tlast``, and credits are granted again afterwards (see Fabric streams);
 - a packet in progress on ``m_axis`` is completed through its ``tlast`` from
   the inbound FIFO, and then no packet is offered until the flush is over;
 - after the release the configuration is copied again, software must set the
@@ -544,7 +607,9 @@ reset when the flush below has ended, which ``s_axis_tready`` and
 ``frst_n`` alone resets the fabric side of both streams together with the
 fabric endpoints attached to them:
 
-- ``s_axis_tready`` and ``m_axis_tvalid`` fall at once, asynchronously;
+- ``s_axis_tready``, ``s_axis_credit`` and ``m_axis_tvalid`` fall at once,
+  asynchronously, and credits are granted again after the flush (see Fabric
+  streams);
 - every packet in the outbound FIFO that the transmit side has not taken yet,
   and a packet in assembly, is dropped;
 - the inbound queues return every packet whose ``tlast`` was not taken on
@@ -558,7 +623,9 @@ is low while the rclk domain is in reset.
 
 Each of these holds when the other clocks are stopped during the reset and
 when the reset lasts only one cycle of its clock. A transfer offered in the
-first cycle after the flush has ended is taken.
+first cycle after the flush has ended is taken. On ``s_axis`` that is the first
+cycle in which ``s_axis_tready`` is high, with a packet of a priority whose
+credit was shown in the cycle before.
 
 Scan
 ----

@@ -94,17 +94,25 @@ response behind it.
 Admission
 ~~~~~~~~~
 
-A packet of priority p enters the replay buffer only when, after it, room
-remains for one maximum packet and one descriptor for each priority above p.
-Without the rule, requests can fill the window while they are retried, and the
-response that would free the partner never enters.
+Room in the replay buffer is handed out ahead of time as credits at the
+fabric port (see the interface page, Fabric streams). A credit reserves one
+maximum packet and one descriptor for a packet of its priority. A credit for
+priority p is granted only when, after it, the unreserved room still holds one
+maximum packet and one descriptor for each priority above p that has no
+credit. Without the rule, requests can fill the window while they are retried,
+and the response that would free the partner never enters.
 
-The rule works only when a packet of higher priority can reach the replay
-buffer ahead of one that waits for admission. ``s_axis`` is one ordered stream
-through one crossing FIFO, so a priority-0 packet that waits at its head also
-holds back a priority-1 response behind it, and the link hangs as before. How
-the fabric side lets each priority enter on its own is open, and test case
-LP-3 must be decided with it.
+The reservation is made before the packet starts on ``s_axis``, so a packet
+in the crossing FIFO never waits for room and never holds back the packets
+behind it. A priority-0 request that finds no credit stays in the fabric, and
+a priority-1 response starts on its own credit, enters, and is sent first.
+
+The rule cannot deadlock. Suppose that the partner retries every packet below
+priority k. Packets of priority k and above are sent ahead of the others and
+accepted, so they release their room. A priority k that has no credit is
+owed the room of one maximum packet by every grant to a lower priority, and
+the grants go highest priority first, so it receives a credit once its own
+packets have been acknowledged.
 
 Responses from the partner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -318,9 +326,11 @@ testbench's link model.
      - further requests wait, the response enters, is sent first and frees
        the partner, and every packet is delivered once
    * - LP-3
-     - The same partner. A priority-0 request waits for admission at the head
-       of ``s_axis`` with a priority-1 response behind it.
-     - open, see Admission (the response must enter)
+     - The same partner. Forty maximum priority-0 requests are queued at the
+       fabric ahead of a priority-1 response.
+     - the requests stop when priority 0 runs out of credits, the response
+       starts on a priority-1 credit and is sent first, and every packet is
+       delivered once
    * - LP-4
      - The first link-response of a recovery is lost.
      - a second link-request after ``TIMEOUT`` x 64 cycles, then normal

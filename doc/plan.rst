@@ -35,7 +35,8 @@ Units
    * - ``u_tx``
      - ``srio_tx``
      - lclk, assembler, transmit and window gates
-     - outbound assembler, replay buffer (four ``fakeram_256x64``), descriptor
+     - outbound assembler with the credit grants, replay buffer (four
+       ``fakeram_256x64``), descriptor
        window, transmitter, control-symbol merge, lane registers and the
        link-maintenance controller
    * - ``u_ofifo``
@@ -51,7 +52,7 @@ Units
      - ``srio_axis_in``
      - fclk
      - ``s_axis`` register slice, length check, drop through ``tlast`` after a
-       flush
+       flush, fabric credits counted against the synchronized grants
    * - ``u_axis_out``
      - ``srio_axis_out``
      - fclk
@@ -199,9 +200,33 @@ Outbound FIFO to the transmit unit (lclk side):
    * - ``ofifo_rd_data``, ``ofifo_rd_bytes``, ``ofifo_rd_last``, ``ofifo_rd_prio``
      - 128, 5, 1, 2
      - beat, valid bytes (1 to 16), last beat, priority
+   * - ``ofifo_rd_credited``
+     - 1
+     - on a first beat: the packet started on a credit (a sideband bit)
    * - ``ofifo_flush``
      - 1
      - the FIFO was flushed: the packet in assembly is dropped
+   * - ``ofifo_stop``
+     - 1
+     - level, not registered at the source: the FIFO's lclk side is stopped
+       for a flush, and every credit is cleared
+   * - ``credit_gray``
+     - 12
+     - to ``u_axis_in`` in fclk: for each priority, a 3-bit Gray count of the
+       credits granted since the last flush
+
+``u_axis_in`` counts, for each priority, the packets that started while the
+credits granted exceeded that count, and marks their first beat as credited.
+The assembler drops a packet whose first beat is not marked and returns a
+credit only for a marked packet, so the two sides never disagree on which
+packet holds a credit. The assembler keeps at most two credits a priority, so
+the granted count is never more than two ahead of the started count, and
+three bits are enough. The lclk side clears its counts as soon as its side
+of the FIFO stops for a flush, and the fclk side's synchronizers and count are
+held at zero while its side holds the pointers. The fclk side leaves the
+flush only after the lclk side has acknowledged it, which happens after the
+lclk count has been cleared, so a multi-bit step of the Gray count during the
+clear is never sampled.
 
 Configuration and commands (lclk, from ``u_cfg``): ``cfg_dest_check``,
 ``cfg_device_id[15:0]``, ``cfg_timeout[15:0]``, ``cfg_clock_comp[13:0]``, and
