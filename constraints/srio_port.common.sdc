@@ -37,7 +37,7 @@ set_output_delay {*}$outside -min 0 $pcs_outputs
 set fabric_budget 500
 set outside [at_mean_arrival fclk]
 set fabric_inputs [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tuser[*] m_axis_tready}]
-set fabric_outputs [get_ports {s_axis_tready m_axis_tvalid m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*]}]
+set fabric_outputs [get_ports {s_axis_tready s_axis_credit[*] m_axis_tvalid m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tuser[*]}]
 set_input_delay {*}$outside -max $fabric_budget $fabric_inputs
 set_input_delay {*}$outside -min 0 $fabric_inputs
 set_output_delay {*}$outside -max $fabric_budget $fabric_outputs
@@ -108,7 +108,7 @@ set_max_delay 800 -ignore_clock_latency -from [get_clocks rclk] -to [clocked_reg
 set_false_path -hold -from [get_clocks rclk] -to [clocked_registers lclk {u_cfg[./]*} *stage1_q*]
 
 # Crossings into fclk, each bounded by the functional fclk period in both modes
-# Gray counts from lclk (inbound packets, outbound reads) settle within one fclk period.
+# Gray counts from lclk (inbound packets, outbound reads, fabric credits) settle within one fclk period.
 set_max_delay 1000 -ignore_clock_latency -from [clocked_registers lclk *_gray_q*] -to $fclk_sync
 # Gray pointer bits are sampled by synchronizers, so they have no hold check.
 set_false_path -hold -from [clocked_registers lclk *_gray_q*] -to $fclk_sync

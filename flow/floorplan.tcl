@@ -246,7 +246,7 @@ place_edge $slot0 bottom $notch_height $corner_margin [expr {$notch_width - $cor
 place_edge [lreverse $slot1] left $notch_width $corner_margin [expr {$notch_height - $corner_margin}] M2 $notch_pin_inset
 
 # Place the fabric streams on the top edge, fclk at its centre
-set stream_in [list s_axis_tvalid s_axis_tready s_axis_tlast {*}[bits s_axis_tuser 0 1] \
+set stream_in [list s_axis_tvalid s_axis_tready s_axis_tlast {*}[bits s_axis_tuser 0 1] {*}[bits s_axis_credit 0 3] \
   {*}[bits s_axis_tkeep 0 15] {*}[bits s_axis_tdata 0 127]]
 set stream_out [list m_axis_tvalid m_axis_tready m_axis_tlast {*}[bits m_axis_tuser 0 1] \
   {*}[bits m_axis_tkeep 0 15] {*}[bits m_axis_tdata 0 127]]

@@ -14,9 +14,11 @@ module srio_afifo (
   input  logic [4:0]   write_bytes,
   input  logic         write_last,
   input  logic [1:0]   write_prio,
+  input  logic         write_credited,
   output logic         write_stop,
   output logic         write_initiating,
   output logic         write_flush,
+  output logic         write_hold,
   output logic         write_active,
 
   input  logic         read_clk,
@@ -30,6 +32,7 @@ module srio_afifo (
   output logic [4:0]   read_bytes,
   output logic         read_last,
   output logic [1:0]   read_prio,
+  output logic         read_credited,
   output logic         read_stop,
   output logic         read_flush,
   output logic         read_active
@@ -37,7 +40,7 @@ module srio_afifo (
 
   localparam int DEPTH = 64;
   localparam int POINTER_BITS = 7;
-  localparam int SIDE_BITS = 8;
+  localparam int SIDE_BITS = 9;
 
   function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] value);
     return value ^ (value >> 1);
@@ -54,7 +57,6 @@ module srio_afifo (
 
   logic write_request;
   logic write_acknowledge;
-  logic write_hold;
   logic read_request;
   logic read_acknowledge;
   logic read_hold;
@@ -115,6 +117,7 @@ module srio_afifo (
   logic [4:0]              stage_bytes_q;
   logic                    stage_last_q;
   logic [1:0]              stage_prio_q;
+  logic                    stage_credited_q;
 
   // synchronize the read pointer
   for (genvar i = 0; i < POINTER_BITS; i++) begin : g_read_gray_sync
@@ -157,6 +160,7 @@ module srio_afifo (
     stage_bytes_q <= write_bytes;
     stage_last_q <= write_last;
     stage_prio_q <= write_prio;
+    stage_credited_q <= write_credited;
   end
 
   // write the entry and publish whole packets
@@ -178,7 +182,7 @@ module srio_afifo (
 
   always_ff @(posedge write_gated_clk) begin
     if (stage_valid_q) begin
-      side_q[write_pointer_q[5:0]] <= {stage_last_q, stage_bytes_q, stage_prio_q};
+      side_q[write_pointer_q[5:0]] <= {stage_last_q, stage_credited_q, stage_bytes_q, stage_prio_q};
     end
   end
 
@@ -358,7 +362,8 @@ module srio_afifo (
   assign read_data = head_data_q;
   assign read_prio = head_side_q[1:0];
   assign read_bytes = head_side_q[6:2];
-  assign read_last = head_side_q[7];
+  assign read_credited = head_side_q[7];
+  assign read_last = head_side_q[8];
 
   assign read_active = read_hold | pending_q | issue_in_packet_q | fetch_valid_q | macro_valid_q
                      | head_valid_q;

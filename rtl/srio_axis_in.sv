@@ -11,6 +11,9 @@ module srio_axis_in (
   input  logic [15:0]  s_axis_tkeep,
   input  logic         s_axis_tlast,
   input  logic [1:0]   s_axis_tuser,
+  output logic [3:0]   s_axis_credit,
+
+  input  logic [11:0]  credit_gray,
 
   output logic         write_valid,
   input  logic         write_ready,
@@ -18,18 +21,25 @@ module srio_axis_in (
   output logic [4:0]   write_bytes,
   output logic         write_last,
   output logic [1:0]   write_prio,
+  output logic         write_credited,
   input  logic         write_stop,
+  input  logic         write_hold,
   input  logic         write_flush
 );
 
   logic in_packet_q;
   logic drop_q;
+  logic open_q;
+  logic held_q;
   logic take;
+  logic start;
 
   // Take beats only while the FIFO writes them, or while a cut packet is
-  // dropped. port_enable falls with the fabric reset, before rst does.
-  assign s_axis_tready = port_enable & (drop_q ? ~write_stop : write_ready);
+  // dropped. port_enable falls with the fabric reset, before rst does. After
+  // a flush, new packets wait until the first credit has been shown.
+  assign s_axis_tready = port_enable & (drop_q ? ~write_stop : write_ready & open_q);
   assign take = s_axis_tvalid & s_axis_tready;
+  assign start = take & ~in_packet_q & ~drop_q;
 
   // Count the bytes of the contiguous tkeep as the position of its last set
   // bit, which takes two gate levels where an adder tree takes five.
@@ -50,7 +60,7 @@ module srio_axis_in (
     end
   end
 
-  assign write_valid = s_axis_tvalid & port_enable & ~drop_q;
+  assign write_valid = s_axis_tvalid & port_enable & ~drop_q & open_q;
   assign write_data = s_axis_tdata;
   assign write_last = s_axis_tlast;
   assign write_prio = s_axis_tuser;
@@ -68,5 +78,82 @@ module srio_axis_in (
       drop_q <= drop_q & ~s_axis_tlast;
     end
   end
+
+  // synchronize the credit counts
+  logic [11:0] credit_gray_seen;
+
+  for (genvar i = 0; i < 12; i++) begin : g_credit_sync
+    srio_sync u_sync (
+      .clk (clk),
+      .rst (write_hold),
+      .d   (credit_gray[i]),
+      .q   (credit_gray_seen[i])
+    );
+  end
+
+  // Count the packets started on a credit, and mark them for the assembler.
+  // A packet that finds no credit left uses none and is dropped there.
+  logic [2:0] granted [4];
+  logic [2:0] used_q [4];
+  logic [2:0] left [4];
+  logic [2:0] left_next [4];
+  logic [3:0] start_credited;
+  logic [3:0] credit_q;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      granted[p][2] = credit_gray_seen[3*p+2];
+      granted[p][1] = credit_gray_seen[3*p+2] ^ credit_gray_seen[3*p+1];
+      granted[p][0] = credit_gray_seen[3*p+2] ^ credit_gray_seen[3*p+1] ^ credit_gray_seen[3*p];
+      left[p] = granted[p] - used_q[p];
+      start_credited[p] = start && !held_q && s_axis_tuser == 2'(p) && left[p] != 3'd0;
+      left_next[p] = left[p] - 3'(start_credited[p]);
+    end
+  end
+
+  assign write_credited = |start_credited;
+
+  // A first beat offered across a flush was started on a credit that the
+  // flush cleared, so it must not take a credit granted after it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_q <= 1'b0;
+    end else if (take) begin
+      held_q <= 1'b0;
+    end else if (write_stop && s_axis_tvalid && !in_packet_q && !drop_q) begin
+      held_q <= 1'b1;
+    end
+  end
+
+  // Clear the counts with the FIFO pointers. The credits also stay low while
+  // the other side flushes, since its counts are cleared first.
+  always_ff @(posedge clk) begin
+    if (write_hold) begin
+      for (int p = 0; p < 4; p++) begin
+        used_q[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        used_q[p] <= used_q[p] + 3'(start_credited[p]);
+      end
+    end
+  end
+
+  // The fabric may start a packet in the cycle after it sees a credit, so a
+  // credit shown in one cycle may still be taken in the next. With one credit
+  // left, show it only if it was not shown in the cycle before.
+  always_ff @(posedge clk) begin
+    if (write_stop) begin
+      credit_q <= '0;
+      open_q <= 1'b0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        credit_q[p] <= left_next[p] >= 3'd2 || (left_next[p] == 3'd1 && !credit_q[p]);
+      end
+      open_q <= open_q | (|credit_q);
+    end
+  end
+
+  assign s_axis_credit = credit_q & {4{port_enable}};
 
 endmodule

@@ -20,6 +20,7 @@ module srio_port (
   input  logic [15:0]  s_axis_tkeep,
   input  logic         s_axis_tlast,
   input  logic [1:0]   s_axis_tuser,
+  output logic [3:0]   s_axis_credit,
 
   output logic         m_axis_tvalid,
   input  logic         m_axis_tready,
@@ -206,7 +207,10 @@ module srio_port (
   logic [4:0]   ofifo_rd_bytes;
   logic         ofifo_rd_last;
   logic [1:0]   ofifo_rd_prio;
+  logic         ofifo_rd_credited;
   logic         ofifo_flush;
+  logic         ofifo_read_stop;
+  logic [11:0]  ofifo_credit_gray;
 
   logic         cfg_dest_check;
   logic [15:0]  cfg_device_id;
@@ -319,7 +323,10 @@ module srio_port (
     .ofifo_rd_bytes    (ofifo_rd_bytes),
     .ofifo_rd_last     (ofifo_rd_last),
     .ofifo_rd_prio     (ofifo_rd_prio),
+    .ofifo_rd_credited (ofifo_rd_credited),
     .ofifo_flush       (ofifo_flush),
+    .ofifo_stop        (ofifo_read_stop),
+    .credit_gray       (ofifo_credit_gray),
     .cfg_timeout       (cfg_timeout),
     .cfg_clock_comp    (cfg_clock_comp),
     .cmd_link_request  (cmd_link_request),
@@ -344,8 +351,10 @@ module srio_port (
   logic [4:0]   ofifo_write_bytes;
   logic         ofifo_write_last;
   logic [1:0]   ofifo_write_prio;
+  logic         ofifo_write_credited;
   logic         ofifo_write_stop;
   logic         ofifo_write_flush;
+  logic         ofifo_write_hold;
 
   logic         ififo_read_valid;
   logic         ififo_read_ready;
@@ -364,7 +373,8 @@ module srio_port (
   // Each FIFO side offers the same status, and not every user needs all of it.
   logic         ofifo_write_initiating;
   logic         ofifo_write_active;
-  logic         ofifo_read_stop;
+  logic         ififo_write_hold;
+  logic         ififo_read_credited;
   logic         ififo_read_flush;
   logic         ififo_read_active;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -379,13 +389,17 @@ module srio_port (
     .s_axis_tkeep  (s_axis_tkeep),
     .s_axis_tlast  (s_axis_tlast),
     .s_axis_tuser  (s_axis_tuser),
+    .s_axis_credit (s_axis_credit),
+    .credit_gray   (ofifo_credit_gray),
     .write_valid   (ofifo_write_valid),
     .write_ready   (ofifo_write_ready),
     .write_data    (ofifo_write_data),
     .write_bytes   (ofifo_write_bytes),
     .write_last    (ofifo_write_last),
     .write_prio    (ofifo_write_prio),
+    .write_credited (ofifo_write_credited),
     .write_stop    (ofifo_write_stop),
+    .write_hold    (ofifo_write_hold),
     .write_flush   (ofifo_write_flush)
   );
 
@@ -402,9 +416,11 @@ module srio_port (
     .write_bytes      (ofifo_write_bytes),
     .write_last       (ofifo_write_last),
     .write_prio       (ofifo_write_prio),
+    .write_credited   (ofifo_write_credited),
     .write_stop       (ofifo_write_stop),
     .write_initiating (ofifo_write_initiating),
     .write_flush      (ofifo_write_flush),
+    .write_hold       (ofifo_write_hold),
     .write_active     (ofifo_write_active),
     .read_clk         (lclk),
     .read_gated_clk   (clk_asm),
@@ -417,6 +433,7 @@ module srio_port (
     .read_bytes       (ofifo_rd_bytes),
     .read_last        (ofifo_rd_last),
     .read_prio        (ofifo_rd_prio),
+    .read_credited    (ofifo_rd_credited),
     .read_stop        (ofifo_read_stop),
     .read_flush       (ofifo_flush),
     .read_active      (ofifo_read_active)
@@ -435,9 +452,11 @@ module srio_port (
     .write_bytes      (ififo_wr_bytes),
     .write_last       (ififo_wr_last),
     .write_prio       (ififo_wr_prio),
+    .write_credited   (1'b0),
     .write_stop       (ififo_write_stop),
     .write_initiating (ififo_write_initiating),
     .write_flush      (iq_read_rewind),
+    .write_hold       (ififo_write_hold),
     .write_active     (ififo_write_active),
     .read_clk         (fclk),
     .read_gated_clk   (fclk),
@@ -450,6 +469,7 @@ module srio_port (
     .read_bytes       (ififo_read_bytes),
     .read_last        (ififo_read_last),
     .read_prio        (ififo_read_prio),
+    .read_credited    (ififo_read_credited),
     .read_stop        (ififo_read_stop),
     .read_flush       (ififo_read_flush),
     .read_active      (ififo_read_active)

@@ -16,7 +16,10 @@ module srio_tx
   input  logic [4:0]   ofifo_rd_bytes,
   input  logic         ofifo_rd_last,
   input  logic [1:0]   ofifo_rd_prio,
+  input  logic         ofifo_rd_credited,
   input  logic         ofifo_flush,
+  input  logic         ofifo_stop,
+  output logic [11:0]  credit_gray,
 
   input  logic [1:0]   rx_cs_valid,
   input  logic [5:0]   rx_cs_stype0,
@@ -145,6 +148,7 @@ module srio_tx
     .ofifo_rd_bytes   (ofifo_rd_bytes),
     .ofifo_rd_last    (ofifo_rd_last),
     .ofifo_rd_prio    (ofifo_rd_prio),
+    .ofifo_rd_credited (ofifo_rd_credited),
     .ofifo_flush      (ofifo_flush),
     .write_phase      (write_phase_q),
     .wr_valid         (wr_valid),
@@ -159,6 +163,8 @@ module srio_tx
     .assembly_halfwords  (assembly_halfwords),
     .assembly_prio    (assembly_prio),
     .assembly_grant   (assembly_grant),
+    .credit_clear     (ofifo_stop),
+    .credit_gray      (credit_gray),
     .drop             (ev_tx_drop),
     .busy             (assembler_busy)
   );

@@ -12,6 +12,7 @@ module srio_tx_assembler
   input  logic [4:0]   ofifo_rd_bytes,
   input  logic         ofifo_rd_last,
   input  logic [1:0]   ofifo_rd_prio,
+  input  logic         ofifo_rd_credited,
   input  logic         ofifo_flush,
 
   input  logic         write_phase,
@@ -29,6 +30,9 @@ module srio_tx_assembler
   output logic [1:0]   assembly_prio,
   input  logic         assembly_grant,
 
+  input  logic         credit_clear,
+  output logic [11:0]  credit_gray,
+
   output logic         drop,
   output logic         busy
 );
@@ -36,6 +40,7 @@ module srio_tx_assembler
   localparam int STAGE_DEPTH = 4;
   localparam logic [10:0] BUFFER_WORDS = 11'd1024;
   localparam logic [10:0] MAX_PACKET_WORDS = 11'(MAX_PACKET_BYTES / 8);
+  localparam logic [1:0]  CREDITS = 2'd2;
 
   logic         in_packet_q;
   logic         dropping_q;
@@ -46,8 +51,17 @@ module srio_tx_assembler
   logic [1:0]   last_words_q;
   logic [1:0]   prio_q;
   logic [3:0]   room_q;
-  logic [3:0]   room_reserved_q;
   logic         drop_q;
+
+  logic [1:0]   credit_q [4];
+  logic [2:0]   credit_count_q [4];
+  logic [2:0]   credit_gray_q [4];
+  logic [3:0]   reserved_total_q;
+  logic [10:0]  reserved_words_q;
+  logic [3:0]   grant_room_q;
+  logic [3:0]   grant_descriptors_q;
+  logic [1:0]   grant_wait_q;
+  logic         credit_wanted_q;
 
   logic [9:0]   stage_addr_q [STAGE_DEPTH];
   logic [63:0]  stage_data_q [STAGE_DEPTH];
@@ -69,10 +83,12 @@ module srio_tx_assembler
   logic [8:0]   bytes_total;
   logic         too_long;
   logic         bad_end;
+  logic         partial;
+  logic         refused;
+  logic         bad_packet;
   logic         room_for_words;
   logic         room_for_descriptor;
   logic [6:0]   descriptors_left;
-  logic [6:0]   descriptors_needed;
   logic         stage_room;
 
   assign beat_words = (ofifo_rd_bytes > 5'd8) ? 2'd2 : 2'd1;
@@ -83,24 +99,26 @@ module srio_tx_assembler
   assign bad_end = ofifo_rd_last
                    && ((in_packet_q && (bytes_q[0] ^ ofifo_rd_bytes[0]))
                        || (!in_packet_q && (ofifo_rd_bytes[0] || ofifo_rd_bytes < 5'(MIN_PACKET_BYTES))));
+  assign partial = !ofifo_rd_last && ofifo_rd_bytes != 5'd16;
+  assign refused = !in_packet_q && !ofifo_rd_credited;
+  assign bad_packet = too_long || bad_end || partial || refused;
 
-  // Keep room for a maximum packet and a descriptor per higher priority. The
-  // room flags lag one cycle, so the words taken in the last cycle are added,
-  // and flag k tells that k + 1 words fit.
+  // Every packet taken has a credit, so its room and descriptor are reserved
+  // and only the free words are checked. The room flags lag one cycle, so the
+  // words taken in the last cycle are added, and flag k tells that k + 1
+  // words fit.
   logic [1:0] words_wanted;
 
   assign words_wanted = beat_words + last_words_q - 2'd1;
-  assign room_for_words = (packet_prio == 2'd3) ? room_q[words_wanted]
-                                                : room_reserved_q[words_wanted];
+  assign room_for_words = room_q[words_wanted];
   assign descriptors_left = {1'b0, free_descriptors} - {6'd0, pending_valid_q};
-  assign descriptors_needed = 7'd4 - {5'd0, ofifo_rd_prio};
-  assign room_for_descriptor = in_packet_q || descriptors_left >= descriptors_needed;
+  assign room_for_descriptor = in_packet_q || descriptors_left != 7'd0;
   assign stage_room = stage_count_q <= 3'(STAGE_DEPTH - 2);
 
   always_comb begin
     if (ofifo_flush) begin
       ofifo_rd_ready = 1'b0;
-    end else if (dropping_q || too_long || bad_end) begin
+    end else if (dropping_q || bad_packet) begin
       ofifo_rd_ready = 1'b1;
     end else if (ofifo_rd_last && pending_valid_q) begin
       ofifo_rd_ready = 1'b0;
@@ -116,15 +134,17 @@ module srio_tx_assembler
   logic complete;
 
   assign accept = ofifo_rd_valid && ofifo_rd_ready;
-  assign drop_now = accept && !dropping_q && (too_long || bad_end);
-  assign accept_words = accept && !dropping_q && !too_long && !bad_end;
+  assign drop_now = accept && !dropping_q && bad_packet;
+  assign accept_words = accept && !dropping_q && !bad_packet;
   assign complete = accept_words && ofifo_rd_last;
 
   // track the packet in assembly
   logic [10:0] alloc_d;
   logic [10:0] free_words;
+  logic [11:0] open_words;
 
   assign free_words = BUFFER_WORDS - (alloc_q - reclaim_pointer);
+  assign open_words = {1'b0, free_words} - {1'b0, reserved_words_q};
 
   always_comb begin
     alloc_d = alloc_q;
@@ -144,14 +164,12 @@ module srio_tx_assembler
       bytes_q <= '0;
       prio_q <= '0;
       room_q <= '0;
-      room_reserved_q <= '0;
       last_words_q <= '0;
       drop_q <= 1'b0;
     end else begin
       alloc_q <= alloc_d;
       for (int k = 0; k < 4; k++) begin
         room_q[k] <= free_words >= 11'(k + 1);
-        room_reserved_q[k] <= free_words >= 11'(k + 1) + MAX_PACKET_WORDS;
       end
       last_words_q <= accept_words ? beat_words : 2'd0;
       drop_q <= drop_now;
@@ -176,6 +194,92 @@ module srio_tx_assembler
       end
     end
   end
+
+  // Grant fabric credits
+  //
+  // A credit reserves a maximum packet and a descriptor for one packet of its
+  // priority, up to two per priority. It is granted, highest priority first,
+  // when the room left unreserved after it still holds a maximum packet and a
+  // descriptor for each higher priority that has no credit. A credit returns
+  // when its packet is complete or dropped. The grant flags lag two cycles
+  // behind the credit counts, so a grant waits two cycles after the last one.
+  logic       credit_return;
+  logic [1:0] release_prio;
+  logic       grant;
+  logic [1:0] grant_prio;
+  logic [1:0] empty_above [4];
+
+  assign credit_return = accept && !dropping_q && (in_packet_q || ofifo_rd_credited) && (ofifo_rd_last || drop_now);
+  assign release_prio = packet_prio;
+
+  always_comb begin
+    empty_above[3] = 2'd0;
+    for (int p = 2; p >= 0; p--) begin
+      empty_above[p] = empty_above[p+1] + 2'(credit_q[p+1] == 2'd0);
+    end
+  end
+
+  always_comb begin
+    grant = 1'b0;
+    grant_prio = 2'd0;
+    for (int p = 0; p < 4; p++) begin
+      if (credit_q[p] != CREDITS && grant_room_q[empty_above[p]] && grant_descriptors_q[empty_above[p]]) begin
+        grant = grant_wait_q == 2'd0 && !credit_clear;
+        grant_prio = 2'(p);
+      end
+    end
+  end
+
+  logic [6:0]  descriptors_open;
+  logic [3:0]  reserved_total;
+
+  assign descriptors_open = descriptors_left - {3'd0, reserved_total_q};
+
+  always_comb begin
+    reserved_total = '0;
+    for (int p = 0; p < 4; p++) begin
+      reserved_total = reserved_total + {2'd0, credit_q[p]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || credit_clear) begin
+      for (int p = 0; p < 4; p++) begin
+        credit_q[p] <= '0;
+        credit_count_q[p] <= '0;
+        credit_gray_q[p] <= '0;
+      end
+      reserved_total_q <= '0;
+      reserved_words_q <= '0;
+      grant_room_q <= '0;
+      grant_descriptors_q <= '0;
+      grant_wait_q <= 2'd2;
+      credit_wanted_q <= 1'b1;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (grant && grant_prio == 2'(p)) begin
+          credit_count_q[p] <= credit_count_q[p] + 3'd1;
+          credit_gray_q[p] <= (credit_count_q[p] + 3'd1) ^ ((credit_count_q[p] + 3'd1) >> 1);
+        end
+        if (grant && grant_prio == 2'(p) && !(credit_return && release_prio == 2'(p))) begin
+          credit_q[p] <= credit_q[p] + 2'd1;
+        end else if (!(grant && grant_prio == 2'(p)) && credit_return && release_prio == 2'(p)
+                     && credit_q[p] != 2'd0) begin
+          credit_q[p] <= credit_q[p] - 2'd1;
+        end
+      end
+      reserved_total_q <= reserved_total;
+      reserved_words_q <= 11'(reserved_total) * MAX_PACKET_WORDS;
+      for (int k = 0; k < 4; k++) begin
+        grant_room_q[k] <= !open_words[11] && open_words[10:0] >= 11'(k + 1) * MAX_PACKET_WORDS;
+        grant_descriptors_q[k] <= !descriptors_open[6] && descriptors_open >= 7'(k + 1);
+      end
+      grant_wait_q <= grant ? 2'd2 : grant_wait_q - 2'(grant_wait_q != 2'd0);
+      credit_wanted_q <= reserved_total != 4'(4 * CREDITS);
+    end
+  end
+
+  assign credit_gray = {credit_gray_q[3], credit_gray_q[2], credit_gray_q[1], credit_gray_q[0]};
 
   // stage words for the write slots
   logic [1:0] stage_pop;
@@ -279,6 +383,6 @@ module srio_tx_assembler
   assign assembly_prio = pending_prio_q;
   assign drop = drop_q;
   assign busy = in_packet_q || dropping_q || stage_count_q != 3'd0 || request_valid_q != 2'b00
-                || pending_valid_q || drop_q;
+                || pending_valid_q || drop_q || credit_wanted_q;
 
 endmodule

@@ -82,6 +82,12 @@ reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer tha
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_tx.u_assembler.credit_gray_q"]
+gated_by = ["u_ofifo.u_write_flush.request_q", "u_ofifo.u_write_flush.release_q", "u_ofifo.u_write_flush.acknowledge_q"]
+reason = "Gray-coded count of the fabric credits granted for each priority, each bit through a two-flop synchronizer that the fabric side's flush handshake holds at zero"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_commit.commit_gray_q"]
 reason = "Gray-coded commit count of the inbound queue, each bit through a two-flop synchronizer"
 
