@@ -32,7 +32,16 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the memories' M4 supply straps to the M5 straps that cross them
+# Give each register file five M5 strap pairs of its own, centred on the macro and joined to the
+# core's M6 straps. Only one or two core M5 pairs cross a register file, and the drop through their
+# few vias took both rails past the specification's 3%. The straps end with the macro's M4 straps,
+# clear of the fabric pins on the top edge above it.
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo $macro_halo
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.62 -offset 0.844
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+
+# Join the other memories' M4 supply straps to the M5 straps that cross them
 define_pdn_grid -name memories -voltage_domains CORE -macro -default -halo $macro_halo
 add_pdn_connect -grid memories -layers {M4 M5}
 
