@@ -227,8 +227,10 @@ Third review: fabric credits
        single-beat packets.
      - moderate
      - The fabric acts on the credit of the cycle before. With one credit
-       left the bit is shown only every other cycle, so a credit shown is
-       never taken twice.
+       left the bit is shown only every other cycle, and a first beat that
+       waits for ``s_axis_tready`` counts as having taken its credit (the
+       ``random`` run found a held first beat that let the bit rise again),
+       so a credit shown is never taken twice.
      - every run (the source starts on the credit of the cycle before, and
        the bench fails a start without one)
    * - R3-4

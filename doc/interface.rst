@@ -323,7 +323,9 @@ command is ignored.
 An accepted packet is filed into the queue of its priority (byte 1, bits 7:6)
 and reaches ``m_axis`` whole, with ``m_axis_tuser`` equal to that priority.
 Complete packets leave the queues highest priority first and in arrival order
-within a priority.
+within a priority. With ``m_axis_tready`` held high the queues keep up with
+the line: a stream of minimum packets at one priority, back to back at the
+line's full rate, is accepted without a packet-retry.
 
 Sending packets
 ~~~~~~~~~~~~~~~
@@ -398,7 +400,8 @@ The block holds up to two credits for each priority. Taking the first beat of
 a packet uses one. Because the fabric acts on the value of the cycle before,
 ``s_axis_credit[p]`` is high while two or more credits are left, and while one
 is left it is high only in every other cycle, so a credit shown is never
-taken twice. A credit comes back when its packet is complete in the replay
+taken twice. A first beat that waits for ``s_axis_tready`` counts as having
+taken its credit. A credit comes back when its packet is complete in the replay
 buffer or dropped. It is granted again only while the room left unreserved
 after it still holds a maximum packet and a descriptor for each higher
 priority that has no credit, highest priority first, at most one grant every
@@ -548,7 +551,9 @@ after its access leaves the node. The clamps of ``TIMEOUT`` and ``CLOCK_COMP`` a
 applied to the copy, and a read returns the value written. ``STATUS`` and the
 counters are copied from lclk continuously, also while the lclk domain is in
 reset, so a read returns a value at most 16 rclk cycles old and never waits on
-another clock.
+another clock. After a reset of both rclk and lclk, as at power-up, a read
+before the first copy has landed returns the lclk reset values: ``STATUS``
+reads ``32'h0000_0030`` (output state 3) and the counters read zero.
 
 Where requests meet on one resource, the outcomes are:
 

@@ -97,6 +97,8 @@ module srio_axis_in (
   logic [2:0] used_q [4];
   logic [2:0] left [4];
   logic [2:0] left_next [4];
+  logic [2:0] shown_next [4];
+  logic       offered;
   logic [3:0] start_credited;
   logic [3:0] credit_q;
 
@@ -108,10 +110,14 @@ module srio_axis_in (
       left[p] = granted[p] - used_q[p];
       start_credited[p] = start && !held_q && s_axis_tuser == 2'(p) && left[p] != 3'd0;
       left_next[p] = left[p] - 3'(start_credited[p]);
+      shown_next[p] = left_next[p] - 3'(offered && s_axis_tuser == 2'(p) && left_next[p] != 3'd0);
     end
   end
 
   assign write_credited = |start_credited;
+
+  // A first beat offered and not yet taken will use a credit.
+  assign offered = s_axis_tvalid & ~s_axis_tready & ~in_packet_q & ~drop_q & ~held_q;
 
   // A first beat offered across a flush was started on a credit that the
   // flush cleared, so it must not take a credit granted after it.
@@ -141,14 +147,15 @@ module srio_axis_in (
 
   // The fabric may start a packet in the cycle after it sees a credit, so a
   // credit shown in one cycle may still be taken in the next. With one credit
-  // left, show it only if it was not shown in the cycle before.
+  // left, show it only if it was not shown in the cycle before. A first beat
+  // held by tready counts as taken.
   always_ff @(posedge clk) begin
     if (write_stop) begin
       credit_q <= '0;
       open_q <= 1'b0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        credit_q[p] <= left_next[p] >= 3'd2 || (left_next[p] == 3'd1 && !credit_q[p]);
+        credit_q[p] <= shown_next[p] >= 3'd2 || (shown_next[p] == 3'd1 && !credit_q[p]);
       end
       open_q <= open_q | (|credit_q);
     end

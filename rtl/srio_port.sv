@@ -563,8 +563,13 @@ module srio_port (
                         tx_outstanding, tx_next_ackid, rx_expected_ackid, tx_output_state, rx_input_state,
                         rx_ackid_set, link_initialized};
 
+  // Show the lclk reset values until the first copy lands: counters and
+  // ackIDs zero, output state 3.
+  localparam logic [MIRROR_BITS-1:0] STATUS_AT_RESET = MIRROR_BITS'(6'b11_0000);
+
   srio_status_mirror #(
-    .WIDTH (MIRROR_BITS)
+    .WIDTH       (MIRROR_BITS),
+    .RESET_VALUE (STATUS_AT_RESET)
   ) u_mirror (
     .link_clk   (lclk),
     .link_rst   (link_rst),

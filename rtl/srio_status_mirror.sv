@@ -1,7 +1,8 @@
 // Status copy, lclk to rclk
 
 module srio_status_mirror #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             link_clk,
   input  logic             link_rst,
@@ -102,7 +103,7 @@ module srio_status_mirror #(
 
   always_ff @(posedge ring_clk) begin
     if (handshake_rst) begin
-      ring_value_q <= '0;
+      ring_value_q <= RESET_VALUE;
     end else if (settled_q && snapshot_arrived) begin
       ring_value_q <= snapshot_q;
     end
