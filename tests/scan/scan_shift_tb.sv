@@ -28,6 +28,7 @@ module scan_shift_tb;
   logic [15:0]  s_axis_tkeep;
   logic         s_axis_tlast;
   logic [1:0]   s_axis_tuser;
+  logic [3:0]   s_axis_credit;
   logic         m_axis_tvalid;
   logic         m_axis_tready;
   logic [127:0] m_axis_tdata;

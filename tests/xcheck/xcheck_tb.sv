@@ -32,6 +32,7 @@ module xcheck_tb;
   logic [15:0]  s_axis_tkeep;
   logic         s_axis_tlast;
   logic [1:0]   s_axis_tuser;
+  logic [3:0]   s_axis_credit;
   logic         m_axis_tvalid;
   logic         m_axis_tready;
   logic [127:0] m_axis_tdata;
@@ -128,6 +129,7 @@ module xcheck_tb;
   always @(negedge fclk) begin
     if (fclk_edges >= RELEASE_EDGES && !done) begin
       check("s_axis_tready", 128'(s_axis_tready));
+      check("s_axis_credit", 128'(s_axis_credit));
       check("m_axis_tvalid", 128'(m_axis_tvalid));
       check("m_axis_tlast", 128'(m_axis_tlast));
       check("m_axis_tuser", 128'(m_axis_tuser));
