@@ -190,7 +190,13 @@ every 10.8 um, and M8 and M9 a mesh of 1.6 um straps every 21.6 um, with the
 VDD and VSS straps of a pair 1.0 um apart as the spacing table requires. The M9
 straps are the block's supply pins. The vias from M6 up are spaced at
 0.078 um (M6 to M8) and 0.114 um (M8 to M9), as the design rules require. The
-memories' M4 straps join the M5 straps that cross them.
+RAMs' M4 straps join the core M5 straps that cross them. Each register file
+gets five M5 strap pairs of its own, 1.62 um apart, joined to its M4 straps
+and to the core's M6 straps, because only one or two core pairs cross it and
+its supply current then passed through too few vias: static IR drop fell from
+3.32% to 2.38% on VDD and from 3.22% to 2.43% on VSS at the outbound FIFO
+(sign-off's power and IR checks before and after the change, on the RTL of
+commit ``9fee69c``). The new straps end below the fabric pins on the top edge.
 
 Scan
 ~~~~
