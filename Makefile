@@ -178,7 +178,7 @@ test-final-checks: $(LAYOUT_DIR)/final.odb
 
 .PHONY: ci ci-signoff ci-early equiv-placed signoff signoff-scripts
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
-SIGNOFF_ONLY ?= lock,design,bench
+SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 
 # Sign-off's function checks on the sources
 ci-signoff:
@@ -197,10 +197,12 @@ ci: ci-signoff ci-flow equiv-placed ci-early test-check-floorplan scan-sim test-
 	@echo "ci: every step passed"
 
 # A whole rebuild to GDS, then the sign-off command and the project's own checks
+# (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+SIGNOFF_ARGS ?=
 signoff: gds check-final test-final-checks
 	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) xcheck
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/$(DESIGN)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN)
 
 include model/model.mk
 

@@ -299,8 +299,8 @@ bit still set, so a gate closes only after its pipeline has drained.
      - inbound-queue macros, queue control, lclk side of the inbound FIFO
      - a queue write or read in the next cycle, a commit or rewind from the FIFO unit, reset
    * - assembler
-     - lclk side of the outbound FIFO, line packing
-     - outbound FIFO not empty, a packet in assembly, a flush, reset
+     - lclk side of the outbound FIFO, line packing, credit grants
+     - outbound FIFO not empty, a packet in assembly, a credit short of two, a flush, reset
    * - transmit
      - transmitter pipeline and the replay macros
      - a packet being sent or replayed, an assembler write in the next cycle, reset
@@ -313,3 +313,11 @@ trunk, the uncertainty, the gate's setup and the scan multiplexer:
 800 - 1.05 x 350 - 25 - 20 - 18 = about 370 ps. An enable term that starts more
 than about 150 um from the notch corner is registered near the gates one cycle
 earlier.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``1b058b7``, the RTL of the whole sign-off r004.
+From there on an RTL change needs a reason from a report, a review or a
+failing test, and its commit names that reason. Coverage runs in CI from the
+freeze on.

@@ -40,3 +40,11 @@ uncertainties. The record of each run is the file named in its first column.
      - 0
      - 0
      - 8,422
+   * - ``r004_credits_and_grid``
+     - routed GDS, whole sign-off, recorded
+     - +23.3 ps
+     - 0
+     - +10.7 ps
+     - 0
+     - 0
+     - 8,517
