@@ -266,8 +266,8 @@ Third review: fabric credits
      - "About eight fclk cycles" to a new credit cannot be met for maximum
        packets and cannot be checked.
      - minor
-     - The time is now given from the packet's last word in the replay
-       buffer.
+     - The time is now given from the last beat that the block takes from
+       the FIFO. The figure is approximate and no test holds the block to it.
      - ``workload`` (maximum packets at full rate)
    * - R3-9
      - Two credits per priority limit a stream of short packets of one

@@ -401,12 +401,12 @@ a packet uses one. Because the fabric acts on the value of the cycle before,
 ``s_axis_credit[p]`` is high while two or more credits are left, and while one
 is left it is high only in every other cycle, so a credit shown is never
 taken twice. A first beat that waits for ``s_axis_tready`` counts as having
-taken its credit. A credit comes back when its packet is complete in the replay
-buffer or dropped. It is granted again only while the room left unreserved
+taken its credit. A credit comes back when the block has taken its packet's
+last beat from the FIFO, or dropped the packet. It is granted again only while the room left unreserved
 after it still holds a maximum packet and a descriptor for each higher
 priority that has no credit, highest priority first, at most one grant every
-three lclk cycles. The grant takes about four lclk cycles after the packet's
-last word is written and the crossing three fclk cycles more. Two credits
+three lclk cycles. A new grant takes about four lclk cycles after the last
+beat, and the crossing three fclk cycles more. Two credits
 keep maximum packets at the full rate; a stream of short packets of one
 priority is limited to two packets per credit round trip.
 
