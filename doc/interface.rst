@@ -333,12 +333,13 @@ Sending packets
 A fabric packet is taken whole into the replay buffer before it is sent. The
 block assigns the ackID when it sends the packet. It sends the highest
 priority first and, within a priority, in arrival order. At most
-``WINDOW_DEPTH`` packets are outstanding, and the replay buffer holds 8 KB.
-The replay buffer holds the fabric bytes of each packet, eight to a word, in
-1,024 words; CRC and pad are added as the packet is sent. Room is handed out
-ahead of time as credits at the fabric port (see Fabric streams). Room and
-descriptors are freed in storage order, once the oldest stored packet has been
-acknowledged.
+``WINDOW_DEPTH`` (30) packets are outstanding, and the replay buffer holds
+8 KB. The replay buffer holds the fabric bytes of each packet, eight to a
+word, in one of 30 slots of 34 words (a maximum packet); CRC and pad are added
+as the packet is sent. Slots are handed out ahead of time as credits at the
+fabric port (see Fabric streams). A packet's slot and descriptor are freed once
+the packet has been released by a packet-accepted or a link-response, whatever
+older packet is still outstanding or retried.
 
 The responses from the partner are handled as follows.
 
@@ -382,9 +383,9 @@ whose length is odd, below 8 or above 272 bytes is dropped whole and counted in
 logic behind the port is in reset (see Resets).
 
 Each priority has its own flow control through ``s_axis_credit``. A credit
-stands for room for one maximum packet (34 words) and one descriptor that the
-block has reserved in its replay buffer, so a packet started on a credit never
-waits for room behind the FIFO, and the FIFO always drains. The fabric must
+stands for one slot of the replay buffer, which holds a maximum packet, and
+its descriptor, both reserved by the block, so a packet started on a credit
+never waits for room behind the FIFO, and the FIFO always drains. The fabric must
 follow these rules:
 
 - start a packet of priority p (offer its first beat) in a cycle only if
@@ -402,10 +403,10 @@ a packet uses one. Because the fabric acts on the value of the cycle before,
 is left it is high only in every other cycle, so a credit shown is never
 taken twice. A first beat that waits for ``s_axis_tready`` counts as having
 taken its credit. A credit comes back when the block has taken its packet's
-last beat from the FIFO, or dropped the packet. It is granted again only while the room left unreserved
-after it still holds a maximum packet and a descriptor for each higher
-priority that has no credit, highest priority first, at most one grant every
-three lclk cycles. A new grant takes about four lclk cycles after the last
+last beat from the FIFO, or dropped the packet. It is granted again only
+while the free slots left unreserved after it still hold one slot for each
+higher priority that has no credit, highest priority first, at most one grant
+every three lclk cycles. A new grant takes about four lclk cycles after the last
 beat, and the crossing three fclk cycles more. Two credits
 keep maximum packets at the full rate; a stream of short packets of one
 priority is limited to two packets per credit round trip.
@@ -414,15 +415,14 @@ A priority-0 request that cannot start does not delay a priority-1 response:
 the fabric starts the response on its own credit, and the block sends it
 first (see the link protocol page, Admission). With the acknowledgements held
 and the other priorities idle, one priority is given credits for exactly
-min(⌊820 / 34⌋, ``WINDOW_DEPTH`` - 6) = 24 maximum packets, or
-``WINDOW_DEPTH`` - 6 = 25 packets of up to 256 bytes, since the other six
-credits keep 204 of the 1,024 words and six descriptors.
+30 - 6 = 24 packets of any length, since the other six credits keep six
+slots.
 
-Room and descriptors are freed in storage order. While the oldest stored
-packet is retried, the packets behind it free nothing when they are
-acknowledged, so the higher priorities can pass it with the credits they hold
-and with the room left unreserved. A partner that needs more responses than
-that before it accepts the retried packet hangs the link.
+A slot is freed by its own packet's release, so a retried packet holds only
+its own slot. While the partner retries a priority-0 request, every
+higher-priority packet that it accepts frees its slot within a few cycles,
+and its credit is granted again, so responses keep passing the request for
+as long as the partner needs them.
 
 These packets are taken and dropped whole, and counted in ``TX_DROPS``: a
 packet whose first beat is taken while no credit is left for its priority, a

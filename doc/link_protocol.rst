@@ -6,7 +6,7 @@ link-maintenance controller. The input side checks every received packet and
 answers it with one acknowledgement. The output side numbers packets as it
 sends them, keeps each one in the replay buffer until the partner has accepted
 it, and sends it again after a retry or an error. ackIDs are five bits wide and
-at most ``WINDOW_DEPTH`` packets (16 to 31) are outstanding, so the window is
+at most ``WINDOW_DEPTH`` packets (30) are outstanding, so the window is
 always smaller than the 32 ackIDs. The control symbols and their fields are
 given in ``doc/interface.rst``.
 
@@ -94,11 +94,11 @@ response behind it.
 Admission
 ~~~~~~~~~
 
-Room in the replay buffer is handed out ahead of time as credits at the
-fabric port (see the interface page, Fabric streams). A credit reserves one
-maximum packet and one descriptor for a packet of its priority. A credit for
-priority p is granted only when, after it, the unreserved room still holds one
-maximum packet and one descriptor for each priority above p that has no
+Slots in the replay buffer are handed out ahead of time as credits at the
+fabric port (see the interface page, Fabric streams). A slot holds one maximum
+packet, and a credit reserves one slot and its descriptor for a packet of its
+priority. A credit for priority p is granted only when, after it, the
+unreserved free slots still hold one for each priority above p that has no
 credit. Without the rule, requests can fill the window while they are retried,
 and the response that would free the partner never enters.
 
@@ -109,7 +109,8 @@ a priority-1 response starts on its own credit, enters, and is sent first.
 
 The rule cannot deadlock. Suppose that the partner retries every packet below
 priority k. Packets of priority k and above are sent ahead of the others and
-accepted, so they release their room. A priority k that has no credit is
+accepted, and each one's slot and descriptor are freed when it is released,
+whatever older packet is still retried, so they release their room. A priority k that has no credit is
 owed the room of one maximum packet by every grant to a lower priority, and
 the grants go highest priority first, so it receives a credit once its own
 packets have been acknowledged.
@@ -199,8 +200,8 @@ The window holds the descriptor table and the ackID map, both in flip-flops.
    * - Item
      - Contents
    * - descriptor table, ``WINDOW_DEPTH`` entries
-     - state (free, unsent, sent), priority, start line, length, timeout
-       stamp, arrival order
+     - state (free, unsent, sent), priority, slot, length, timeout stamp,
+       in arrival order
    * - ackID map, 32 entries
      - descriptor of each outstanding ackID
    * - ``next_ackid``, ``oldest_ackid``, outstanding count
@@ -240,11 +241,23 @@ the first in this order that is due:
    * - 6
      - restamp
      - load the timeout register from the new oldest outstanding packet
+   * - 7
+     - compaction
+     - remove the first released descriptor, move the ones above it down by
+       one, and free its slot
 
 A packet-accepted can wait behind a link-response rewind when both arrive in
 one cycle (packet-accepted in slot 0, link-response in slot 1). The rewind
 releases the packet first, so the waiting packet-accepted is dropped and does
 not start a recovery.
+
+The descriptors stand in arrival order, the oldest in the first entry, and a
+new one is written above the last. A released descriptor is marked free in
+place, and compaction removes one free descriptor a cycle, in a cycle with no
+other event, and hands its slot back to the assembler. A release of many
+packets at once therefore frees their slots over as many cycles. Compaction
+changes the entries' positions but not their order, so a selection is made
+again after it, as after any other event.
 
 A descriptor selected in cycle n has its first symbol on the line in cycle
 n+2. Whenever the output leaves normal, every packet in the transmitter is
@@ -369,13 +382,18 @@ testbench's link model.
        the window is idle.
      - the timeout is measured from the next packet's own transmission
    * - LP-13
-     - ``WINDOW_DEPTH`` packets outstanding across the ackID wrap (31 to 29),
+     - ``WINDOW_DEPTH`` packets outstanding across the ackID wrap (31 to 28),
        then a link-response naming the oldest ackID.
      - every packet sent again from that ackID, none released
    * - LP-14
      - packet-accepted and packet-retry each for an ackID that is not
        outstanding (test case TC4, steps 10 and 11).
      - recovery by link-request
+   * - LP-15
+     - The partner retries a priority-0 request and accepts it only after it
+       has received 40 priority-1 responses.
+     - the responses pass the request, each frees its slot, and the request
+       is delivered once after the fortieth
 
 Model checking
 --------------
