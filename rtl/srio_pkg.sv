@@ -3,7 +3,7 @@
 package srio_pkg;
 
   // outstanding-packet window, 16 to 31
-  parameter int WINDOW_DEPTH = 31;
+  parameter int WINDOW_DEPTH = 30;
 
   // register-ring node number (upper address byte)
   parameter logic [7:0] RING_NODE_ID = 8'h52;
@@ -19,7 +19,6 @@ package srio_pkg;
   parameter logic [2:0] STYPE0_PACKET_RETRY = 3'b001;
   parameter logic [2:0] STYPE0_PACKET_NOT_ACCEPTED = 3'b010;
   parameter logic [2:0] STYPE0_STATUS = 3'b100;
-  parameter logic [2:0] STYPE0_VC_STATUS = 3'b101;
   parameter logic [2:0] STYPE0_LINK_RESPONSE = 3'b110;
 
   // stype1 encodings
@@ -28,17 +27,12 @@ package srio_pkg;
   parameter logic [2:0] STYPE1_END_OF_PACKET = 3'b010;
   parameter logic [2:0] STYPE1_RESTART_FROM_RETRY = 3'b011;
   parameter logic [2:0] STYPE1_LINK_REQUEST = 3'b100;
-  parameter logic [2:0] STYPE1_MULTICAST_EVENT = 3'b101;
   parameter logic [2:0] STYPE1_NOP = 3'b111;
 
   // link-request commands
-  parameter logic [2:0] CMD_RESET_DEVICE = 3'b011;
   parameter logic [2:0] CMD_INPUT_STATUS = 3'b100;
 
   // port status in link-response
-  parameter logic [4:0] PORT_STATUS_ERROR = 5'b00010;
-  parameter logic [4:0] PORT_STATUS_RETRY_STOPPED = 5'b00100;
-  parameter logic [4:0] PORT_STATUS_ERROR_STOPPED = 5'b00101;
   parameter logic [4:0] PORT_STATUS_OK = 5'b10000;
 
   // packet-not-accepted causes

@@ -130,12 +130,13 @@ module srio_tx
   logic [9:0]  wr_addr1;
   logic [63:0] wr_data0;
   logic [63:0] wr_data1;
-  logic [10:0] reclaim_pointer;
-  logic [5:0]  free_descriptors;
+  logic        slot_release;
+  logic [4:0]  slot_released;
   logic        assembly_req;
   logic [9:0]  assembly_start;
   logic [7:0]  assembly_halfwords;
   logic [1:0]  assembly_prio;
+  logic [4:0]  assembly_slot;
   logic        assembly_grant;
   logic        assembler_busy;
 
@@ -156,12 +157,13 @@ module srio_tx
     .wr_addr1         (wr_addr1),
     .wr_data0         (wr_data0),
     .wr_data1         (wr_data1),
-    .reclaim_pointer  (reclaim_pointer),
-    .free_descriptors (free_descriptors),
+    .slot_release     (slot_release),
+    .slot_released    (slot_released),
     .assembly_req     (assembly_req),
     .assembly_start   (assembly_start),
     .assembly_halfwords  (assembly_halfwords),
     .assembly_prio    (assembly_prio),
+    .assembly_slot    (assembly_slot),
     .assembly_grant   (assembly_grant),
     .credit_clear     (ofifo_stop),
     .credit_gray      (credit_gray),
@@ -196,6 +198,7 @@ module srio_tx
     .assembly_start   (assembly_start),
     .assembly_halfwords  (assembly_halfwords),
     .assembly_prio    (assembly_prio),
+    .assembly_slot    (assembly_slot),
     .assembly_grant   (assembly_grant),
     .choice_valid        (choice_valid),
     .choice_index        (choice_index),
@@ -206,8 +209,8 @@ module srio_tx
     .outstanding      (outstanding),
     .timer_valid      (timer_valid),
     .timer_stamp      (timer_stamp),
-    .reclaim_pointer  (reclaim_pointer),
-    .free_descriptors (free_descriptors),
+    .slot_release     (slot_release),
+    .slot_released    (slot_released),
     .released         (released),
     .busy             (window_busy)
   );
@@ -348,7 +351,7 @@ module srio_tx
   assign ev_tx_released = released_q;
 
   // open each gate for its own pipeline and for the units that feed it
-  assign gate_asm_en = ofifo_rd_valid | ofifo_flush | assembler_busy;
+  assign gate_asm_en = ofifo_rd_valid | ofifo_flush | assembler_busy | slot_release;
   assign gate_tx_en = (wr_valid != 2'b00) | sender_busy | replay_busy;
   assign gate_win_en = window_busy;
 

@@ -22,12 +22,13 @@ module srio_tx_assembler
   output logic [63:0]  wr_data0,
   output logic [63:0]  wr_data1,
 
-  input  logic [10:0]  reclaim_pointer,
-  input  logic [5:0]   free_descriptors,
+  input  logic         slot_release,
+  input  logic [4:0]   slot_released,
   output logic         assembly_req,
   output logic [9:0]   assembly_start,
   output logic [7:0]   assembly_halfwords,
   output logic [1:0]   assembly_prio,
+  output logic [4:0]   assembly_slot,
   input  logic         assembly_grant,
 
   input  logic         credit_clear,
@@ -38,28 +39,31 @@ module srio_tx_assembler
 );
 
   localparam int STAGE_DEPTH = 4;
-  localparam logic [10:0] BUFFER_WORDS = 11'd1024;
-  localparam logic [10:0] MAX_PACKET_WORDS = 11'(MAX_PACKET_BYTES / 8);
-  localparam logic [1:0]  CREDITS = 2'd2;
+  localparam int SLOTS = WINDOW_DEPTH;
+  localparam int SLOT_WORDS = MAX_PACKET_BYTES / 8;
+  localparam logic [1:0] CREDITS = 2'd2;
 
   logic         in_packet_q;
   logic         dropping_q;
-  logic [10:0]  start_q;
-  logic [10:0]  alloc_q;
+  logic [9:0]   start_q;
+  logic [4:0]   slot_q;
+  logic [9:0]   alloc_q;
   logic [8:0]   bytes_q;
   logic [8:0]   bytes_left_q;
-  logic [1:0]   last_words_q;
   logic [1:0]   prio_q;
-  logic [3:0]   room_q;
   logic         drop_q;
+  logic         complete_q;
+
+  logic [SLOTS-1:0] slot_free_q;
+  logic [4:0]   free_count_q;
+  logic [4:0]   next_slot_q;
+  logic [9:0]   next_start_q;
 
   logic [1:0]   credit_q [4];
   logic [2:0]   credit_count_q [4];
   logic [2:0]   credit_gray_q [4];
   logic [3:0]   reserved_total_q;
-  logic [10:0]  reserved_words_q;
   logic [3:0]   grant_room_q;
-  logic [3:0]   grant_descriptors_q;
   logic [1:0]   grant_wait_q;
   logic         credit_wanted_q;
 
@@ -75,25 +79,27 @@ module srio_tx_assembler
   logic [9:0]   pending_start_q;
   logic [7:0]   pending_halfwords_q;
   logic [1:0]   pending_prio_q;
+  logic [4:0]   pending_slot_q;
 
   // size up the beat on offer
   logic [1:0]   beat_words;
   logic [1:0]   packet_prio;
-  logic [10:0]  packet_start;
+  logic [9:0]   packet_start;
+  logic [4:0]   packet_slot;
+  logic [9:0]   write_addr;
   logic [8:0]   bytes_total;
   logic         too_long;
   logic         bad_end;
   logic         partial;
   logic         refused;
   logic         bad_packet;
-  logic         room_for_words;
-  logic         room_for_descriptor;
-  logic [6:0]   descriptors_left;
   logic         stage_room;
 
   assign beat_words = (ofifo_rd_bytes > 5'd8) ? 2'd2 : 2'd1;
   assign packet_prio = in_packet_q ? prio_q : ofifo_rd_prio;
-  assign packet_start = in_packet_q ? start_q : alloc_q;
+  assign packet_start = in_packet_q ? start_q : next_start_q;
+  assign packet_slot = in_packet_q ? slot_q : next_slot_q;
+  assign write_addr = in_packet_q ? alloc_q : next_start_q;
   assign bytes_total = (in_packet_q ? bytes_q : 9'd0) + {4'd0, ofifo_rd_bytes};
   assign too_long = in_packet_q && {4'd0, ofifo_rd_bytes} > bytes_left_q;
   assign bad_end = ofifo_rd_last
@@ -103,27 +109,20 @@ module srio_tx_assembler
   assign refused = !in_packet_q && !ofifo_rd_credited;
   assign bad_packet = too_long || bad_end || partial || refused;
 
-  // Every packet taken has a credit, so its room and descriptor are reserved
-  // and only the free words are checked. The room flags lag one cycle, so the
-  // words taken in the last cycle are added, and flag k tells that k + 1
-  // words fit.
-  logic [1:0] words_wanted;
-
-  assign words_wanted = beat_words + last_words_q - 2'd1;
-  assign room_for_words = room_q[words_wanted];
-  assign descriptors_left = {1'b0, free_descriptors} - {6'd0, pending_valid_q};
-  assign room_for_descriptor = in_packet_q || descriptors_left != 7'd0;
+  // Every packet taken has a credit, so its slot and descriptor are reserved.
+  // The next slot is chosen from the registered free map, so no beat is taken
+  // in the cycle after a packet's last beat, while its slot leaves the map.
   assign stage_room = stage_count_q <= 3'(STAGE_DEPTH - 2);
 
   always_comb begin
-    if (ofifo_flush) begin
+    if (ofifo_flush || complete_q) begin
       ofifo_rd_ready = 1'b0;
     end else if (dropping_q || bad_packet) begin
       ofifo_rd_ready = 1'b1;
     end else if (ofifo_rd_last && pending_valid_q) begin
       ofifo_rd_ready = 1'b0;
     end else begin
-      ofifo_rd_ready = stage_room && room_for_words && room_for_descriptor;
+      ofifo_rd_ready = stage_room;
     end
   end
 
@@ -139,40 +138,23 @@ module srio_tx_assembler
   assign complete = accept_words && ofifo_rd_last;
 
   // track the packet in assembly
-  logic [10:0] alloc_d;
-  logic [10:0] free_words;
-  logic [11:0] open_words;
-
-  assign free_words = BUFFER_WORDS - (alloc_q - reclaim_pointer);
-  assign open_words = {1'b0, free_words} - {1'b0, reserved_words_q};
-
-  always_comb begin
-    alloc_d = alloc_q;
-    if (ofifo_flush || drop_now) begin
-      alloc_d = packet_start;
-    end else if (accept_words) begin
-      alloc_d = alloc_q + {9'd0, beat_words};
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       in_packet_q <= 1'b0;
       dropping_q <= 1'b0;
       start_q <= '0;
+      slot_q <= '0;
       alloc_q <= '0;
       bytes_q <= '0;
       prio_q <= '0;
-      room_q <= '0;
-      last_words_q <= '0;
       drop_q <= 1'b0;
+      complete_q <= 1'b0;
     end else begin
-      alloc_q <= alloc_d;
-      for (int k = 0; k < 4; k++) begin
-        room_q[k] <= free_words >= 11'(k + 1);
+      if (accept_words) begin
+        alloc_q <= write_addr + 10'(beat_words);
       end
-      last_words_q <= accept_words ? beat_words : 2'd0;
       drop_q <= drop_now;
+      complete_q <= complete;
       if (ofifo_flush) begin
         in_packet_q <= 1'b0;
         dropping_q <= 1'b0;
@@ -187,7 +169,8 @@ module srio_tx_assembler
           bytes_q <= bytes_total;
           bytes_left_q <= 9'(MAX_PACKET_BYTES) - bytes_total;
           if (!in_packet_q) begin
-            start_q <= alloc_q;
+            start_q <= next_start_q;
+            slot_q <= next_slot_q;
             prio_q <= ofifo_rd_prio;
           end
         end
@@ -195,14 +178,64 @@ module srio_tx_assembler
     end
   end
 
+  // Keep the free slots. A slot leaves the map in the cycle after its
+  // packet's last beat and returns when the window releases its descriptor.
+  // The lowest free slot is registered for the next packet.
+  logic [SLOTS-1:0] slot_free_d;
+  logic [SLOTS-1:0] below_free;
+  logic [SLOTS-1:0] lowest_free;
+  logic [4:0]       lowest_slot;
+  logic [9:0]       lowest_start;
+
+  always_comb begin
+    slot_free_d = slot_free_q;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (complete_q && slot_q == 5'(i)) begin
+        slot_free_d[i] = 1'b0;
+      end
+      if (slot_release && slot_released == 5'(i)) begin
+        slot_free_d[i] = 1'b1;
+      end
+    end
+    below_free = slot_free_d << 1;
+    for (int span = 1; span < SLOTS; span = span * 2) begin
+      below_free = below_free | (below_free << span);
+    end
+    lowest_free = slot_free_d & ~below_free;
+    lowest_slot = '0;
+    lowest_start = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (lowest_free[i]) begin
+        lowest_slot = lowest_slot | 5'(i);
+        lowest_start = lowest_start | 10'(i * SLOT_WORDS);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_free_q <= '1;
+      free_count_q <= 5'(SLOTS);
+      next_slot_q <= '0;
+      next_start_q <= '0;
+    end else begin
+      slot_free_q <= slot_free_d;
+      free_count_q <= free_count_q - 5'(complete_q) + 5'(slot_release);
+      next_slot_q <= lowest_slot;
+      next_start_q <= lowest_start;
+    end
+  end
+
   // Grant fabric credits
   //
-  // A credit reserves a maximum packet and a descriptor for one packet of its
-  // priority, up to two per priority. It is granted, highest priority first,
-  // when the room left unreserved after it still holds a maximum packet and a
-  // descriptor for each higher priority that has no credit. A credit returns
-  // when its packet is complete or dropped. The grant flags lag two cycles
-  // behind the credit counts, so a grant waits two cycles after the last one.
+  // A credit reserves a slot for one packet of its priority, up to two per
+  // priority. It is granted, highest priority first, when the free slots left
+  // unreserved after it still hold one for each higher priority that has no
+  // credit. A credit returns when its packet is complete or dropped, and the
+  // slot count follows one cycle later, as the reserved total does. A slot
+  // always has a descriptor, since the window has one for each slot. The
+  // grant flags lag two cycles behind the credit counts, so a grant waits two
+  // cycles after the last one.
   logic       credit_return;
   logic [1:0] release_prio;
   logic       grant;
@@ -223,17 +256,17 @@ module srio_tx_assembler
     grant = 1'b0;
     grant_prio = 2'd0;
     for (int p = 0; p < 4; p++) begin
-      if (credit_q[p] != CREDITS && grant_room_q[empty_above[p]] && grant_descriptors_q[empty_above[p]]) begin
+      if (credit_q[p] != CREDITS && grant_room_q[empty_above[p]]) begin
         grant = grant_wait_q == 2'd0 && !credit_clear;
         grant_prio = 2'(p);
       end
     end
   end
 
-  logic [6:0]  descriptors_open;
+  logic [5:0]  slots_open;
   logic [3:0]  reserved_total;
 
-  assign descriptors_open = descriptors_left - {3'd0, reserved_total_q};
+  assign slots_open = {1'b0, free_count_q} - {2'd0, reserved_total_q};
 
   always_comb begin
     reserved_total = '0;
@@ -250,9 +283,7 @@ module srio_tx_assembler
         credit_gray_q[p] <= '0;
       end
       reserved_total_q <= '0;
-      reserved_words_q <= '0;
       grant_room_q <= '0;
-      grant_descriptors_q <= '0;
       grant_wait_q <= 2'd2;
       credit_wanted_q <= 1'b1;
     end else begin
@@ -269,10 +300,8 @@ module srio_tx_assembler
         end
       end
       reserved_total_q <= reserved_total;
-      reserved_words_q <= 11'(reserved_total) * MAX_PACKET_WORDS;
       for (int k = 0; k < 4; k++) begin
-        grant_room_q[k] <= !open_words[11] && open_words[10:0] >= 11'(k + 1) * MAX_PACKET_WORDS;
-        grant_descriptors_q[k] <= !descriptors_open[6] && descriptors_open >= 7'(k + 1);
+        grant_room_q[k] <= !slots_open[5] && slots_open >= 6'(k + 1);
       end
       grant_wait_q <= grant ? 2'd2 : grant_wait_q - 2'(grant_wait_q != 2'd0);
       credit_wanted_q <= reserved_total != 4'(4 * CREDITS);
@@ -312,11 +341,11 @@ module srio_tx_assembler
       end
     end
     if (accept_words) begin
-      stage_addr_q[push_first] <= alloc_q[9:0];
+      stage_addr_q[push_first] <= write_addr;
       stage_data_q[push_first] <= ofifo_rd_data[63:0];
       stage_end_q[push_first] <= ofifo_rd_last && beat_words == 2'd1;
       if (beat_words == 2'd2) begin
-        stage_addr_q[push_second] <= alloc_q[9:0] + 10'd1;
+        stage_addr_q[push_second] <= write_addr + 10'd1;
         stage_data_q[push_second] <= ofifo_rd_data[127:64];
         stage_end_q[push_second] <= ofifo_rd_last;
       end
@@ -371,9 +400,10 @@ module srio_tx_assembler
       end
     end
     if (complete) begin
-      pending_start_q <= packet_start[9:0];
+      pending_start_q <= packet_start;
       pending_halfwords_q <= bytes_total[8:1];
       pending_prio_q <= packet_prio;
+      pending_slot_q <= packet_slot;
     end
   end
 
@@ -381,6 +411,7 @@ module srio_tx_assembler
   assign assembly_start = pending_start_q;
   assign assembly_halfwords = pending_halfwords_q;
   assign assembly_prio = pending_prio_q;
+  assign assembly_slot = pending_slot_q;
   assign drop = drop_q;
   assign busy = in_packet_q || dropping_q || stage_count_q != 3'd0 || request_valid_q != 2'b00
                 || pending_valid_q || drop_q || credit_wanted_q;

@@ -23,6 +23,7 @@ module srio_tx_window
   input  logic [9:0]  assembly_start,
   input  logic [7:0]  assembly_halfwords,
   input  logic [1:0]  assembly_prio,
+  input  logic [4:0]  assembly_slot,
   output logic        assembly_grant,
 
   output logic        choice_valid,
@@ -35,8 +36,8 @@ module srio_tx_window
   output logic [5:0]  outstanding,
   output logic        timer_valid,
   output logic [21:0] timer_stamp,
-  output logic [10:0] reclaim_pointer,
-  output logic [5:0]  free_descriptors,
+  output logic        slot_release,
+  output logic [4:0]  slot_released,
   output logic [5:0]  released,
   output logic        busy
 );
@@ -49,14 +50,13 @@ module srio_tx_window
   logic [9:0]  start_q [DEPTH];
   logic [7:0]  halfwords_q [DEPTH];
   logic [1:0]  prio_q [DEPTH];
+  logic [4:0]  slot_q [DEPTH];
   logic [4:0]  ackid_q [DEPTH];
   logic [21:0] stamp_q [DEPTH];
 
-  logic [4:0]  head_q;
-  logic [DEPTH-1:0] head_mask_q;
-  logic [4:0]  tail_q;
   logic [5:0]  count_q;
-  logic [10:0] reclaim_q;
+  logic        release_q;
+  logic [4:0]  release_slot_q;
   logic [4:0]  next_q;
   logic [4:0]  oldest_q;
   logic [5:0]  outstanding_q;
@@ -92,50 +92,43 @@ module srio_tx_window
     end
   end
 
-  // reclaim space in storage order
-  logic       reclaim;
-  logic [4:0] head_next;
-  logic [4:0] tail_next;
-  logic [7:0] head_halfwords;
-  logic [7:0] head_words;
-  logic       head_free;
+  // Find the first released descriptor. It is removed in a cycle with no
+  // other event, the entries above it move down by one, and its slot goes
+  // back to the assembler, so the entries stay in arrival order.
+  logic [DEPTH-1:0] hole;
+  logic [DEPTH-1:0] from_hole;
+  logic [DEPTH-1:0] first_hole;
+  logic             compact;
+  logic [4:0]       hole_slot;
 
   always_comb begin
-    head_free = 1'b0;
-    head_halfwords = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      if (head_q == 5'(i)) begin
-        head_free = state_q[i] == ENTRY_FREE;
-        head_halfwords = halfwords_q[i];
+      hole[i] = state_q[i] == ENTRY_FREE && 6'(i) < count_q;
+    end
+    from_hole = hole;
+    for (int span = 1; span < DEPTH; span = span * 2) begin
+      from_hole = from_hole | (from_hole << span);
+    end
+    first_hole = from_hole & ~(from_hole << 1);
+    hole_slot = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (first_hole[i]) begin
+        hole_slot = hole_slot | slot_q[i];
       end
     end
   end
 
-  assign reclaim = count_q != 6'd0 && head_free;
-  assign head_words = (head_halfwords + 8'd3) >> 2;
-  assign head_next = (head_q == 5'(DEPTH - 1)) ? 5'd0 : head_q + 5'd1;
-  assign tail_next = (tail_q == 5'(DEPTH - 1)) ? 5'd0 : tail_q + 5'd1;
+  assign compact = hole != '0 && !any_event;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_q <= '0;
-      head_mask_q <= '1;
-      tail_q <= '0;
       count_q <= '0;
-      reclaim_q <= '0;
+      release_q <= 1'b0;
     end else begin
-      if (reclaim) begin
-        head_q <= head_next;
-        for (int i = 0; i < DEPTH; i++) begin
-          head_mask_q[i] <= 5'(i) >= head_next;
-        end
-        reclaim_q <= reclaim_q + {3'd0, head_words};
-      end
-      if (assembly_grant) begin
-        tail_q <= tail_next;
-      end
-      count_q <= count_q + {5'd0, assembly_grant} - {5'd0, reclaim};
+      count_q <= count_q + {5'd0, assembly_grant} - {5'd0, compact};
+      release_q <= compact;
     end
+    release_slot_q <= hole_slot;
   end
 
   // update descriptors
@@ -151,6 +144,8 @@ module srio_tx_window
     for (int i = 0; i < DEPTH; i++) begin
       if (rst) begin
         state_q[i] <= ENTRY_FREE;
+      end else if (compact && from_hole[i]) begin
+        state_q[i] <= (i == DEPTH - 1) ? ENTRY_FREE : state_q[(i + 1) % DEPTH];
       end else if (state_q[i] == ENTRY_SENT) begin
         if (event_ack && offset[i] <= event_offset) begin
           state_q[i] <= ENTRY_FREE;
@@ -163,17 +158,26 @@ module srio_tx_window
         end
       end else if (send_grant && send_index == 5'(i)) begin
         state_q[i] <= ENTRY_SENT;
-      end else if (assembly_grant && tail_q == 5'(i)) begin
+      end else if (assembly_grant && count_q == 6'(i)) begin
         state_q[i] <= ENTRY_UNSENT;
       end
-      if (send_grant && send_index == 5'(i)) begin
+      if (compact && from_hole[i] && i != DEPTH - 1) begin
+        ackid_q[i] <= ackid_q[(i + 1) % DEPTH];
+        stamp_q[i] <= stamp_q[(i + 1) % DEPTH];
+      end else if (send_grant && send_index == 5'(i)) begin
         ackid_q[i] <= next_q;
         stamp_q[i] <= now;
       end
-      if (assembly_grant && tail_q == 5'(i)) begin
+      if (compact && from_hole[i] && i != DEPTH - 1) begin
+        start_q[i] <= start_q[(i + 1) % DEPTH];
+        halfwords_q[i] <= halfwords_q[(i + 1) % DEPTH];
+        prio_q[i] <= prio_q[(i + 1) % DEPTH];
+        slot_q[i] <= slot_q[(i + 1) % DEPTH];
+      end else if (assembly_grant && count_q == 6'(i)) begin
         start_q[i] <= assembly_start;
         halfwords_q[i] <= assembly_halfwords;
         prio_q[i] <= assembly_prio;
+        slot_q[i] <= assembly_slot;
       end
     end
   end
@@ -206,24 +210,19 @@ module srio_tx_window
   logic [DEPTH-1:0] choice_d;
 
   always_comb begin
-    // Find the first ready descriptor at or after the head, wrapping round.
-    // The doubled vector puts the entries from the head on in its lower half,
-    // and a prefix OR keeps the search a few gates deep.
+    // The entries stand in arrival order, so the first ready one is the
+    // oldest. A prefix OR keeps the search a few gates deep.
     for (int p = 0; p < 4; p++) begin
-      logic [DEPTH-1:0]   ready;
-      logic [2*DEPTH-1:0] doubled;
-      logic [2*DEPTH-1:0] earlier;
-      logic [2*DEPTH-1:0] firsts;
+      logic [DEPTH-1:0] ready;
+      logic [DEPTH-1:0] earlier;
       for (int i = 0; i < DEPTH; i++) begin
         ready[i] = state_q[i] == ENTRY_UNSENT && prio_q[i] == 2'(p);
       end
-      doubled = {ready, ready & head_mask_q};
-      earlier = doubled << 1;
-      for (int span = 1; span < 2 * DEPTH; span = span * 2) begin
+      earlier = ready << 1;
+      for (int span = 1; span < DEPTH; span = span * 2) begin
         earlier = earlier | (earlier << span);
       end
-      firsts = doubled & ~earlier;
-      first_candidate[p] = firsts[DEPTH-1:0] | firsts[2*DEPTH-1:DEPTH];
+      first_candidate[p] = ready & ~earlier;
       priority_ready[p] = ready != '0;
     end
     if (priority_ready[3]) begin
@@ -256,9 +255,9 @@ module srio_tx_window
       timer_valid_q <= 1'b0;
       settle_q <= 1'b0;
     end else begin
-      choice_valid_q <= !any_event && (priority_ready != 4'd0);
+      choice_valid_q <= !any_event && !compact && (priority_ready != 4'd0);
       timer_valid_q <= !any_event && outstanding_q != 6'd0;
-      settle_q <= any_event;
+      settle_q <= any_event || compact;
     end
     choice_q <= choice_d;
     timer_stamp_q <= oldest_stamp;
@@ -284,8 +283,8 @@ module srio_tx_window
   assign outstanding = outstanding_q;
   assign timer_valid = timer_valid_q;
   assign timer_stamp = timer_stamp_q;
-  assign reclaim_pointer = reclaim_q;
-  assign free_descriptors = 6'(DEPTH) - count_q;
-  assign busy = any_event | reclaim | settle_q;
+  assign slot_release = release_q;
+  assign slot_released = release_slot_q;
+  assign busy = any_event | compact | settle_q;
 
 endmodule
