@@ -247,6 +247,67 @@ Gate enables (lclk, to the gates): ``gate_rx_en`` from the receive unit,
 domain to every enable, and the FIFO unit's commit, rewind and flush events to
 the queue and assembler enables, from ungated registers.
 
+Replay buffer slots
+-------------------
+
+The replay buffer holds 1,024 words of eight bytes, and a maximum packet
+takes 34 of them (272 fabric bytes, without CRC and pad). The buffer is cut
+into 30 fixed slots of 34 words, slot s starting at word 34 s, and the last
+four words are unused. Each stored packet holds exactly one slot, whatever its
+length, so a slot can be freed as soon as its own packet is released, in any
+order. Freeing room in storage order was simpler, but a retried packet at the
+head then held every later packet's room, and the responses that a waiting
+partner needs could not pass it for long. A general allocator of words would
+keep short packets dense, but it fragments, and the credits are counted in
+maximum packets anyway.
+
+The window has one descriptor for each slot (``WINDOW_DEPTH`` = 30). A packet
+waiting for its descriptor already holds a slot, so a free slot always leaves
+a free descriptor, and the credit grants count slots only. A 31st descriptor
+could never be used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Unit
+     - Action
+   * - first beat
+     - assembler
+     - the packet takes the lowest free slot, registered one cycle ahead from
+       the free map; its words are written from the slot's first word on
+   * - last beat
+     - assembler
+     - the credit returns; in the next cycle the slot leaves the free map and
+       the free count, and no beat is taken, while the next lowest free slot
+       is registered
+   * - descriptor
+     - window
+     - written above the last entry, with its slot
+   * - release
+     - window
+     - the descriptor is marked free in place
+   * - compaction
+     - window
+     - in a cycle with no other table event, the first free entry is removed,
+       the entries above it move down by one, and its slot is sent to the
+       assembler in a register
+   * - slot return
+     - assembler
+     - the slot re-enters the free map and the free count; the window's
+       register also opens the assembler's gate for that cycle
+
+A credit is granted when the free slots less the reserved ones still hold one
+slot for each higher priority that has no credit. The free count falls one
+cycle after a credit returns, when the reserved total falls too, so the two
+never disagree. The entries stay in arrival order, so the oldest ready entry
+of a priority is the first one, and no head pointer is needed. Writes and
+replay reads stay inside one slot's 34 consecutive words, so the alternate
+write and read cycles of the banks, the 36-cycle rate of a maximum packet and
+the latency of an acknowledgement are unchanged. The pause of one cycle after
+each last beat costs one cycle in 18 for maximum packets, which the replay
+writes (two words every other cycle) take longer than anyway.
+
 Latency of an acknowledgement
 -----------------------------
 
@@ -299,14 +360,14 @@ bit still set, so a gate closes only after its pipeline has drained.
      - inbound-queue macros, queue control, lclk side of the inbound FIFO
      - a queue write or read in the next cycle, a commit or rewind from the FIFO unit, reset
    * - assembler
-     - lclk side of the outbound FIFO, line packing, credit grants
-     - outbound FIFO not empty, a packet in assembly, a credit short of two, a flush, reset
+     - lclk side of the outbound FIFO, line packing, slot map, credit grants
+     - outbound FIFO not empty, a packet in assembly, a credit short of two, a slot returned by the window, a flush, reset
    * - transmit
      - transmitter pipeline and the replay macros
      - a packet being sent or replayed, an assembler write in the next cycle, reset
    * - window
      - descriptor window
-     - an allocation, acknowledgement, restamp, rewind or timeout check due, reset
+     - an allocation, acknowledgement, restamp, rewind, compaction or timeout check due, reset
 
 The gate enable's budget is the period less the launch latency through the
 trunk, the uncertainty, the gate's setup and the scan multiplexer:
@@ -321,3 +382,18 @@ The RTL is frozen at commit ``1b058b7``, the RTL of the whole sign-off r004.
 From there on an RTL change needs a reason from a report, a review or a
 failing test, and its commit names that reason. Coverage runs in CI from the
 freeze on.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``f8cfe7a``
+     - replay buffer in 30 slots freed per packet, window compacted in
+       arrival order, ``WINDOW_DEPTH`` 30, six unused package parameters
+       removed
+     - design review R3-2 (a retried packet blocked the responses behind it),
+       and the lint report for the parameters
