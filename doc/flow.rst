@@ -58,10 +58,16 @@ The outline is an L. Its bounding box is W x H with W = 1.5 H, and the notch
 at the lower left, which holds the PCS, is 0.4 W wide and 0.5 H high. The L
 therefore covers 0.8 W H = 1.2 H\ :sup:`2`.
 
-The floorplan stage sizes the L from the synthesized netlist. It sums the area
-of the standard cells, counting each flop at the size of the scan flop that
-will replace it, adds the macros, and divides by the starting utilization of
-52%:
+The outline was sized once, on the netlist of the frozen RTL (commit
+``1b058b7``), and W and H have been fixed settings since then
+(``die_width`` and ``die_height`` in ``flow/settings.tcl``). The bounding box
+of 246.24 x 164.16 um, 40,423 um\ :sup:`2`, is one of the specification's
+limits. The floorplan stage now checks that the macro rows fit, and reports
+the utilization that it gets over the L to ``build/layout/floorplan.rpt``.
+
+The size was set as follows. The standard cells' area, counting each flop at
+the size of the scan flop that will replace it, and the macros' area are
+divided by the starting utilization of 52%:
 
 .. math::
 
@@ -79,14 +85,10 @@ Two lower bounds apply, so that the macro rows fit whatever the cell area:
 the transmit arm (0.4 W) must hold the row of four replay macros with two pin
 channels, and half of W must hold that row and the outbound FIFO pair, which
 gives W of at least 227.7 um. The right edge must hold three inbound-queue
-macros with two gaps, which gives H of at least 151.9 um. Neither binds at
-the present size.
+macros with two gaps, which gives H of at least 151.9 um. Neither binds.
 
-The synthesis of the RTL gave the figures below; the floorplan stage
-recomputes them from every synthesis and writes them to
-``build/layout/floorplan.rpt``. The cell area is a quarter above the
-architecture's first estimate of 6,000 um\ :sup:`2`, so the L is about 10%
-larger than its estimate of W 235 um by H 157 um.
+The figures of the frozen RTL's netlist (floorplan of the whole sign-off
+r004) are below.
 
 .. list-table::
    :header-rows: 1
@@ -94,13 +96,13 @@ larger than its estimate of W 235 um by H 157 um.
    * - Quantity
      - Value
    * - Standard cells with scan flops
-     - 7,501 um\ :sup:`2`
+     - 7,608 um\ :sup:`2`
    * - Macros (12 x 702.2 + 4 x 234.1)
      - 9,363 um\ :sup:`2`
    * - L area needed at 52%
-     - 32,431 um\ :sup:`2`
+     - 32,637 um\ :sup:`2`
    * - H from the area, after rounding
-     - 164.40 um, 164.16 um
+     - 164.92 um, 164.16 um
    * - W
      - 246.24 um
    * - Notch
@@ -108,7 +110,7 @@ larger than its estimate of W 235 um by H 157 um.
    * - L area
      - 32,338 um\ :sup:`2`
    * - Utilization over the L at the floorplan
-     - 52.1%
+     - 52.5%
 
 The die is the L itself, as a six-corner polygon. The core has the same
 outline, except that it starts one row above the notch's top edge and five

@@ -33,13 +33,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the L: its area is 0.8 W H = 1.2 H^2 at W = 1.5 H
-set l_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set l_share [expr {1.0 - $notch_width_share * $notch_height_share}]
-set height_from_area [expr {sqrt($l_area / ($l_share * $aspect))}]
-
-# Keep room for the macro rows: four replay macros across the transmit arm,
-# three inbound-queue macros up the right edge
+# Check that the fixed outline still holds the macro rows: four replay macros across the
+# transmit arm, three inbound-queue macros up the right edge
 set ram [$db findMaster fakeram_256x64]
 set regfile [$db findMaster fakeregfile_64x64]
 set ram_width [expr {double([$ram getWidth]) / $dbu}]
@@ -50,18 +45,21 @@ set replay_row [expr {4 * $ram_width + 2 * $macro_channel}]
 set fifo_pair [expr {2 * $regfile_width + $fifo_channel}]
 set width_for_macros [expr {max($replay_row / $notch_width_share, 2 * ($replay_row + $fifo_pair + $fifo_gap))}]
 set height_for_macros [expr {3 * $ram_height + 2 * $macro_gap}]
-
-# Round H to 2.16 um (rows, M4 tracks and an even notch) and W to 1.08 um, never below the macros' needs
-set height [expr {round($height_from_area / $macro_y_grid) * $macro_y_grid}]
-set height_least [expr {max($height_for_macros, $width_for_macros / $aspect)}]
-set height [expr {max($height, ceil($height_least / $macro_y_grid) * $macro_y_grid)}]
-set width [expr {round($aspect * $height / $width_grid) * $width_grid}]
+set width $die_width
+set height $die_height
+if {$width < $width_for_macros || $height < $height_for_macros} {
+  error [format "floorplan: the outline %.2f x %.2f um does not hold the macro rows (%.2f x %.2f um)" \
+    $width $height $width_for_macros $height_for_macros]
+}
 set notch_width [expr {$notch_width_share * $width}]
 set notch_height [expr {$notch_height_share * $height}]
 set outline [list $notch_width 0 $width 0 $width $height 0 $height 0 $notch_height $notch_width $notch_height]
 puts [format "floorplan: cells %.1f um2 with scan flops, macros %.1f um2" $cell_area $macro_area]
+set l_area [expr {$width * $height - $notch_width * $notch_height}]
 puts [format "floorplan: W %.3f um, H %.3f um, notch %.3f x %.3f um, L area %.1f um2" \
-  $width $height $notch_width $notch_height [expr {$width * $height - $notch_width * $notch_height}]]
+  $width $height $notch_width $notch_height $l_area]
+puts [format "floorplan: utilization over the L %.1f%%, starting target %.0f%%" \
+  [expr {100.0 * ($cell_area + $macro_area) / $l_area}] [expr {100.0 * $target_utilization}]]
 
 # Make the L-shaped die and core with their rows and tracks. The core starts one row above the
 # notch, because the grid leaves out a rail that lies on an inner edge of the outline. Beside the

@@ -48,6 +48,11 @@ set notch_height_share 0.5
 set target_utilization 0.52
 set row_height 0.270
 
+# The bounding box was set at the RTL freeze by 52% starting utilization over the L,
+# and is fixed since then: the floorplan reports the utilization that it gets
+set die_width 246.24
+set die_height 164.16
+
 # Macros stand on a 2.16 um grid in y, the common pitch of rows and M4 tracks, so their pins meet tracks.
 set macro_y_grid 2.16
 set width_grid 1.08
