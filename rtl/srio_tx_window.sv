@@ -248,18 +248,26 @@ module srio_tx_window
     end
   end
 
-  // register the choice and the stamp, and drop both after any update
+  // Register the choice and the stamp, and drop both after any event. A
+  // compaction keeps the choice and moves it down with its entry, so sends
+  // go on while released entries are removed.
   always_ff @(posedge clk) begin
     if (rst) begin
       choice_valid_q <= 1'b0;
       timer_valid_q <= 1'b0;
       settle_q <= 1'b0;
     end else begin
-      choice_valid_q <= !any_event && !compact && (priority_ready != 4'd0);
+      choice_valid_q <= !any_event && (priority_ready != 4'd0);
       timer_valid_q <= !any_event && outstanding_q != 6'd0;
       settle_q <= any_event || compact;
     end
-    choice_q <= choice_d;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (compact && from_hole[i]) begin
+        choice_q[i] <= (i == DEPTH - 1) ? 1'b0 : choice_d[(i + 1) % DEPTH];
+      end else begin
+        choice_q[i] <= choice_d[i];
+      end
+    end
     timer_stamp_q <= oldest_stamp;
   end
 
