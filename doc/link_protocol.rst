@@ -192,7 +192,7 @@ already accepted are then sent again.
 Transmit window
 ---------------
 
-The window holds the descriptor table and the ackID map, both in flip-flops.
+The window holds the descriptor table in flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -200,10 +200,8 @@ The window holds the descriptor table and the ackID map, both in flip-flops.
    * - Item
      - Contents
    * - descriptor table, ``WINDOW_DEPTH`` entries
-     - state (free, unsent, sent), priority, slot, length, timeout stamp,
-       in arrival order
-   * - ackID map, 32 entries
-     - descriptor of each outstanding ackID
+     - state (free, unsent, sent), priority, slot, length, and for a sent
+       packet its ackID and timeout stamp, in arrival order
    * - ``next_ackid``, ``oldest_ackid``, outstanding count
      - the outstanding ackIDs run from ``oldest_ackid`` to ``next_ackid``
    * - timeout register
@@ -234,7 +232,7 @@ the first in this order that is due:
      - release through the ackID, or drop it if a rewind already released it
    * - 4
      - send
-     - select an unsent descriptor, map ``next_ackid`` to it, stamp it
+     - select an unsent descriptor, write ``next_ackid`` and the stamp into it
    * - 5
      - assembly
      - take a free descriptor for the assembler's packet
@@ -256,8 +254,11 @@ new one is written above the last. A released descriptor is marked free in
 place, and compaction removes one free descriptor a cycle, in a cycle with no
 other event, and hands its slot back to the assembler. A release of many
 packets at once therefore frees their slots over as many cycles. Compaction
-changes the entries' positions but not their order, so a selection is made
-again after it, as after any other event.
+changes the entries' positions but not their order. Every field moves with
+its entry, the ackID too, and the events find a sent packet by its ackID, so
+no position is held anywhere else. The registered selection moves down with
+its entry as well, so a send can follow a compaction in the next cycle, and
+sends are not held up while a release of many packets is compacted.
 
 A descriptor selected in cycle n has its first symbol on the line in cycle
 n+2. Whenever the output leaves normal, every packet in the transmitter is
@@ -268,7 +269,9 @@ and the selected packet would follow it, be accepted by the partner after its
 link-response and then be numbered again by the rewind. The link-request and
 restart-from-retry therefore wait until the transmitter is empty.
 
-The send into an empty window loads the timeout register with the new stamp.
+A send while no packet is outstanding loads the timeout register with the new
+stamp. Released descriptors that still wait for compaction do not count as
+outstanding.
 An acknowledgement that leaves packets outstanding sets restamp due, and the
 restamp event loads the register from the new oldest packet's descriptor. An
 expiry of the timer is not taken while a restamp is due, because the register

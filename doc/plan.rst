@@ -274,8 +274,9 @@ could never be used.
      - Action
    * - first beat
      - assembler
-     - the packet takes the lowest free slot, registered one cycle ahead from
-       the free map; its words are written from the slot's first word on
+     - the packet takes the slot in the next-slot register, which always holds
+       the lowest slot of the free map; its words are written from the slot's
+       first word on
    * - last beat
      - assembler
      - the credit returns; in the next cycle the slot leaves the free map and
@@ -297,10 +298,22 @@ could never be used.
      - the slot re-enters the free map and the free count; the window's
        register also opens the assembler's gate for that cycle
 
-A credit is granted when the free slots less the reserved ones still hold one
-slot for each higher priority that has no credit. The free count falls one
+A credit is granted when, after the grant, the free slots less the reserved
+ones still hold one slot for each higher priority that has no credit. The free count falls one
 cycle after a credit returns, when the reserved total falls too, so the two
-never disagree. The entries stay in arrival order, so the oldest ready entry
+never disagree.
+
+The next-slot register is loaded in every cycle from the free map as it will
+be in the next cycle, so it never holds a slot that is leaving. In the pause
+after a last beat it still holds the leaving slot, and no beat is taken then.
+A credited packet always finds a free slot there, because its credit is
+counted among the reserved ones, which never exceed the free slots. Only a
+credited packet is written. A packet without a credit, or one that breaks a
+length rule, is dropped at the beat that shows it, and that beat is not
+written, so no write goes past the 34th word of the slot. A dropped packet's
+slot never left the free map, and nothing is returned for it. A packet whose
+last beat was taken is past assembly: a later flush does not drop it, and it
+keeps its slot and receives its descriptor. The entries stay in arrival order, so the oldest ready entry
 of a priority is the first one, and no head pointer is needed. Writes and
 replay reads stay inside one slot's 34 consecutive words, so the alternate
 write and read cycles of the banks, the 36-cycle rate of a maximum packet and
