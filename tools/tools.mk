@@ -40,8 +40,8 @@ comma = ,
 # Own checks of a DEF: a script of scripts/, the DEF and the log
 script_check = CHECK_DEF=$(2) laypnr -exit scripts/$(1).tcl 2>&1 | tee $(3)
 
-# A hand-off view in a session of its own: one corner or mode at a time
-view_step = VIEW=$(2) laypnr -exit flow/$(1).tcl 2>&1 | tee $(VIEWS_DIR)/$(1).$(2).log
+# A hand-off view in a session of its own: one corner or mode at a time, its log in the work folder
+view_step = VIEW=$(2) laypnr -exit flow/$(1).tcl 2>&1 | tee $(VIEWS_WORK_DIR)/$(1).$(2).log
 
 # Equivalence of the placed netlist, scan stitched, and the RTL in functional mode: scan_en held low, and
 # scan_out taken off both sides, since the RTL ties it low and the chains drive it.
