@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: synth equiv-synth floorplan pdn scan place ci-flow check-floorplan test-check-floorplan FORCE \
-  cts route finish gds image views check-final test-final-checks
+  cts route finish gds image views test-views check-final test-final-checks clock-table clock-image
 
 DESIGN = srio_port
 NUM_THREADS ?= 4
@@ -98,9 +98,10 @@ FORCE:
 # ---------------------------------------------------------------------------
 
 VIEWS_DIR = $(BUILD_DIR)/views
+VIEWS_WORK_DIR = $(BUILD_DIR)/views_work
 TESTS_DIR = $(BUILD_DIR)/tests
 FINAL_DEF = $(LAYOUT_DIR)/final.def
-export VIEWS_DIR
+export VIEWS_DIR VIEWS_WORK_DIR
 
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route_detail.odb
@@ -134,17 +135,76 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb flow/image.tcl
 	  2>&1 | tee $(LAYOUT_DIR)/image.log
 	test -s $@
 
-# Hand-off views: GDS, LEF abstract, Liberty for each corner, netlist, SPEF for each corner, SDC of both modes
-views: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.odb flow/views.tcl flow/view_timing.tcl
-	@mkdir -p $(VIEWS_DIR)
-	cp $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds
-	cp $(LAYOUT_DIR)/final.v $(VIEWS_DIR)/$(DESIGN).v
-	$(call view_step,views,abstract)
+# Hand-off views: GDS, LEF abstract, Liberty for each corner, netlist, SPEF for each corner, SDC of both modes,
+# each read back into the tool that integration takes it into
+view_macro_lefs = $(shell echo 'source flow/settings.tcl; puts $$macro_lefs' | tclsh)
+
+# The read-backs: the abstract and a netlist into the placer, the models and the constraints of one mode
+# into the timer, the GDS into KLayout
+read_back_lef = READ_BACK_LEF=$(1) READ_BACK_NETLIST=$(2) READ_BACK_SUPPLY=$(3) READ_BACK_DEF=$(FINAL_DEF) \
+  openroad -no_init -no_splash -exit scripts/read_back_lef.tcl
+read_back_liberty = READ_BACK_DIR=$(1) READ_BACK_WORK=$(VIEWS_WORK_DIR)/model \
+  sta -no_init -no_splash -exit scripts/read_back_liberty.tcl
+read_back_sdc = READ_BACK_DIR=$(1) READ_BACK_MODE=$(2) \
+  sta -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/read_back_sdc.tcl
+read_back_gds = $(PYTHON_EXE) scripts/read_back_gds.py $(1) --design $(DESIGN) --def $(FINAL_DEF) \
+  $(addprefix --macro-lef ,$(view_macro_lefs))
+
+# A read-back passes on exit status 0, no error in its log and PASS on the log's last line
+read_back_errors = ^(\[ERROR|Error|ERROR)|Traceback|Segmentation fault
+read_back = $(1) 2>&1 | tee $(2) && ! grep -E -q '$(read_back_errors)' $(2) && tail -n 1 $(2) | grep -q '^PASS'
+
+views: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.odb
+	rm -rf $(VIEWS_DIR) $(VIEWS_WORK_DIR)
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK_DIR)
+	$(PYTHON_EXE) flow/view_gds.py $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds $(view_macro_lefs) 2>&1 \
+	  | tee $(VIEWS_WORK_DIR)/view_gds.log
+	$(call view_step,views,layout)
 	$(call view_step,views,func)
 	$(call view_step,views,shift)
 	$(call view_step,view_timing,slow)
 	$(call view_step,view_timing,typical)
 	$(call view_step,view_timing,fast)
+	$(call read_back,$(call read_back_lef,$(VIEWS_DIR)/$(DESIGN).lef,$(VIEWS_DIR)/$(DESIGN).v,0),$(VIEWS_WORK_DIR)/read_back_lef.log)
+	$(call read_back,$(call read_back_lef,$(VIEWS_DIR)/$(DESIGN).lef,$(VIEWS_DIR)/$(DESIGN).pwr.v,1),$(VIEWS_WORK_DIR)/read_back_lef_pwr.log)
+	$(call read_back,$(call read_back_liberty,$(VIEWS_DIR)),$(VIEWS_WORK_DIR)/read_back_liberty.log)
+	$(call read_back,$(call read_back_sdc,$(VIEWS_DIR),func),$(VIEWS_WORK_DIR)/read_back_sdc.func.log)
+	$(call read_back,$(call read_back_sdc,$(VIEWS_DIR),shift),$(VIEWS_WORK_DIR)/read_back_sdc.shift.log)
+	$(call read_back,$(call read_back_gds,$(VIEWS_DIR)/$(DESIGN).gds),$(VIEWS_WORK_DIR)/read_back_gds.log)
+	@echo "views: every view of $(VIEWS_DIR) written and read back"
+
+# Each read-back must fail on a bad input: a truncated LEF, a netlist with a cell that the kit lacks, a model
+# with a syntax error, constraints that source another file, and a GDS whose top cell has another name
+BAD_VIEWS_DIR = $(TESTS_DIR)/views
+define expect_read_back_failure
+	@if ( $(call read_back,$(1),$(BAD_VIEWS_DIR)/$(2).log) ) > /dev/null; then \
+	  echo "test-views: the read-back passed $(2)"; exit 1; fi
+	@echo "test-views: the read-back fails on $(2), as it must: $$(grep -E -m 1 '^FAIL|$(read_back_errors)' \
+	  $(BAD_VIEWS_DIR)/$(2).log || tail -n 1 $(BAD_VIEWS_DIR)/$(2).log)"
+endef
+
+test-views:
+	@for file in $(DESIGN).lef $(DESIGN).v $(DESIGN).slow.lib $(DESIGN).func.sdc $(DESIGN).gds; do \
+	  test -s $(VIEWS_DIR)/$$file || { echo "test-views: $(VIEWS_DIR)/$$file is missing; run make views"; exit 1; }; done
+	rm -rf $(BAD_VIEWS_DIR)
+	mkdir -p $(BAD_VIEWS_DIR)/liberty $(BAD_VIEWS_DIR)/sdc
+	head -n 400 $(VIEWS_DIR)/$(DESIGN).lef > $(BAD_VIEWS_DIR)/truncated.lef
+	sed -e '0,/ BUFx2_ASAP7_75t_L /s// BUFx2_ASAP7_75t_MISSING /' $(VIEWS_DIR)/$(DESIGN).v > $(BAD_VIEWS_DIR)/unknown_cell.v
+	cmp -s $(VIEWS_DIR)/$(DESIGN).v $(BAD_VIEWS_DIR)/unknown_cell.v && { echo "test-views: no cell to rename"; exit 1; } || true
+	ln -s $(abspath $(VIEWS_DIR))/* $(BAD_VIEWS_DIR)/liberty/
+	rm $(BAD_VIEWS_DIR)/liberty/$(DESIGN).slow.lib
+	sed -e '0,/^  }$$/{/^  }$$/d}' $(VIEWS_DIR)/$(DESIGN).slow.lib > $(BAD_VIEWS_DIR)/liberty/$(DESIGN).slow.lib
+	ln -s $(abspath $(VIEWS_DIR))/* $(BAD_VIEWS_DIR)/sdc/
+	rm $(BAD_VIEWS_DIR)/sdc/$(DESIGN).func.sdc
+	sed -e '1a source $(abspath constraints)/$(DESIGN).common.sdc' $(VIEWS_DIR)/$(DESIGN).func.sdc > $(BAD_VIEWS_DIR)/sdc/$(DESIGN).func.sdc
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.top_cell().name = "renamed"; layout.write(sys.argv[2])' $(VIEWS_DIR)/$(DESIGN).gds $(BAD_VIEWS_DIR)/renamed_top.gds
+	$(call expect_read_back_failure,$(call read_back_lef,$(BAD_VIEWS_DIR)/truncated.lef,$(VIEWS_DIR)/$(DESIGN).v,0),truncated.lef)
+	$(call expect_read_back_failure,$(call read_back_lef,$(VIEWS_DIR)/$(DESIGN).lef,$(BAD_VIEWS_DIR)/unknown_cell.v,0),unknown_cell.v)
+	$(call expect_read_back_failure,$(call read_back_liberty,$(BAD_VIEWS_DIR)/liberty),broken_slow.lib)
+	$(call expect_read_back_failure,$(call read_back_sdc,$(BAD_VIEWS_DIR)/sdc,func),sourcing_func.sdc)
+	$(call expect_read_back_failure,$(call read_back_gds,$(BAD_VIEWS_DIR)/renamed_top.gds),renamed_top.gds)
+	@echo "test-views: every read-back fails on its bad input"
 
 # Targets that sign-off does not measure, on the final DEF
 check-final: $(LAYOUT_DIR)/final.odb
@@ -152,6 +212,27 @@ check-final: $(LAYOUT_DIR)/final.odb
 	$(call script_check,gating_share,$(FINAL_DEF),$(LAYOUT_DIR)/gating_share.log)
 	$(call script_check,vt_share,$(FINAL_DEF),$(LAYOUT_DIR)/vt_share.log)
 	$(call floorplan_check,$(FINAL_DEF),$(LAYOUT_DIR)/check_floorplan.final.log)
+
+# Trunk plan's table: clock arrival by branch at both corners, each corner read alone in a session of its own
+CLOCK_DEF ?= $(FINAL_DEF)
+CLOCK_RUN ?= $(CLOCK_DEF)
+CLOCK_TABLE ?= doc/clock_table.rst
+CLOCK_IMAGE ?= doc/images/clock_trunks.png
+$(FINAL_DEF): $(LAYOUT_DIR)/final.odb ;
+
+clock-table: $(CLOCK_DEF)
+	@mkdir -p $(LAYOUT_DIR)
+	rm -f $(LAYOUT_DIR)/clock_report.slow.txt $(LAYOUT_DIR)/clock_report.fast.txt
+	CLOCK_CORNER=slow $(call script_check,clock_report,$(CLOCK_DEF),$(LAYOUT_DIR)/clock_report.slow.log)
+	CLOCK_CORNER=fast CLOCK_RUN='$(CLOCK_RUN)' CLOCK_TABLE=$(CLOCK_TABLE) \
+	  $(call script_check,clock_report,$(CLOCK_DEF),$(LAYOUT_DIR)/clock_report.fast.log)
+
+# Picture of the clock gates, trunks and regions on the routed layout
+clock-image: $(CLOCK_DEF) scripts/clock_image.tcl
+	@mkdir -p $(LAYOUT_DIR)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(CLOCK_DEF) IMAGE_PNG=$(CLOCK_IMAGE) openroad -no_splash -exit \
+	  scripts/clock_image.tcl 2>&1 | tee $(LAYOUT_DIR)/clock_image.log
+	test -s $(CLOCK_IMAGE)
 
 # Each check must fail on a bad input: a layout without clock trees, the placed trees with a regional
 # gate replaced by a buffer, every cell in SLVT

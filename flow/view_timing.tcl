@@ -5,7 +5,8 @@ set_thread_count $num_threads
 set out $::env(LAYOUT_DIR)
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEW)
-file mkdir $views/model
+set work $::env(VIEWS_WORK_DIR)
+file mkdir $work
 
 # Read this corner alone: with several loaded, every view would take the slow clock-to-output
 set corner_names {slow SS typical TT fast FF}
@@ -18,15 +19,13 @@ foreach file [concat [corner_libs [dict get $corner_names $corner]] $macro_libs]
 }
 read_db $out/final.odb
 source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views/model/$design.$corner.spef
-read_spef $views/model/$design.$corner.spef
+read_spef $views/$design.$corner.spef
 
 # Copy the functional constraints without their driving cells, which the model would count into
 # every arc from an input
 foreach name [list $design.func.sdc $design.common.sdc] {
   set source [open constraints/$name]
-  set copy [open $views/model/$name w]
+  set copy [open $work/$name w]
   foreach line [split [read $source] \n] {
     if {![regexp {^\s*set_driving_cell\s} $line]} {
       puts $copy $line
@@ -36,7 +35,7 @@ foreach name [list $design.func.sdc $design.common.sdc] {
   close $copy
 }
 set ::clock_tree_built 1
-read_sdc $views/model/$design.func.sdc
+read_sdc $work/$design.func.sdc
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/$design.$corner.lib
