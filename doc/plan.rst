@@ -388,6 +388,109 @@ trunk, the uncertainty, the gate's setup and the scan multiplexer:
 than about 150 um from the notch corner is registered near the gates one cycle
 earlier.
 
+Clock trunks
+------------
+
+lclk enters on the notch's top edge, 1.8 um left of the notch corner, where
+the two arms of the L meet. The five regional gates (``ICGx5``) stand in a
+column just above the pin, one to a row, with the root buffer of the ungated
+branch (``BUFx12f``) above them. Each of these six cells drives a trunk of its
+own on M6 and M7, 0.16 um wide at double spacing, to a tap buffer
+(``BUFx16f``) at the centre of its flops. Below each tap the tree builder
+makes a leaf tree of ``BUFx12``, ``BUFx8`` and ``BUFx4`` cells with a skew
+bound of 20 ps. ``flow/cts.tcl`` finds the gates and the lclk pin by name and
+places the column and the taps from them.
+
+Because the column stands in the corner, every trunk leaves it into one arm or
+the other. The transmit trunk climbs on M7 beside the notch's right edge and
+turns west on M6 into the transmit arm. The receive, queue and window trunks
+run east and south into the receive arm, and the assembler trunk runs north to
+the centre of its flops below the outbound FIFO. The routes of r004 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Tap (x, y in um)
+     - Route
+     - Length (um)
+   * - receive gate
+     - 153.7, 69.7
+     - east on M6 along the notch's top edge, then down to the tap
+     - 69
+   * - queue gate
+     - 180.7, 78.3
+     - east on M6 just below the notch's top edge
+     - 88
+   * - assembler gate
+     - 105.4, 115.6
+     - north on M7
+     - 40
+   * - transmit gate
+     - 41.9, 105.3
+     - north on M7, then west on M6
+     - 78
+   * - window gate
+     - 114.8, 62.1
+     - south on M7, then east on M6
+     - 39
+   * - ungated branch
+     - 115.5, 85.9
+     - east on M6
+     - 19
+
+The latest branch sets the target, and every other branch gets ``BUFx2``
+delay cells ahead of its gate or root buffer until its mean arrival is within
+10 ps of that target. A delay cell ahead of a gate moves the gate's clock pin
+later too, so its enable gains back the time that the branch was delayed. The
+finishing stage balances the branches again on the extracted wires. In r004
+the cells ahead of the receive, queue, assembler, transmit and window gates
+and the ungated root number 4, 1, 4, 2, 3 and 4. The queue gate's one cell
+came from the finishing stage and took that branch about 9 ps past its
+target, so it is the latest branch in the table below. The worst gate enable
+meets setup against its own gate's clock with 80.2 ps to spare (queue gate).
+
+The ungated branch clocks the lane registers, the control-symbol merge, the
+link-maintenance controller, the counters, the status mirror, the
+configuration copy and the lclk side of the crossings, 1,398 flops in r004.
+With the 8,390 flops behind the five gates, 85.7% of the lclk flops are gated.
+
+The 20 memory clock pins are taken off the trees before they are built. Each
+branch that clocks memories (queue, assembler and transmit, and fclk) gets a
+memory tap (``BUFx12f``) beside the branch's tap, fed from its trunk (fclk's
+from its pin), and each memory clock pin gets a leaf buffer of its own beside
+it. When the tree is built, delay cells set each memory's clock about 60 ps
+ahead of the mean of its registers, which pays for the memories' long hold
+times out of their setup slack. In r004 the lead is 32 to 60 ps. The fclk
+memory tap is meant to stand at the fclk pin, but no row is left between the
+two FIFO pairs there, so placement moves it to the first free site east of the
+inbound FIFO.
+
+fclk enters at the centre of the top edge, between the outbound and inbound
+FIFO pairs, and rclk on the right edge between the lower two inbound-queue
+pairs. Each has one tree without gates, built from its pin by the tree
+builder under the same skew bound.
+
+.. figure:: images/clock_trunks.png
+   :width: 720
+
+   Routed layout of r004, drawn by ``make clock-image``. The flops of each
+   branch are coloured (receive green, queue yellow, assembler blue, transmit
+   magenta, window red, ungated dark green, fclk and rclk purple). The gates,
+   taps and trunks are cyan, and each label stands at its branch's tap.
+
+The table below gives, for each branch and clock, the arrival of the clock's
+rising edge at the flops, in ps from the clock pin. Earliest, mean and latest
+take each flop's arrival midway between its early and late value, and the
+skew is latest less earliest. The last column is the latest late arrival of any
+flop, which is judged against the limit of 350 ps. The limits of
+350 ps and 80 ps hold for lclk and fclk over all of their flops, gated or
+not. ``make clock-table`` writes the table with ``scripts/clock_report.tcl``,
+one corner in a session of its own, from the routed DEF that ``CLOCK_DEF``
+names. Its figures come from r004 until the release layout is measured.
+
+.. include:: clock_table.rst
+
 RTL freeze
 ----------
 

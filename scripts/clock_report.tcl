@@ -4,18 +4,27 @@
 set spec_insertion 350
 set spec_skew 80
 set spec_clocks {lclk fclk}
+set table_clocks {lclk fclk rclk}
 
 source flow/settings.tcl
 set_thread_count $num_threads
+
+# Read one corner alone: with both loaded, the fast figures would take the slow delays
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
+set corner_libraries {slow SS fast FF}
+if {![dict exists $corner_libraries $corner]} {
+  puts "FAIL clock report: unknown corner '$corner', expected slow or fast"
+  exit 1
+}
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-foreach file [concat $slow_libs $macro_libs] {
+foreach file [concat [corner_libs [dict get $corner_libraries $corner]] $macro_libs] {
   read_liberty $file
 }
 read_def $::env(CHECK_DEF)
-puts "clock report: [file tail $::env(CHECK_DEF)] at the slow corner"
+puts "clock report: [file tail $::env(CHECK_DEF)] at the $corner corner"
 
 # Time with the built trees, as after clock tree synthesis
 set ::clock_tree_built 1
@@ -36,7 +45,7 @@ foreach net [$block getNets] {
 set out [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : [file dirname $::env(CHECK_DEF)]}]
 if {$routed} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  set spef $out/clock_report.spef
+  set spef $out/clock_report.$corner.spef
   write_spef $spef
   read_spef $spef
   puts "clock report: parasitics extracted from the routed wires"
@@ -85,7 +94,7 @@ proc arrival {pin clock} {
 # Collect every register and memory of each clock with its region and arrival
 set rows {}
 set failures 0
-foreach clock $spec_clocks {
+foreach clock $table_clocks {
   set clock_object [get_clocks $clock]
   if {![get_property $clock_object is_propagated]} {
     puts "FAIL $clock/propagated      the clock is ideal"
@@ -126,32 +135,43 @@ proc stats {entries} {
     [tcl::mathfunc::max {*}$mids] [tcl::mathfunc::max {*}$lates]]
 }
 
-# Print the table by clock and region, and write it as the trunk plan's table
-set table [open $out/trunk_plan.rst w]
-puts $table ".. list-table::\n   :header-rows: 1\n"
-foreach heading {Clock Region Flops "Earliest flop (ps)" "Mean (ps)" "Latest flop (ps)" "Skew (ps)" Memories "Memory clock (ps)"} {
-  puts $table [expr {$heading eq "Clock" ? "   * - $heading" : "     - $heading"}]
-}
-puts [format "%-6s %-8s %6s %8s %8s %8s %8s %9s %s" clock region flops min mean max skew memories "memory clock"]
+# Print the figures by clock and region, the whole of each clock last
+set figures {}
+puts [format "%-6s %-8s %6s %8s %8s %8s %8s %8s %9s %s" clock region flops min mean max skew late memories "memory clock"]
 dict for {clock entries} $rows {
   set regions [lsort -unique [lmap entry $entries { lindex $entry 0 }]]
-  foreach region [concat [lsearch -all -inline -not $regions ungated] [lsearch -all -inline $regions ungated]] {
-    set flops [lsearch -all -inline -index 1 [lsearch -all -inline -index 0 $entries $region] flop]
-    set memories [lsearch -all -inline -index 1 [lsearch -all -inline -index 0 $entries $region] memory]
+  foreach region [concat [lsearch -all -inline -not $regions ungated] [lsearch -all -inline $regions ungated] all] {
+    if {$region eq "all"} {
+      set members $entries
+    } else {
+      set members [lsearch -all -inline -index 0 $entries $region]
+    }
+    set flops [lsearch -all -inline -index 1 $members flop]
+    set memories [lsearch -all -inline -index 1 $members memory]
     if {![llength $flops]} continue
-    lassign [stats $flops] count low average high
+    lassign [stats $flops] count low average high late
+    set memory_figures {}
     set memory_range ""
     if {[llength $memories]} {
       lassign [stats $memories] memory_count memory_low memory_average memory_high
+      set memory_figures [list $memory_count $memory_low $memory_high]
       set memory_range [format "%.1f to %.1f" $memory_low $memory_high]
     }
-    set line [list $clock $region $count [format %.1f $low] [format %.1f $average] \
-      [format %.1f $high] [format %.1f [expr {$high - $low}]] [llength $memories] $memory_range]
-    puts [format "%-6s %-8s %6s %8s %8s %8s %8s %9s %s" {*}$line]
-    puts $table "   * - [join $line "\n     - "]"
+    dict set figures $clock $region [list $count $low $average $high $late $memory_figures]
+    puts [format "%-6s %-8s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %9d %s" $clock $region $count $low $average $high \
+      [expr {$high - $low}] $late [llength $memories] $memory_range]
   }
 }
-close $table
+
+# Keep this corner's figures beside the layout, with the DEF they come from, for the table of both corners
+proc layout_key {def} {
+  return [list [file normalize $def] [file size $def] [file mtime $def]]
+}
+set figure_file $out/clock_report.$corner.txt
+set handle [open $figure_file w]
+puts $handle [list layout [layout_key $::env(CHECK_DEF)] corner $corner figures $figures]
+close $handle
+puts "clock report: $corner figures written to $figure_file"
 
 # Judge each clock over all its flops, gated or not: latest late arrival and spread of the mean arrivals
 foreach clock $spec_clocks {
@@ -176,9 +196,108 @@ foreach clock $spec_clocks {
   }
 }
 
-puts "clock report: table written to $out/trunk_plan.rst"
+# Write one row of a list-table
+proc table_row {handle cells} {
+  puts $handle "   * - [lindex $cells 0]"
+  foreach cell [lrange $cells 1 end] {
+    puts $handle "     - $cell"
+  }
+}
+
+# Write the trunk plan's table: the registers of each branch at each corner, then the memory clock pins
+proc write_table {path corner_figures clocks} {
+  set corner_names {slow SS fast FF}
+  set run [expr {[info exists ::env(CLOCK_RUN)] ? $::env(CLOCK_RUN) : [file normalize $::env(CHECK_DEF)]}]
+  set handle [open $path w]
+  puts $handle ".. Generated by scripts/clock_report.tcl (make clock-table). Do not edit by hand."
+  puts $handle ".. Layout: $run, [file tail $::env(CHECK_DEF)]."
+  puts $handle ".. Corners: slow (SS libraries) and fast (FF libraries), each read alone in a session of its own,"
+  puts $handle ".. with the functional constraints and parasitics extracted from the routed wires."
+  foreach corner {slow fast} {
+    set figures [dict get $corner_figures $corner]
+    puts $handle "\n.. list-table:: Clock arrival at the registers, [dict get $corner_names $corner] (ps)"
+    puts $handle "   :header-rows: 1\n"
+    table_row $handle {Clock Branch Flops Earliest Mean Latest Skew "Latest, late"}
+    foreach clock $clocks {
+      if {![dict exists $figures $clock]} continue
+      foreach branch [table_branches [dict keys [dict get $figures $clock]]] {
+        lassign [dict get $figures $clock $branch] count low average high late
+        table_row $handle [list $clock [branch_name $branch [dict get $figures $clock]] $count [format %.1f $low] \
+          [format %.1f $average] [format %.1f $high] [format %.1f [expr {$high - $low}]] [format %.1f $late]]
+      }
+    }
+  }
+  puts $handle "\n.. list-table:: Clock arrival at the memory clock pins (ps)"
+  puts $handle "   :header-rows: 1\n"
+  table_row $handle {Clock Branch Pins SS FF}
+  foreach clock $clocks {
+    if {![dict exists $corner_figures slow $clock]} continue
+    set branches [dict get $corner_figures slow $clock]
+    foreach branch [table_branches [dict keys $branches]] {
+      if {$branch eq "all" || ![llength [lindex [dict get $branches $branch] 5]]} continue
+      set cells [list $clock [branch_name $branch $branches] [lindex [dict get $branches $branch] 5 0]]
+      foreach corner {slow fast} {
+        lassign [lindex [dict get $corner_figures $corner $clock $branch] 5] count low high
+        lappend cells [format "%.1f to %.1f" $low $high]
+      }
+      table_row $handle $cells
+    }
+  }
+  close $handle
+}
+
+# Branches of a clock in the plan's order; a clock without gates shows only its whole tree
+proc table_branches {branches} {
+  if {[lsort $branches] eq {all ungated}} {
+    return ungated
+  }
+  set ordered {}
+  foreach branch [concat {rx queue asm tx win ungated} [lsort $branches] all] {
+    if {$branch in $branches && $branch ni $ordered} {
+      lappend ordered $branch
+    }
+  }
+  return $ordered
+}
+
+# Name of a branch in the table
+proc branch_name {branch branches} {
+  if {[lsort [dict keys $branches]] eq {all ungated}} {
+    return "whole tree"
+  }
+  set names {rx "receive gate" queue "queue gate" asm "assembler gate" tx "transmit gate" win "window gate" \
+    ungated "ungated branch" all "every flop"}
+  return [expr {[dict exists $names $branch] ? [dict get $names $branch] : $branch}]
+}
+
+# Write the trunk plan's table once both corners of this DEF are measured
+if {[info exists ::env(CLOCK_TABLE)]} {
+  set corner_figures {}
+  foreach table_corner {slow fast} {
+    set file $out/clock_report.$table_corner.txt
+    if {![file exists $file]} {
+      puts "FAIL clock report: no $table_corner figures in $file, so no table"
+      incr failures
+      continue
+    }
+    set handle [open $file]
+    set record [read $handle]
+    close $handle
+    if {[dict get $record layout] ne [layout_key $::env(CHECK_DEF)]} {
+      puts "FAIL clock report: $file holds the figures of another DEF, so no table"
+      incr failures
+      continue
+    }
+    dict set corner_figures $table_corner [dict get $record figures]
+  }
+  if {[dict size $corner_figures] == 2} {
+    write_table $::env(CLOCK_TABLE) $corner_figures $table_clocks
+    puts "clock report: table of both corners written to $::env(CLOCK_TABLE)"
+  }
+}
+
 if {$failures} {
-  puts "FAIL clock report: $failures targets missed"
+  puts "FAIL clock report: $failures checks failed"
   exit 1
 }
-puts "PASS clock report: insertion and skew within target on [join $spec_clocks { and }]"
+puts "PASS clock report: insertion and skew within target on [join $spec_clocks { and }] at the $corner corner"
