@@ -408,8 +408,35 @@ while the free slots left unreserved after it still hold one slot for each
 higher priority that has no credit, highest priority first, at most one grant
 every three lclk cycles. A new grant takes about four lclk cycles after the last
 beat, and the crossing three fclk cycles more. Two credits
-keep maximum packets at the full rate; a stream of short packets of one
-priority is limited to two packets per credit round trip.
+keep maximum packets at the full rate. A stream of short packets of one
+priority is limited to two packets per credit round trip, and four
+priorities together by the transmit window and the line. The rates below
+were measured by the testbench's ``workload`` run, with the fabric always
+offering and the partner accepting at once. They are not limits, and they
+help you size the fabric.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packets
+     - Per 1,000 lclk cycles
+     - Million packets per second
+   * - 8 bytes, one priority
+     - 125
+     - 156
+   * - 8 bytes, four priorities mixed
+     - 250
+     - 312
+   * - 64 bytes, one priority
+     - 80
+     - 100
+   * - 64 bytes, four priorities mixed
+     - 111
+     - 139
+
+Without contention, the first symbol of a packet reaches ``pcs_tx_*`` 26 or
+27 lclk cycles after its first beat on ``s_axis`` for 8 bytes, 36 or 37 for
+64 bytes and 78 or 79 for 272 bytes, depending on the phase of the two clocks.
 
 A priority-0 request that cannot start does not delay a priority-1 response:
 the fabric starts the response on its own credit, and the block sends it
@@ -438,7 +465,8 @@ offered while the flush was under way never holds a credit, so it is taken
 with the first new packets and dropped.
 
 ``m_axis`` offers a packet only when all of it is in the inbound crossing FIFO,
-and then offers its beats without a gap. ``m_axis_tvalid`` stays high until
+and then offers its beats without a gap. A packet that is whole in the FIFO
+when the last beat before it is taken follows that beat without a gap. ``m_axis_tvalid`` stays high until
 ``m_axis_tready`` takes each beat, and the beat stays unchanged meanwhile.
 
 Register ring
@@ -588,7 +616,9 @@ Resets
 Each reset is asserted asynchronously and released synchronously inside the
 block. At power-up all three are asserted together. No port accepts a transfer
 while the logic behind it is in reset. A reset input must stay low for at
-least one cycle of its clock. The logic of a domain leaves reset on the fourth
+least one cycle of its clock, and the clock must run for two more rising
+edges, because the logic of a domain enters reset on the second rising edge
+after the input falls. The logic of a domain leaves reset on the fourth
 rising edge of its clock after the reset input rises (two stages of the reset
 synchronizer and two plain stages), so the ring and the PCS side take the
 transfer presented at the fifth rising edge. The fabric ports come out of
