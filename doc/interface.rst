@@ -616,9 +616,9 @@ Resets
 Each reset is asserted asynchronously and released synchronously inside the
 block. At power-up all three are asserted together. No port accepts a transfer
 while the logic behind it is in reset. A reset input must stay low for at
-least one cycle of its clock, and the clock must run for two more rising
-edges, because the logic of a domain enters reset on the second rising edge
-after the input falls. The logic of a domain leaves reset on the fourth
+least one cycle of its clock, and that clock must give at least two rising
+edges after the input falls, because the logic of a domain enters reset on
+the second of them. The logic of a domain leaves reset on the fourth
 rising edge of its clock after the reset input rises (two stages of the reset
 synchronizer and two plain stages), so the ring and the PCS side take the
 transfer presented at the fifth rising edge. The fabric ports come out of
