@@ -280,9 +280,12 @@ or waiting, because the acknowledgement wins. A restamp can wait while
 acknowledgements keep arriving, which is harmless because each one also
 releases the oldest packet.
 
-With one event per cycle each packet needs three events (assembly, send and
-acknowledgement), so minimum packets, two cycles on the line each, can start
-only every third cycle. Maximum packets are not affected.
+With one event per cycle each packet needs three events of its own
+(assembly, send and compaction) and a share of the acknowledgements, so
+minimum packets, two cycles on the line each, can start at best every third
+cycle, when one acknowledgement releases many packets. Maximum packets are
+not affected. The testbench's measured rates are given on the interface page
+(Fabric streams).
 
 Collisions
 ----------

@@ -4,7 +4,12 @@ const
   ACKID_MODULUS : 3;
   WINDOW : 2;
   PACKETS : 3;
+  REQUESTS : 2;
   CHANNEL_DEPTH : 3;
+
+  -- The waiting partner drains its request queue only after it has taken
+  -- this many responses.
+  RESPONSES_NEEDED : 1;
 
   -- Rule switches. The shipped values are the specification, and make model
   -- flips each one to show the counterexample it guards against.
@@ -13,6 +18,7 @@ const
   FABRIC_PER_PRIORITY : true;
   LINK_TIMEOUT_EXCEEDS_ROUND_TRIP : true;
   LINK_REQUEST_IN_RETRY_STOPPED : true;
+  FREE_IN_STORAGE_ORDER : false;
 
 type
   ackid_t : 0..ACKID_MODULUS-1;
@@ -23,6 +29,7 @@ type
   depth_t : 0..CHANNEL_DEPTH;
   place_t : 0..CHANNEL_DEPTH-1;
   seq_t : 0..PACKETS;
+  need_t : 0..RESPONSES_NEEDED;
 
   kind_t : enum {
     PACKET, STOMP, RESTART_FROM_RETRY, LINK_REQUEST, ERROR_SYMBOL,
@@ -61,22 +68,26 @@ var
   sending : boolean;
   output_state : output_t;
 
+  -- port A, packets in storage order, kept only when room is freed that way
+  stored : array [slot_t] of packet_t;
+  stored_count : count_t;
+
   -- port B, receiver
   input_state : input_t;
   expected_ackid : ackid_t;
   queue_count : array [prio_t] of 0..1;
   accepted : array [prio_t] of seq_t;
-  processor_blocked : boolean;
+  responses_wanted : need_t;
 
   -- links
   a_to_b : channel_t;
   b_to_a : channel_t;
   link_faulty : boolean;
 
--- Order the packet set: two priority-0 requests, then responses
+-- Order the packet set: priority-0 requests, then priority-1 responses
 function priority_of(data : packet_t) : prio_t;
 begin
-  if data >= 2 then
+  if data >= REQUESTS then
     return 1;
   else
     return 0;
@@ -85,8 +96,8 @@ end;
 
 function rank_of(data : packet_t) : seq_t;
 begin
-  if data >= 2 then
-    return data - 2;
+  if data >= REQUESTS then
+    return data - REQUESTS;
   else
     return data;
   end;
@@ -162,10 +173,14 @@ begin
   push(b_to_a, message);
 end;
 
--- Track the sender window
+-- Track the sender window. With room freed in storage order, a packet's
+-- room stays held until every packet stored before it has been released.
 function occupied() : count_t;
 var total : 0..PACKETS;
 begin
+  if FREE_IN_STORAGE_ORDER then
+    return stored_count;
+  end;
   total := 0;
   for d : packet_t do
     if packet_state[d] = UNSENT | packet_state[d] = OUTSTANDING then
@@ -222,6 +237,20 @@ begin
   return exists d : packet_t do packet_state[d] = UNSENT end;
 end;
 
+-- Free room in storage order
+procedure free_stored_room();
+begin
+  while stored_count > 0 & packet_state[stored[0]] = RELEASED do
+    for i : slot_t do
+      if i + 1 < stored_count then
+        stored[i] := stored[i + 1];
+      end;
+    end;
+    stored_count := stored_count - 1;
+    undefine stored[stored_count];
+  end;
+end;
+
 procedure release_front(count : count_t);
 begin
   for i : slot_t do
@@ -242,6 +271,9 @@ begin
   end;
   outstanding_count := outstanding_count - count;
   oldest_ackid := ackid_add(oldest_ackid, count);
+  if FREE_IN_STORAGE_ORDER then
+    free_stored_room();
+  end;
 end;
 
 procedure rewind_from(keep : count_t);
@@ -469,6 +501,8 @@ begin
   oldest_ackid := 0;
   sending := false;
   output_state := OUT_NORMAL;
+  undefine stored;
+  stored_count := 0;
 
   input_state := IN_NORMAL;
   expected_ackid := 0;
@@ -476,7 +510,7 @@ begin
     queue_count[p] := 0;
     accepted[p] := 0;
   end;
-  processor_blocked := false;
+  responses_wanted := 0;
 
   a_to_b.count := 0;
   undefine a_to_b.slot;
@@ -486,7 +520,8 @@ begin
 end;
 
 -- The partner's priority-0 queue holds an earlier request, and its processor
--- drains it only after it has taken a priority-1 response from this side.
+-- drains it only after it has taken RESPONSES_NEEDED priority-1 responses
+-- from this side.
 startstate "partner waits for a response"
 begin
   for d : packet_t do
@@ -497,6 +532,8 @@ begin
   oldest_ackid := 0;
   sending := false;
   output_state := OUT_NORMAL;
+  undefine stored;
+  stored_count := 0;
 
   input_state := IN_NORMAL;
   expected_ackid := 0;
@@ -505,7 +542,7 @@ begin
   end;
   queue_count[0] := 1;
   queue_count[1] := 0;
-  processor_blocked := true;
+  responses_wanted := RESPONSES_NEEDED;
 
   a_to_b.count := 0;
   undefine a_to_b.slot;
@@ -521,6 +558,10 @@ ruleset d : packet_t do
   ==>
   begin
     packet_state[d] := UNSENT;
+    if FREE_IN_STORAGE_ORDER then
+      stored[stored_count] := d;
+      stored_count := stored_count + 1;
+    end;
   end;
 end;
 
@@ -662,11 +703,13 @@ rule "processor takes a response"
 ==>
 begin
   queue_count[1] := 0;
-  processor_blocked := false;
+  if responses_wanted > 0 then
+    responses_wanted := responses_wanted - 1;
+  end;
 end;
 
 rule "processor takes a request"
-  queue_count[0] = 1 & !processor_blocked
+  queue_count[0] = 1 & responses_wanted = 0
 ==>
 begin
   queue_count[0] := 0;

@@ -46,6 +46,14 @@ link_window_equals_modulus.source := link_protocol
 link_window_equals_modulus.edits := $(call model_set,ACKID_MODULUS,2)
 link_window_equals_modulus.expect := packet delivered out of order, twice or after a loss
 
+link_waits_for_responses.source := link_protocol
+link_waits_for_responses.edits := $(call model_set,REQUESTS,1) $(call model_set,RESPONSES_NEEDED,2)
+link_waits_for_responses.expect := pass
+
+link_storage_order.source := link_protocol
+link_storage_order.edits := $(call model_set,REQUESTS,1) $(call model_set,RESPONSES_NEEDED,2) $(call model_set,FREE_IN_STORAGE_ORDER,true)
+link_storage_order.expect := every packet is delivered and released
+
 window_pipeline.source := window_pipeline
 window_pipeline.edits :=
 window_pipeline.expect := pass
@@ -57,6 +65,10 @@ window_pipeline_progress.expect := pass
 window_pipeline_modulus_8.source := window_pipeline
 window_pipeline_modulus_8.edits := $(call model_set,ACKID_MODULUS,8)
 window_pipeline_modulus_8.expect := pass
+
+window_pipeline_responses.source := window_pipeline
+window_pipeline_responses.edits := $(call model_set,STAMP_CLOCK,false) $(call model_set,CHECK_PROGRESS,true) $(call model_set,RESPONSES_NEEDED,3)
+window_pipeline_responses.expect := pass
 
 window_cancel_on_rewind.source := window_pipeline
 window_cancel_on_rewind.edits := $(call model_set,CANCEL_ON_STOP,false)
@@ -78,13 +90,22 @@ window_silent_partner.source := window_pipeline
 window_silent_partner.edits := $(call model_set,STAMP_CLOCK,false) $(call model_set,CHECK_PROGRESS,true) -e 's/link_response_due := true;/link_response_due := false;/'
 window_silent_partner.expect := window drains
 
+window_selection_over_compaction.source := window_pipeline
+window_selection_over_compaction.edits := $(call model_set,SELECTION_MOVES_IN_COMPACTION,false)
+window_selection_over_compaction.expect := send from a selection that the table no longer gives
+
+window_compaction_drops_selection.source := window_pipeline
+window_compaction_drops_selection.edits := $(call model_set,COMPACTION_KEEPS_SELECTION,false)
+window_compaction_drops_selection.expect := pass
+
 MODEL_RUNS := \
   link_protocol link_protocol_wide link_fifo_replay link_no_reservation \
   link_ordered_fabric link_short_link_timeout link_retry_stopped_deaf \
-  link_window_equals_modulus \
+  link_window_equals_modulus link_waits_for_responses link_storage_order \
   window_pipeline window_pipeline_progress window_pipeline_modulus_8 \
-  window_cancel_on_rewind window_timeout_beats_ack window_stale_timer \
-  window_stale_ack window_silent_partner
+  window_pipeline_responses window_cancel_on_rewind window_timeout_beats_ack \
+  window_stale_timer window_stale_ack window_silent_partner \
+  window_selection_over_compaction window_compaction_drops_selection
 
 .PHONY: model model-tools
 
@@ -104,6 +125,8 @@ model-tools:
 	@command -v rumur >/dev/null 2>&1 || { echo "model: rumur is not available"; exit 1; }
 	@command -v timeout >/dev/null 2>&1 || { echo "model: timeout is not available"; exit 1; }
 
+# The recipe shell stops at the first failing command, so the verifier's
+# status is caught with || before it is judged.
 $(MODEL_BUILD)/%.result: $(MODEL_DIR)/link_protocol.m $(MODEL_DIR)/window_pipeline.m $(MODEL_DIR)/model.mk | model-tools
 	@mkdir -p $(MODEL_BUILD)
 	@rm -f $@
@@ -115,10 +138,10 @@ $(MODEL_BUILD)/%.result: $(MODEL_DIR)/link_protocol.m $(MODEL_DIR)/window_pipeli
 	@rumur $(RUMUR_FLAGS) --output $(MODEL_BUILD)/$*.c $(MODEL_BUILD)/$*.m > $(MODEL_BUILD)/$*.rumur.log
 	@$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
 	@start=$$(date +%s); \
-	timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1; \
-	status=$$?; \
+	status=0; \
+	timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
-	states=$$(grep -Eo '[0-9]+ states' $(MODEL_BUILD)/$*.log | tail -1); \
+	states=$$(grep -Eo '[0-9]+ states' $(MODEL_BUILD)/$*.log | tail -1 || true); \
 	if [ $$status -eq 124 ]; then \
 	  echo "model: $* FAIL, ran past $(MODEL_TIME_LIMIT) s"; exit 1; \
 	elif [ "$($*.expect)" = pass ]; then \

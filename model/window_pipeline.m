@@ -2,6 +2,7 @@
 
 const
   WINDOW_DEPTH : 3;
+  SLOTS : 3;
   ACKID_MODULUS : 4;
 
   -- Stamp values never steer the tables, so progress is proved with the
@@ -9,39 +10,65 @@ const
   STAMP_CLOCK : true;
   CHECK_PROGRESS : false;
 
+  -- With a count above 0, the partner retries every priority-0 packet until
+  -- it has accepted that many priority-1 packets.
+  RESPONSES_NEEDED : 0;
+
   -- Rule switches. The shipped values are the specification, and make model
   -- flips each one to show the counterexample it guards against.
   CANCEL_ON_STOP : true;
   ACK_HOLDS_TIMEOUT : true;
   RESTAMP_HOLDS_TIMEOUT : true;
   DROP_STALE_ACK : true;
+  SELECTION_MOVES_IN_COMPACTION : true;
+
+  -- Set to false for the earlier rule, in which a compaction drops the
+  -- selection. It is slower but also safe, and make model keeps it passing.
+  COMPACTION_KEEPS_SELECTION : true;
 
 type
   ackid_t : 0..ACKID_MODULUS-1;
-  desc_t : 0..WINDOW_DEPTH-1;
+  entry_t : 0..WINDOW_DEPTH-1;
   count_t : 0..WINDOW_DEPTH;
+  slot_count_t : 0..SLOTS;
   prio_t : 0..1;
   stamp_t : 0..1;
+  need_t : 0..RESPONSES_NEEDED;
 
-  desc_state_t : enum { FREE, UNSENT, SENT };
+  -- Slot numbers are only compared, so the checker folds states that differ
+  -- only in them.
+  slot_t : scalarset(SLOTS);
 
+  entry_state_t : enum { FREE, UNSENT, SENT };
+
+  -- The arrival field is not in the hardware. It is the entry's rank among
+  -- the unreleased entries in arrival order, kept only to check the order
+  -- that the positions carry.
   descriptor_t : record
-    state : desc_state_t;
+    state : entry_state_t;
     prio : prio_t;
+    slot : slot_t;
+    ackid : ackid_t;
     stamp : stamp_t;
-    age : desc_t;
+    arrival : entry_t;
   end;
 
   stage_t : record
     valid : boolean;
     stomp : boolean;
-    desc : desc_t;
+    slot : slot_t;
     ackid : ackid_t;
+    prio : prio_t;
   end;
 
   pending_t : record
     valid : boolean;
     ackid : ackid_t;
+  end;
+
+  slot_return_t : record
+    valid : boolean;
+    slot : slot_t;
   end;
 
   output_t : enum { OUT_NORMAL, OUT_RETRY_STOPPED, OUT_ERROR_STOPPED, OUT_ERROR_WAIT };
@@ -54,13 +81,13 @@ type
 
   event_t : enum {
     EVENT_NONE, EVENT_LINK_RESPONSE, EVENT_RETRY, EVENT_ACK,
-    EVENT_SEND, EVENT_ASSEMBLY, EVENT_RESTAMP
+    EVENT_SEND, EVENT_ASSEMBLY, EVENT_RESTAMP, EVENT_COMPACTION
   };
 
 var
-  -- tables
-  desc : array [desc_t] of descriptor_t;
-  ackid_map : array [ackid_t] of desc_t;
+  -- descriptor table, in arrival order from entry 0
+  desc : array [entry_t] of descriptor_t;
+  entries : count_t;
 
   -- window registers
   next_ackid : ackid_t;
@@ -71,6 +98,9 @@ var
   timer_expired : boolean;
   restamp_pending : boolean;
   now : stamp_t;
+  choice_valid : boolean;
+  choice : entry_t;
+  slot_return : slot_return_t;
 
   -- event registers
   ack_pending : pending_t;
@@ -78,6 +108,11 @@ var
   link_response_pending : pending_t;
   assembly_pending : boolean;
   assembly_prio : prio_t;
+  assembly_slot : slot_t;
+
+  -- assembler slot map
+  slot_free : array [slot_t] of boolean;
+  free_count : slot_count_t;
 
   -- link-maintenance controller
   output_state : output_t;
@@ -94,6 +129,7 @@ var
   retry_due : boolean;
   not_accepted_due : boolean;
   link_response_due : boolean;
+  responses_taken : need_t;
 
 function offset(base : ackid_t; ackid : ackid_t) : ackid_t;
 begin
@@ -110,12 +146,59 @@ begin
   return offset(oldest_ackid, ackid) < outstanding;
 end;
 
-function count_in(state : desc_state_t) : count_t;
+function count_in(state : entry_state_t) : count_t;
 var total : count_t;
 begin
   total := 0;
-  for d : desc_t do
-    if desc[d].state = state then
+  for e : entry_t do
+    if e < entries & desc[e].state = state then
+      total := total + 1;
+    end;
+  end;
+  return total;
+end;
+
+function has_hole() : boolean;
+begin
+  return count_in(FREE) > 0;
+end;
+
+function holds(e : entry_t; ackid : ackid_t) : boolean;
+begin
+  return desc[e].state = SENT & desc[e].ackid = ackid;
+end;
+
+function holder(ackid : ackid_t) : entry_t;
+var found : entry_t;
+begin
+  undefine found;
+  for e : entry_t do
+    if holds(e, ackid) then
+      found := e;
+    end;
+  end;
+  return found;
+end;
+
+function slots_held() : 0..WINDOW_DEPTH+2;
+var total : 0..WINDOW_DEPTH+2;
+begin
+  total := entries;
+  if slot_return.valid then
+    total := total + 1;
+  end;
+  if assembly_pending then
+    total := total + 1;
+  end;
+  return total;
+end;
+
+function slots_in_map() : slot_count_t;
+var total : slot_count_t;
+begin
+  total := 0;
+  for s : slot_t do
+    if slot_free[s] then
       total := total + 1;
     end;
   end;
@@ -129,54 +212,72 @@ begin
   stage.stomp := false;
 end;
 
-procedure free_descriptor(d : desc_t);
+-- Mark a descriptor free in place. It keeps its slot until compaction.
+procedure release_entry(e : entry_t);
 begin
-  for e : desc_t do
-    if desc[e].state != FREE & desc[e].age > desc[d].age then
-      desc[e].age := desc[e].age - 1;
+  for f : entry_t do
+    if desc[f].state != FREE & desc[f].arrival > desc[e].arrival then
+      desc[f].arrival := desc[f].arrival - 1;
     end;
   end;
-  undefine desc[d];
-  desc[d].state := FREE;
+  desc[e].state := FREE;
+  undefine desc[e].prio;
+  undefine desc[e].ackid;
+  undefine desc[e].stamp;
+  undefine desc[e].arrival;
 end;
 
--- Select the highest priority, then the oldest assembly
-function send_choice() : desc_t;
-var best : desc_t;
+-- Find the first free entry in use
+function first_hole() : entry_t;
+var hole : entry_t;
+var found : boolean;
+begin
+  found := false;
+  undefine hole;
+  for e : entry_t do
+    if !found & e < entries & desc[e].state = FREE then
+      hole := e;
+      found := true;
+    end;
+  end;
+  return hole;
+end;
+
+-- Remove the first free entry and hand its slot back
+procedure compact();
+var hole : entry_t;
+begin
+  hole := first_hole();
+  slot_return.valid := true;
+  slot_return.slot := desc[hole].slot;
+  for e : entry_t do
+    if e >= hole & e < WINDOW_DEPTH - 1 then
+      desc[e] := desc[e + 1];
+    end;
+  end;
+  undefine desc[WINDOW_DEPTH - 1];
+  desc[WINDOW_DEPTH - 1].state := FREE;
+  entries := entries - 1;
+end;
+
+-- Select the highest priority, then the lowest entry
+function send_choice() : entry_t;
+var best : entry_t;
 var found : boolean;
 begin
   found := false;
   undefine best;
-  for d : desc_t do
-    if desc[d].state = UNSENT then
+  for e : entry_t do
+    if desc[e].state = UNSENT then
       if !found then
-        best := d;
+        best := e;
         found := true;
-      elsif desc[d].prio > desc[best].prio
-            | (desc[d].prio = desc[best].prio & desc[d].age < desc[best].age) then
-        best := d;
+      elsif desc[e].prio > desc[best].prio then
+        best := e;
       end;
     end;
   end;
   return best;
-end;
-
-function free_choice() : desc_t;
-var choice : desc_t;
-begin
-  undefine choice;
-  for d : desc_t do
-    if desc[d].state = FREE & isundefined(choice) then
-      choice := d;
-    end;
-  end;
-  return choice;
-end;
-
--- Keep room for one priority-1 packet
-function admissible(prio : prio_t) : boolean;
-begin
-  return count_in(FREE) >= 2 - prio;
 end;
 
 -- Apply table events
@@ -186,10 +287,11 @@ begin
   count := offset(oldest_ackid, ackid) + 1;
   assert offset(oldest_ackid, ackid) < offset(oldest_ackid, partner_expected)
     "descriptor released before the partner accepted its packet";
-  for i : desc_t do
-    if i < count then
-      free_descriptor(ackid_map[ackid_add(oldest_ackid, i)]);
-      undefine ackid_map[ackid_add(oldest_ackid, i)];
+  for e : entry_t do
+    if desc[e].state = SENT then
+      if offset(oldest_ackid, desc[e].ackid) < count then
+        release_entry(e);
+      end;
     end;
   end;
   oldest_ackid := ackid_add(ackid, 1);
@@ -207,11 +309,13 @@ procedure rewind_to(ackid : ackid_t);
 var keep : count_t;
 begin
   keep := offset(oldest_ackid, ackid);
-  for i : desc_t do
-    if i >= keep & i < outstanding then
-      desc[ackid_map[ackid_add(oldest_ackid, i)]].state := UNSENT;
-      undefine desc[ackid_map[ackid_add(oldest_ackid, i)]].stamp;
-      undefine ackid_map[ackid_add(oldest_ackid, i)];
+  for e : entry_t do
+    if desc[e].state = SENT then
+      if offset(oldest_ackid, desc[e].ackid) >= keep then
+        desc[e].state := UNSENT;
+        undefine desc[e].ackid;
+        undefine desc[e].stamp;
+      end;
     end;
   end;
   outstanding := keep;
@@ -226,7 +330,7 @@ end;
 function send_ready() : boolean;
 begin
   return output_state = OUT_NORMAL & !retry_pending.valid & !link_response_pending.valid
-         & count_in(UNSENT) > 0 & !selected.valid;
+         & choice_valid & !selected.valid;
 end;
 
 function choose_event() : event_t;
@@ -239,10 +343,12 @@ begin
     return EVENT_ACK;
   elsif send_ready() then
     return EVENT_SEND;
-  elsif assembly_pending & admissible(assembly_prio) then
+  elsif assembly_pending then
     return EVENT_ASSEMBLY;
   elsif restamp_pending then
     return EVENT_RESTAMP;
+  elsif has_hole() then
+    return EVENT_COMPACTION;
   else
     return EVENT_NONE;
   end;
@@ -250,9 +356,9 @@ end;
 
 -- Environment limits per cycle. The partner acknowledges in order and may
 -- skip some acknowledgements, as when they are lost.
-function ack_possible(choice : ack_choice_t) : boolean;
+function ack_possible(ack : ack_choice_t) : boolean;
 begin
-  return choice = 0 | choice <= offset(partner_acked, partner_expected);
+  return ack = 0 | ack <= offset(partner_acked, partner_expected);
 end;
 
 function symbol_possible(symbol : symbol_t) : boolean;
@@ -271,6 +377,17 @@ begin
   end;
 end;
 
+function verdict_possible(verdict : verdict_t) : boolean;
+begin
+  if !(last.valid & !last.stomp & partner_state = PARTNER_NORMAL) then
+    return verdict = ACCEPT;
+  elsif last.prio = 0 & responses_taken < RESPONSES_NEEDED then
+    return verdict = REFUSE_RETRY;
+  else
+    return true;
+  end;
+end;
+
 procedure cycle(ack_choice : ack_choice_t; symbol : symbol_t; verdict : verdict_t);
 var timeout : boolean;
 var event : event_t;
@@ -278,12 +395,22 @@ var cancel : boolean;
 var ack_arrives : boolean;
 var arriving_ackid : ackid_t;
 var next_output : output_t;
-var choice : desc_t;
+var next_choice : entry_t;
+var any_unsent : boolean;
+var hole : entry_t;
 begin
   undefine arriving_ackid;
   ack_arrives := ack_choice > 0;
   if ack_arrives then
     arriving_ackid := ackid_add(partner_acked, ack_choice - 1);
+  end;
+
+  -- Return the slot that the last compaction removed
+  if slot_return.valid then
+    slot_free[slot_return.slot] := true;
+    free_count := free_count + 1;
+    slot_return.valid := false;
+    undefine slot_return.slot;
   end;
 
   -- Take the timer's expiry unless an acknowledgement or a restamp holds it
@@ -293,7 +420,7 @@ begin
   timer_expired := false;
   if timeout then
     assert !ack_pending.valid & !ack_arrives "timeout taken for a packet whose packet-accepted had arrived";
-    assert desc[ackid_map[oldest_ackid]].state = SENT & timer_stamp = desc[ackid_map[oldest_ackid]].stamp
+    assert exists e : entry_t do holds(e, oldest_ackid) & desc[e].stamp = timer_stamp end
       "timeout compared a stamp other than the oldest outstanding one";
   end;
 
@@ -307,6 +434,9 @@ begin
       switch verdict
       case ACCEPT:
         partner_expected := ackid_add(partner_expected, 1);
+        if last.prio = 1 & responses_taken < RESPONSES_NEEDED then
+          responses_taken := responses_taken + 1;
+        end;
       case REFUSE_RETRY:
         partner_state := PARTNER_RETRY_STOPPED;
         retry_due := true;
@@ -315,6 +445,17 @@ begin
         not_accepted_due := true;
       end;
     end;
+  end;
+
+  -- Select from the table as it stands before this cycle's event
+  any_unsent := count_in(UNSENT) > 0;
+  undefine next_choice;
+  if any_unsent then
+    next_choice := send_choice();
+  end;
+  undefine hole;
+  if has_hole() then
+    hole := first_hole();
   end;
 
   -- Serve one table event
@@ -342,25 +483,31 @@ begin
     ack_pending.valid := false;
     undefine ack_pending.ackid;
   case EVENT_SEND:
-    choice := send_choice();
+    assert desc[choice].state = UNSENT & choice = send_choice()
+      "send from a selection that the table no longer gives";
     desc[choice].state := SENT;
+    desc[choice].ackid := next_ackid;
     desc[choice].stamp := now;
-    ackid_map[next_ackid] := choice;
     if outstanding = 0 then
       timer_valid := true;
       timer_stamp := now;
     end;
     outstanding := outstanding + 1;
   case EVENT_ASSEMBLY:
-    choice := free_choice();
-    desc[choice].age := WINDOW_DEPTH - count_in(FREE);
-    desc[choice].state := UNSENT;
-    desc[choice].prio := assembly_prio;
+    assert entries < WINDOW_DEPTH "no descriptor entry for a packet that holds a slot";
+    desc[entries].state := UNSENT;
+    desc[entries].prio := assembly_prio;
+    desc[entries].slot := assembly_slot;
+    desc[entries].arrival := count_in(UNSENT) + count_in(SENT);
+    entries := entries + 1;
     assembly_pending := false;
     undefine assembly_prio;
+    undefine assembly_slot;
   case EVENT_RESTAMP:
-    timer_stamp := desc[ackid_map[oldest_ackid]].stamp;
+    timer_stamp := desc[holder(oldest_ackid)].stamp;
     restamp_pending := false;
+  case EVENT_COMPACTION:
+    compact();
   case EVENT_NONE:
   end;
 
@@ -434,7 +581,8 @@ begin
     cancel := event = EVENT_RETRY | event = EVENT_LINK_RESPONSE;
   end;
   if first.valid & cancel then
-    last := first;
+    clear_stage(last);
+    last.valid := true;
     last.stomp := true;
   else
     last := first;
@@ -447,13 +595,28 @@ begin
   if event = EVENT_SEND then
     selected.valid := true;
     selected.stomp := false;
-    selected.desc := choice;
+    selected.slot := desc[choice].slot;
     selected.ackid := next_ackid;
+    selected.prio := desc[choice].prio;
     next_ackid := ackid_add(next_ackid, 1);
   else
     clear_stage(selected);
   end;
   output_state := next_output;
+
+  -- Keep the selection after a cycle without a table event or with a
+  -- compaction. The selection is made on the table before the compaction,
+  -- so it moves down with its entry when that entry lies above the hole.
+  if (event = EVENT_NONE | (event = EVENT_COMPACTION & COMPACTION_KEEPS_SELECTION)) & any_unsent then
+    choice_valid := true;
+    choice := next_choice;
+    if event = EVENT_COMPACTION & SELECTION_MOVES_IN_COMPACTION & next_choice > hole then
+      choice := next_choice - 1;
+    end;
+  else
+    choice_valid := false;
+    undefine choice;
+  end;
 
   if STAMP_CLOCK then
     now := 1 - now;
@@ -462,11 +625,11 @@ end;
 
 startstate
 begin
-  for d : desc_t do
-    undefine desc[d];
-    desc[d].state := FREE;
+  for e : entry_t do
+    undefine desc[e];
+    desc[e].state := FREE;
   end;
-  undefine ackid_map;
+  entries := 0;
   next_ackid := 0;
   oldest_ackid := 0;
   outstanding := 0;
@@ -475,6 +638,10 @@ begin
   timer_expired := false;
   restamp_pending := false;
   now := 0;
+  choice_valid := false;
+  undefine choice;
+  undefine slot_return;
+  slot_return.valid := false;
 
   undefine ack_pending;
   ack_pending.valid := false;
@@ -484,6 +651,12 @@ begin
   link_response_pending.valid := false;
   assembly_pending := false;
   undefine assembly_prio;
+  undefine assembly_slot;
+
+  for s : slot_t do
+    slot_free[s] := true;
+  end;
+  free_count := SLOTS;
 
   output_state := OUT_NORMAL;
   clear_stage(selected);
@@ -496,17 +669,22 @@ begin
   retry_due := false;
   not_accepted_due := false;
   link_response_due := false;
+  responses_taken := 0;
 end;
 
 -- The assembler's request and the timer comparator's output are registers,
--- so they are set between cycles and taken in the next one.
-ruleset prio : prio_t do
+-- so they are set between cycles and taken in the next one. A packet takes
+-- a free slot when it is offered, and priority 0 leaves one for priority 1.
+ruleset prio : prio_t; s : slot_t do
   rule "assembler offers a packet"
-    !assembly_pending
+    !assembly_pending & slot_free[s] & free_count >= 2 - prio
   ==>
   begin
+    slot_free[s] := false;
+    free_count := free_count - 1;
     assembly_pending := true;
     assembly_prio := prio;
+    assembly_slot := s;
   end;
 end;
 
@@ -519,8 +697,7 @@ end;
 
 ruleset ack_choice : ack_choice_t; symbol : symbol_t; verdict : verdict_t do
   rule "cycle"
-    (verdict = ACCEPT | (last.valid & !last.stomp & partner_state = PARTNER_NORMAL))
-    & ack_possible(ack_choice) & symbol_possible(symbol)
+    verdict_possible(verdict) & ack_possible(ack_choice) & symbol_possible(symbol)
   ==>
   begin
     cycle(ack_choice, symbol, verdict);
@@ -528,46 +705,64 @@ ruleset ack_choice : ack_choice_t; symbol : symbol_t; verdict : verdict_t do
 end;
 
 -- Check ownership, data, order and progress
-invariant "no ackID maps to two descriptors"
-  forall i : desc_t do forall j : desc_t do
-    (i < outstanding & j < outstanding & i != j)
-    -> ackid_map[ackid_add(oldest_ackid, i)] != ackid_map[ackid_add(oldest_ackid, j)]
+invariant "no ackID held by two descriptors"
+  forall e : entry_t do forall f : entry_t do
+    (e != f & desc[e].state = SENT & desc[f].state = SENT) -> desc[e].ackid != desc[f].ackid
   end end;
 
 invariant "every sent descriptor holds one outstanding ackID"
   count_in(SENT) = outstanding
-  & forall i : desc_t do
-      i < outstanding -> desc[ackid_map[ackid_add(oldest_ackid, i)]].state = SENT
+  & forall e : entry_t do
+      desc[e].state = SENT -> is_outstanding(desc[e].ackid)
     end
   & offset(oldest_ackid, next_ackid) = outstanding;
 
 invariant "only sent descriptors are in the transmitter"
   (selected.valid
-   -> desc[selected.desc].state = SENT & is_outstanding(selected.ackid)
-      & ackid_map[selected.ackid] = selected.desc)
+   -> is_outstanding(selected.ackid)
+      & exists e : entry_t do holds(e, selected.ackid) & desc[e].slot = selected.slot end)
   & (first.valid
-     -> desc[first.desc].state = SENT & is_outstanding(first.ackid)
-        & ackid_map[first.ackid] = first.desc)
+     -> is_outstanding(first.ackid)
+        & exists e : entry_t do holds(e, first.ackid) & desc[e].slot = first.slot end)
   & (last.valid & !last.stomp
-     -> desc[last.desc].state = SENT & is_outstanding(last.ackid)
-        & ackid_map[last.ackid] = last.desc);
+     -> is_outstanding(last.ackid)
+        & exists e : entry_t do holds(e, last.ackid) & desc[e].slot = last.slot end);
 
-invariant "each priority sent in assembly order"
-  forall i : desc_t do forall j : desc_t do
-    (i < j & j < outstanding
-     & desc[ackid_map[ackid_add(oldest_ackid, i)]].prio = desc[ackid_map[ackid_add(oldest_ackid, j)]].prio)
-    -> desc[ackid_map[ackid_add(oldest_ackid, i)]].age < desc[ackid_map[ackid_add(oldest_ackid, j)]].age
-  end end
-  & forall s : desc_t do forall u : desc_t do
-      (desc[s].state = SENT & desc[u].state = UNSENT & desc[s].prio = desc[u].prio)
-      -> desc[s].age < desc[u].age
-    end end;
+invariant "entries stand in arrival order"
+  forall e : entry_t do
+    (e >= entries -> desc[e].state = FREE)
+    & forall f : entry_t do
+        (e < f & desc[e].state != FREE & desc[f].state != FREE)
+        -> desc[e].arrival < desc[f].arrival
+      end
+  end;
+
+invariant "each priority sent in arrival order"
+  forall e : entry_t do forall f : entry_t do
+    (desc[e].state = SENT & desc[f].state != FREE & desc[e].prio = desc[f].prio
+     & (desc[f].state = UNSENT | offset(oldest_ackid, desc[e].ackid) < offset(oldest_ackid, desc[f].ackid)))
+    -> desc[e].arrival < desc[f].arrival
+  end end;
+
+invariant "slot of a live descriptor is held by nothing else"
+  forall e : entry_t do
+    desc[e].state != FREE
+    -> !slot_free[desc[e].slot]
+       & !(slot_return.valid & slot_return.slot = desc[e].slot)
+       & !(assembly_pending & assembly_slot = desc[e].slot)
+       & forall f : entry_t do
+           (f != e & f < entries) -> desc[f].slot != desc[e].slot
+         end
+  end;
+
+invariant "no slot leaks"
+  free_count = slots_in_map() & free_count + slots_held() = SLOTS;
 
 invariant "timer holds the oldest outstanding stamp"
   (outstanding > 0 -> timer_valid)
   & (timer_valid -> outstanding > 0)
   & (timer_valid & !restamp_pending
-     -> timer_stamp = desc[ackid_map[oldest_ackid]].stamp);
+     -> exists e : entry_t do holds(e, oldest_ackid) & desc[e].stamp = timer_stamp end);
 
 invariant "partner never ahead of the window"
   offset(oldest_ackid, partner_expected) <= outstanding;
