@@ -7,8 +7,9 @@ showed with a concrete case, the fix now in the plan or the reason for none,
 and the test or run that covers it. Test names are the testbench runs
 (``+test=NAME``). The second table holds the cases of a later review of the
 plan, with their state in the design as it stands. The third holds the review
-of the architecture change that added ``s_axis_credit``, made from the
-requirements and the plan alone.
+of the architecture change that added ``s_axis_credit``, and the fourth the
+review of the replay buffer's slots, each made from the requirements, the
+plan and the changed pages alone.
 
 First review
 ------------
@@ -216,11 +217,13 @@ Third review: fabric credits
        behind it free nothing, so a partner that needs three responses before
        it accepts priority 0 again hangs the link.
      - moderate
-     - None in this design: it would need an allocator that frees each packet
-       on its own. The bound (the credits held plus the unreserved room) is
-       stated in the interface, and the link protocol cases need one
-       response.
-     - ``admission`` (one response frees the partner)
+     - Fixed after the RTL freeze (commit ``f8cfe7a``): the buffer is cut
+       into 30 slots of a maximum packet, and each packet's slot and
+       descriptor are freed when that packet is released. Reviewed again in
+       the fourth table.
+     - ``admission`` (LP-15: 40 responses pass a retried request; fails on
+       the frozen RTL ``1b058b7``), ``make model`` (``link_storage_order``
+       fails, ``link_waits_for_responses`` passes)
    * - R3-3
      - A fabric with registered outputs decides its next start from the
        credit of the cycle before and spends one credit twice on back-to-back
@@ -293,5 +296,81 @@ Third review: fabric credits
    * - R3-12
      - The counts with the acknowledgements held assume ``WINDOW_DEPTH`` = 31.
      - minor
-     - Written as min(⌊820 / 34⌋, ``WINDOW_DEPTH`` - 6).
-     - ``retry``
+     - With slots the count is 30 - 6 = 24 packets of any length.
+     - ``retry``, ``admission`` (exactly 24 credits at 8, 256 and 272 bytes)
+
+Fourth review: replay buffer slots
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R4-1
+     - Compaction moves descriptors down, but an ackID map would still name
+       their old places. A later packet-accepted releases a packet that was
+       never sent, and the sent one leaks its slot.
+     - serious
+     - The design has no ackID map: each sent descriptor holds its ackID and
+       stamp, which move with it, and events find packets by ackID. The link
+       protocol page now says so.
+     - ``retry`` (packet-accepted and packet-retry for moved descriptors,
+       15 packets on the line exactly), ``make model`` (ownership)
+   * - R4-2
+     - The next-slot register has no stated reading. Loaded only at a pause
+       it can go stale once the buffer is full, and loaded from the current
+       map it picks the slot that is leaving, so a new packet overwrites a
+       stored one. An uncredited or too long packet could write into a used
+       slot.
+     - serious
+     - The plan states the register exactly: always the lowest slot of the
+       next cycle's free map, no beat in the pause, only credited packets
+       written, no write past the slot's 34th word.
+     - ``admission`` (all 30 slots full, one released, a credited and an
+       uncredited packet, then all 30 stored packets replayed and compared)
+   * - R4-3
+     - A dropped packet, or a flush after a last beat, takes a slot out of
+       the free map for good, and 24 drops stop priority 0.
+     - serious
+     - A dropped packet's slot never leaves the free map, and a packet past
+       its last beat survives a flush and receives its descriptor (stated in
+       the plan).
+     - ``errors`` (36 drops of every kind, then 160 packets at full rate on
+       every priority, exactly 24 credits again)
+   * - R4-4
+     - The window needs more events per packet than the three stated, so
+       minimum packets start less often than every third cycle.
+     - moderate
+     - The link protocol page counts assembly, send and compaction and a
+       share of the acknowledgements, and the interface page gives the
+       measured rates.
+     - ``workload`` (rates of 8 and 64-byte packets), ``make model``
+       (throughput probe)
+   * - R4-5
+     - The plan's credit rule lacks "after the grant" and would grant a
+       fourth credit against three free slots.
+     - minor
+     - Worded as on the other pages.
+     - ``admission`` (exact credit counts)
+   * - R4-6
+     - "A send into an empty window" is ambiguous while released descriptors
+       wait for compaction, and one reading times out early.
+     - minor
+     - The timeout register is loaded by a send while no packet is
+       outstanding; descriptors waiting for compaction do not count.
+     - ``timeout`` (LP-12)
+   * - R4-7
+     - Whether a send can follow a compaction is not stated. If compaction
+       drops the selection, a release of 20 packets delays the first send by
+       20 cycles.
+     - minor
+     - Fixed in the RTL (commit ``32b9e63``): the selection moves down with
+       its entry in a compaction and stays valid. LP-16.
+     - ``timeout`` (first packet 19 cycles after a link-response that
+       releases 1, 20 or 24 packets), ``make model``
+       (``window_selection_over_compaction``)

@@ -434,9 +434,11 @@ help you size the fabric.
      - 111
      - 139
 
-Without contention, the first symbol of a packet reaches ``pcs_tx_*`` 26 or
-27 lclk cycles after its first beat on ``s_axis`` for 8 bytes, 36 or 37 for
-64 bytes and 78 or 79 for 272 bytes, depending on the phase of the two clocks.
+Without contention (no clock-compensation gap and no status symbol due), the
+first symbol of a packet reaches ``pcs_tx_*`` 26 to 28 lclk cycles after the
+lclk edge that follows its first beat on ``s_axis`` for 8 bytes, 36 to 38 for
+64 bytes and 78 to 80 for 272 bytes, depending on the phase of the two
+clocks.
 
 A priority-0 request that cannot start does not delay a priority-1 response:
 the fabric starts the response on its own credit, and the block sends it
@@ -464,7 +466,8 @@ that, through its ``tlast``, and dropped. A packet whose first beat was
 offered while the flush was under way never holds a credit, so it is taken
 with the first new packets and dropped.
 
-``m_axis`` offers a packet only when all of it is in the inbound crossing FIFO,
+``m_axis`` offers a packet only when all of it is in the inbound crossing FIFO
+(64 beats),
 and then offers its beats without a gap. A packet that is whole in the FIFO
 when the last beat before it is taken follows that beat without a gap. ``m_axis_tvalid`` stays high until
 ``m_axis_tready`` takes each beat, and the beat stays unchanged meanwhile.
@@ -581,7 +584,11 @@ counters are copied from lclk continuously, also while the lclk domain is in
 reset, so a read returns a value at most 16 rclk cycles old and never waits on
 another clock. After a reset of both rclk and lclk, as at power-up, a read
 before the first copy has landed returns the lclk reset values: ``STATUS``
-reads ``32'h0000_0030`` (output state 3) and the counters read zero.
+reads ``32'h0000_0030`` (output state 3) and the counters read zero. This
+holds also when lclk leaves reset first and its status has moved on while
+rclk is still in reset: no copy lands while the rclk domain is in reset, and
+reads up to the eighth rising rclk edge after its release return the reset
+values.
 
 Where requests meet on one resource, the outcomes are:
 

@@ -258,7 +258,9 @@ changes the entries' positions but not their order. Every field moves with
 its entry, the ackID too, and the events find a sent packet by its ackID, so
 no position is held anywhere else. The registered selection moves down with
 its entry as well, so a send can follow a compaction in the next cycle, and
-sends are not held up while a release of many packets is compacted.
+sends are not held up while a release of many packets is compacted. After a
+link-response, the first packet starts on the line 19 lclk cycles after the
+link-response arrives, whether it releases one packet or twenty.
 
 A descriptor selected in cycle n has its first symbol on the line in cycle
 n+2. Whenever the output leaves normal, every packet in the transmitter is
@@ -400,6 +402,12 @@ testbench's link model.
        has received 40 priority-1 responses.
      - the responses pass the request, each frees its slot, and the request
        is delivered once after the fortieth
+   * - LP-16
+     - A packet is selected while an older released descriptor waits, and
+       the compaction that removes it moves the selected descriptor down
+       before the send.
+     - the moved packet is sent with the next ackID and its own data, and
+       sends go on while a release of many packets is compacted
 
 Model checking
 --------------
