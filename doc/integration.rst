@@ -371,8 +371,9 @@ Fabric streams
 --------------
 
 Each priority has its own flow control on ``s_axis_credit``. A credit stands
-for room for one maximum packet and one descriptor that the block has
-reserved, and the block holds up to two credits per priority. Your fabric
+for one slot of the replay buffer, which holds a maximum packet, and its
+descriptor, both reserved by the block, and the block holds up to two
+credits per priority. Your fabric
 endpoint must follow three rules:
 
 - Offer the first beat of a packet of priority p only if

@@ -48,3 +48,11 @@ uncertainties. The record of each run is the file named in its first column.
      - 0
      - 0
      - 8,517
+   * - ``r005_replay_slots``
+     - routed GDS, whole sign-off, not recorded
+     - +32.4 ps
+     - 0
+     - +9.8 ps
+     - 0
+     - 0
+     - 8,580
