@@ -11,8 +11,9 @@ of both modes, all written by ``make views``. What the ports and registers do
 is specified in *Interface of srio_port*, and the clock trees are described
 in *Plan of srio_port*, section Clock trunks.
 
-Figures marked r004 were measured on the routed layout of run r004. They
-will be measured again on the release layout.
+Figures marked r006 were measured on the routed layout of the release run
+r006. Those marked r004 come from an earlier layout of the same floorplan
+and were not measured again.
 
 Outline
 -------
@@ -66,7 +67,8 @@ Every signal pin is 0.2 um long and lies on a routing track. The pins on the
 outer edges are on M4 (left and right edge, 0.024 um wide) and M5 (top edge,
 0.024 um wide). The PCS pins are on M3 (notch top edge) and M2 (notch right
 edge), 0.018 um wide. The positions below are pin centres along each edge,
-taken from the DEF of r004. ``flow/floorplan.tcl`` places them.
+taken from the DEF of r004, and the DEF of r006 places every pin at the
+same point. ``flow/floorplan.tcl`` places them.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +251,7 @@ regional gates stand in a column beside that pin, where the trunks start.
 The insertion delay from each clock pin to the block's registers is given
 per branch in the trunk plan's table (*Plan of srio_port*, section Clock
 trunks).
-The mean arrivals of r004, which the port budgets below count from, are:
+The mean arrivals of r006, which the port budgets below count from, are:
 
 .. list-table::
    :header-rows: 1
@@ -258,14 +260,14 @@ The mean arrivals of r004, which the port budgets below count from, are:
      - Mean arrival at SS (ps)
      - Mean arrival at FF (ps)
    * - ``lclk``
-     - 252.5
-     - 144.8
+     - 259.8
+     - 148.4
    * - ``fclk``
-     - 135.0
-     - 78.1
+     - 137.2
+     - 79.5
    * - ``rclk``
-     - 137.1
-     - 79.4
+     - 128.0
+     - 75.2
 
 Resets
 ------
@@ -404,7 +406,7 @@ Scan
 
 The block has twelve scan chains, each on one clock, stitched by location
 after placement. Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. The
-lengths below are traced from the netlist of r004. A chain marked inverted
+lengths below are traced from the netlist of r006. A chain marked inverted
 returns the complement of the bits that you shift in.
 
 .. list-table::
@@ -414,13 +416,13 @@ returns the complement of the bits that you shift in.
      - Clock
      - Flops in each
      - Output
-   * - 0, 2, 3, 4, 6, 7
+   * - 0, 1, 3, 4, 5, 7
      - ``lclk``
-     - 1,223
+     - 1,235
      - inverted
-   * - 1, 5
+   * - 2, 6
      - ``lclk``
-     - 1,224
+     - 1,234
      - not inverted
    * - 8
      - ``fclk``
@@ -435,9 +437,9 @@ returns the complement of the bits that you shift in.
      - 164
      - not inverted
 
-The chains hold 11,429 flops. The flops of the three reset synchronizers stay
+The chains hold 11,521 flops. The flops of the three reset synchronizers stay
 out of them. Shift with all three clocks at 100 MHz. A full load of the
-longest chain takes 1,224 cycles. ``scan_in`` and ``scan_out`` each have a
+longest chain takes 1,235 cycles. ``scan_in`` and ``scan_out`` each have a
 fifth of the period (2 ns) outside the block, from the mean arrival of the
 chain's clock.
 
@@ -447,7 +449,7 @@ each holds it constant. It reaches its last scan flop 1.2 ns after the pin
 at SS (r004), so change it only while the clocks are stopped, or early enough
 before the next rising edge of any clock that it has settled. The project's
 scan shift simulation shifts a pattern through every chain of the final
-netlist with the resets released, and passed on r004.
+netlist with the resets released, and passed on r006.
 
 Power grid
 ----------
@@ -455,7 +457,9 @@ Power grid
 The grid follows the rows on M1 and M2 and has straps on M5 to M9. The supply
 pins are the M9 straps, 12 of VDD and 12 of VSS. Those right of the notch run
 the full height of the block, and those above it the upper half. Connect your
-grid to every one of them.
+grid to every one of them. The LEF abstract also gives the M8 straps as pin
+shapes of the same nets, clipped to the L, and has no obstruction on M8 or
+M9.
 
 .. list-table::
    :header-rows: 1
@@ -521,16 +525,20 @@ per ``fakeram_256x64`` and 1.0 mW per ``fakeregfile_64x64``.
 
    * - Figure
      - Limit
-     - r004
+     - r006
    * - static IR drop, VDD
      - 3%
-     - 2.38% (estimate)
+     - 2.22% (estimate)
    * - static IR drop, VSS
      - 3%
-     - 2.43% (estimate)
-   * - power, sustained workload at TT
+     - 2.26% (estimate)
+   * - power, testbench ``workload`` run at TT
      -
-     - 119.2 mW (estimate)
+     - 85.7 mW (estimate)
+
+The ``workload`` run also streams short packets for the throughput figures,
+so its mean activity lies below that of maximum packets alone (r004, whose
+workload had maximum packets only, gave 119.2 mW).
 
 The memories' timing also rests on a typical view alone, so the constraints
 derate their cell delays by 10% each way.
@@ -579,20 +587,15 @@ only once real memories take their place.
 Open items
 ----------
 
-This list follows the record of the release run and will be brought in line
-with it. The items known now are:
+The release run r006 is the record (``runs/r006_release_1_0.rst``).
 
-- The block is not signed off. The sign-off of r004 passed every check but
-  mutants, which caught 24 of 30 against a bar of 26. None of the six
-  survivors changes a port value in any case that the specification allows.
-- Sign-off's DRC ran on 85 of the die's 425 windows.
+- Sign-off's DRC ran on 85 of the die's 425 windows, its default draw.
 - IR drop and power are estimates, as above.
-- The replay buffer frees room in storage order. While the oldest stored
-  packet is retried, higher priorities can pass it only with the credits they
-  hold and the room left unreserved, so a partner that needs more responses
-  than that before it accepts the retried packet hangs the link.
 - Two credits per priority limit a stream of short packets of one priority to
-  two packets per credit round trip. Maximum packets run at the full rate.
+  two packets per credit round trip. The interface page gives the measured
+  rates. Maximum packets run at the full rate.
+- Each packet holds a whole slot of the replay buffer, so at most 30 packets
+  of any length are stored.
 - The memories are placeholders without layout, as above.
 - The Liberty models leave out the path exceptions of the internal
   crossings, so they can be tighter than the block.

@@ -405,7 +405,8 @@ Because the column stands in the corner, every trunk leaves it into one arm or
 the other. The transmit trunk climbs on M7 beside the notch's right edge and
 turns west on M6 into the transmit arm. The receive, queue and window trunks
 run east and south into the receive arm, and the assembler trunk runs north to
-the centre of its flops below the outbound FIFO. The routes of r004 are:
+the centre of its flops below the outbound FIFO. The routes below were read
+on the layout of r004 and were not read again on r006:
 
 .. list-table::
    :header-rows: 1
@@ -443,17 +444,16 @@ The latest branch sets the target, and every other branch gets ``BUFx2``
 delay cells ahead of its gate or root buffer until its mean arrival is within
 10 ps of that target. A delay cell ahead of a gate moves the gate's clock pin
 later too, so its enable gains back the time that the branch was delayed. The
-finishing stage balances the branches again on the extracted wires. In r004
-the cells ahead of the receive, queue, assembler, transmit and window gates
-and the ungated root number 4, 1, 4, 2, 3 and 4. The queue gate's one cell
-came from the finishing stage and took that branch about 9 ps past its
-target, so it is the latest branch in the table below. The worst gate enable
-meets setup against its own gate's clock with 80.2 ps to spare (queue gate).
+finishing stage balances the branches again on the extracted wires. In the
+release run r006 the transmit branch is the latest (mean 268.9 ps at SS) and
+the receive branch the earliest of the gated ones (254.1 ps), and the worst
+gate enable meets setup against its own gate's clock with 52.4 ps to spare
+(window gate).
 
 The ungated branch clocks the lane registers, the control-symbol merge, the
 link-maintenance controller, the counters, the status mirror, the
-configuration copy and the lclk side of the crossings, 1,398 flops in r004.
-With the 8,390 flops behind the five gates, 85.7% of the lclk flops are gated.
+configuration copy and the lclk side of the crossings, 1,398 flops in r006.
+With the 8,482 flops behind the five gates, 85.9% of the lclk flops are gated.
 
 The 20 memory clock pins are taken off the trees before they are built. Each
 branch that clocks memories (queue, assembler and transmit, and fclk) gets a
@@ -461,7 +461,7 @@ memory tap (``BUFx12f``) beside the branch's tap, fed from its trunk (fclk's
 from its pin), and each memory clock pin gets a leaf buffer of its own beside
 it. When the tree is built, delay cells set each memory's clock about 60 ps
 ahead of the mean of its registers, which pays for the memories' long hold
-times out of their setup slack. In r004 the lead is 32 to 60 ps. The fclk
+times out of their setup slack. In r006 the lead is 35 to 64 ps at SS. The fclk
 memory tap is meant to stand at the fclk pin, but no row is left between the
 two FIFO pairs there, so placement moves it to the first free site east of the
 inbound FIFO.
@@ -474,7 +474,7 @@ builder under the same skew bound.
 .. figure:: images/clock_trunks.png
    :width: 720
 
-   Routed layout of r004, drawn by ``make clock-image``. The flops of each
+   Routed layout of r006, drawn by ``make clock-image``. The flops of each
    branch are coloured (receive green, queue yellow, assembler blue, transmit
    magenta, window red, ungated dark green, fclk and rclk purple). The gates,
    taps and trunks are cyan, and each label stands at its branch's tap.
@@ -487,7 +487,7 @@ flop, which is judged against the limit of 350 ps. The limits of
 350 ps and 80 ps hold for lclk and fclk over all of their flops, gated or
 not. ``make clock-table`` writes the table with ``scripts/clock_report.tcl``,
 one corner in a session of its own, from the routed DEF that ``CLOCK_DEF``
-names. Its figures come from r004 until the release layout is measured.
+names. Its figures come from the release run r006, as its header says.
 
 .. include:: clock_table.rst
 
