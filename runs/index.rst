@@ -56,3 +56,11 @@ uncertainties. The record of each run is the file named in its first column.
      - 0
      - 0
      - 8,580
+   * - ``r006_release_1_0``
+     - routed GDS, whole sign-off from a clean checkout, recorded, release
+     - +32.4 ps
+     - 0
+     - +9.8 ps
+     - 0
+     - 0
+     - 8,580
