@@ -8,6 +8,11 @@ layer (ackIDs, acknowledgement, replay, recovery) itself, and takes its
 configuration from a register ring. This page gives everything that is seen at
 the ports and registers, so that you can verify the block from it.
 
+The page describes release 1.1. Release 1.1 differs from release 1.0 only in
+the number of fabric credits per priority (four, where 1.0 has two) and in the
+value of the ``ID`` register. Each rule that the credit count moves is given
+below with the value of release 1.0 beside it.
+
 Ports
 -----
 
@@ -397,23 +402,37 @@ follow these rules:
   The block orders, reserves and counts by ``tuser`` and sends the header
   unchanged.
 
-The block holds up to two credits for each priority. Taking the first beat of
-a packet uses one. Because the fabric acts on the value of the cycle before,
-``s_axis_credit[p]`` is high while two or more credits are left, and while one
-is left it is high only in every other cycle, so a credit shown is never
-taken twice. A first beat that waits for ``s_axis_tready`` counts as having
-taken its credit. A credit comes back when the block has taken its packet's
-last beat from the FIFO, or dropped the packet. It is granted again only
-while the free slots left unreserved after it still hold one slot for each
-higher priority that has no credit, highest priority first, at most one grant
-every three lclk cycles. A new grant takes about four lclk cycles after the last
-beat, and the crossing three fclk cycles more. Two credits
-keep maximum packets at the full rate. A stream of short packets of one
-priority is limited to two packets per credit round trip, and four
-priorities together by the transmit window and the line. The rates below
-were measured by the testbench's ``workload`` run, with the fabric always
-offering and the partner accepting at once. They are not limits, and they
-help you size the fabric.
+The block holds up to four credits for each priority (release 1.0: two).
+Taking the first beat of a packet uses one. Because the fabric acts on the
+value of the cycle before, ``s_axis_credit[p]`` is high while two or more
+credits are left, and while one is left it is high only in every other cycle,
+so a credit shown is never taken twice. Release 1.0 shows credits by the same
+rule. A first beat that waits for ``s_axis_tready`` counts as having taken its
+credit. A credit comes back when the block has taken its packet's last beat
+from the FIFO, or dropped the packet.
+
+A credit is granted only while the free slots left unreserved after it still
+hold one slot for each higher priority that has no credit. Grants go to the
+highest priority that holds fewer than four credits and passes this rule, one
+grant every three lclk cycles at most. After a reset or a flush, each priority
+is therefore filled in turn: priority 3 receives its four credits, one every
+three lclk cycles, then priority 2, 1 and 0, so that priority 0's first credit
+is the 13th grant, 36 lclk cycles after the first (release 1.0: the 7th grant,
+18 cycles after the first).
+
+The credit round trip is the time from the lclk edge that follows a first beat
+taken on ``s_axis`` to the clock edge at which ``s_axis_credit`` shows the
+credit that the packet returned. It is about four lclk cycles after the
+packet's last beat, for the FIFO crossing and the grant, and three fclk cycles
+more for the crossing of the grant. For 8-byte packets it is 16 lclk cycles,
+so four credits keep one priority at the four-priority rate of one packet
+every four lclk cycles, where two credits gave one packet every eight. Maximum
+packets run at the full rate with either count. Four priorities together are
+limited by the transmit window and the line.
+
+The rates below were measured by the testbench's ``workload`` run, with the
+fabric always offering and the partner accepting at once. They are not
+limits, and they help you size the fabric.
 
 .. list-table::
    :header-rows: 1
@@ -421,18 +440,23 @@ help you size the fabric.
    * - Packets
      - Per 1,000 lclk cycles
      - Million packets per second
+     - Release 1.0, per 1,000 lclk cycles
    * - 8 bytes, one priority
+     - 250
+     - 312
      - 125
-     - 156
    * - 8 bytes, four priorities mixed
      - 250
      - 312
+     - 250
    * - 64 bytes, one priority
+     - 111
+     - 139
      - 80
-     - 100
    * - 64 bytes, four priorities mixed
      - 111
      - 139
+     - 111
 
 Without contention (no clock-compensation gap and no status symbol due), the
 first symbol of a packet reaches ``pcs_tx_*`` 26 to 28 lclk cycles after the
@@ -444,14 +468,16 @@ A priority-0 request that cannot start does not delay a priority-1 response:
 the fabric starts the response on its own credit, and the block sends it
 first (see the link protocol page, Admission). With the acknowledgements held
 and the other priorities idle, one priority is given credits for exactly
-30 - 6 = 24 packets of any length, since the other six credits keep six
-slots.
+30 - 12 = 18 packets of any length, since the other three priorities' twelve
+credits keep twelve slots (release 1.0: 30 - 6 = 24).
 
 A slot is freed by its own packet's release, so a retried packet holds only
 its own slot. While the partner retries a priority-0 request, every
 higher-priority packet that it accepts frees its slot within a few cycles,
 and its credit is granted again, so responses keep passing the request for
-as long as the partner needs them.
+as long as the partner needs them. The credit count does not change this,
+since the four credits of the response's priority are reserved ahead of the
+requests.
 
 These packets are taken and dropped whole, and counted in ``TX_DROPS``: a
 packet whose first beat is taken while no credit is left for its priority, a
@@ -459,9 +485,9 @@ packet with a beat other than the last that is not full, and the length
 errors above. Packets cut by a flush or still in the FIFO at a flush are lost
 without being counted.
 
-After a flush, credits are granted again by the same rule, and new packets
-are taken from the cycle after the first credit is shown, which
-``s_axis_tready`` shows. The rest of a packet cut by the flush is taken before
+After a flush, credits are granted again by the same rule and in the order
+given above, and new packets are taken from the cycle after the first credit
+is shown, which ``s_axis_tready`` shows. The rest of a packet cut by the flush is taken before
 that, through its ``tlast``, and dropped. A packet whose first beat was
 offered while the flush was under way never holds a credit, so it is taken
 with the first new packets and dropped.
@@ -496,8 +522,9 @@ writes nothing, and is acknowledged.
    * - ``8'h00``
      - ``ID``
      - read
-     - ``32'h5352_0002``
-     - block identifier
+     - ``32'h5352_0003``
+     - block identifier: bits 31:16 ``16'h5352``, bits 15:0 the release
+       (``16'h0003`` for release 1.1, ``16'h0002`` for release 1.0)
    * - ``8'h04``
      - ``CONTROL``
      - read/write

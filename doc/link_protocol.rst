@@ -107,6 +107,13 @@ in the crossing FIFO never waits for room and never holds back the packets
 behind it. A priority-0 request that finds no credit stays in the fabric, and
 a priority-1 response starts on its own credit, enters, and is sent first.
 
+Each priority holds up to four credits in release 1.1 and two in release 1.0.
+The count sets how many slots the idle priorities keep: with the
+acknowledgements held, one priority reaches 30 - 3 x 4 = 18 outstanding
+packets (release 1.0: 24). It does not change the rule or the argument below,
+since a credit held by an idle priority is a slot that its next packet finds
+free, as the reserved slot of a priority without a credit is.
+
 The rule cannot deadlock. Suppose that the partner retries every packet below
 priority k. Packets of priority k and above are sent ahead of the others and
 accepted, and each one's slot and descriptor are freed when it is released,

@@ -321,6 +321,45 @@ the latency of an acknowledgement are unchanged. The pause of one cycle after
 each last beat costs one cycle in 18 for maximum packets, which the replay
 writes (two words every other cycle) take longer than anyway.
 
+Fabric credits
+--------------
+
+A stream of short packets of one priority is held by the credit round trip,
+not by the line. A priority with C credits can start at most C packets per
+round trip T, so its rate is C / T, while four priorities together reach the
+rate R4 that the transmit window and the line allow. One priority reaches R4
+when C >= R4 x T. Release 1.0 had C = 2, and the ``workload`` run of r006
+measured R4 at 250 packets per 1,000 lclk cycles for 8-byte packets and 111
+for 64-byte ones, against 125 and 80 for one priority.
+
+The round trip runs from the lclk edge after a first beat on ``s_axis`` to the
+edge at which ``s_axis_credit`` shows the returned credit again. It holds the
+outbound FIFO crossing, the assembler taking the last beat, the credit count
+and the room flags (two lclk cycles), the grant and the credit's crossing back
+(two flops in fclk and the registered credit flag). From the rates of r006,
+T = 2 x 1,000 / 125 = 16 lclk cycles for 8-byte packets and about 25 for
+64-byte ones, whose last beat comes three fclk cycles after the first. The
+testbench measures T in the ``workload`` run for each clock phase that it
+runs (``FIGURE credit_round_trip_cycles``).
+
+For 8-byte packets C >= 0.25 x 16 = 4, and for 64-byte ones
+C >= 0.111 x 25 = 2.8. Release 1.1 therefore grants four credits per
+priority. Three would fit the present 2-bit credit counters and leave the ECO
+one register smaller, but give 3 / 16 = 188 packets per 1,000 cycles for
+8-byte packets, short of the four-priority rate. Four needs a third bit in
+each priority's credit counter and a fifth bit in the reserved total
+(4 x 4 = 16), five flops in all. The grant pacing of one grant every three
+lclk cycles allows 333 grants per 1,000 cycles, more than R4, and the 3-bit
+Gray counts that cross into fclk hold up to seven credits outstanding, so
+neither changes.
+
+The count costs room in the replay buffer. With the acknowledgements held,
+the three idle priorities keep 12 slots instead of 6, so one priority reaches
+18 outstanding packets instead of 24. That still covers a round trip of
+18 x 36 = 648 lclk cycles of maximum packets at the full rate. After a reset
+or a flush, the 16 grants take 48 lclk cycles, and priority 0 receives its
+first credit 36 cycles after priority 3.
+
 Latency of an acknowledgement
 -----------------------------
 
