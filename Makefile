@@ -356,3 +356,60 @@ test-xcheck:
 	@grep -q '^FAIL unknown outputs' $(XCHECK_DIR)/no_reset.log || \
 	  { echo "test-xcheck: the run stopped without a verdict"; exit 1; }
 	@echo "test-xcheck: the check fails on the RTL without the reset, as it must"
+
+# ---------------------------------------------------------------------------
+# ECO credits: release 1.1, four fabric credits a priority, on the routed database of release 1.0
+# ---------------------------------------------------------------------------
+
+.PHONY: eco-sources eco-synth eco-equiv-synth
+ECO = credits
+ECO_DIR = $(BUILD_DIR)/eco_$(ECO)
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).synth.v
+TB_FILES = $(sort $(wildcard tb/*.sv tb/*.svh))
+
+# Copy the frozen sources and apply the patches in name order
+eco-sources: $(ECO_SRC)/applied
+
+$(ECO_DIR)/sources.sha: $(RTL_FILES) $(TB_FILES) $(ECO_PATCHES) design.json scripts/eco_design.py $(wildcard eco/$(ECO)/bench_runs.txt) FORCE
+	$(stamp)
+
+$(ECO_SRC)/applied: $(ECO_DIR)/sources.sha design.json $(wildcard eco/$(ECO)/bench_runs.txt)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do echo "eco-sources: applying $$patch"; \
+	  patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; done
+	python3 scripts/eco_design.py design.json $(ECO_SRC) eco/$(ECO)/bench_runs.txt > $(ECO_DIR)/design.json
+	touch $@
+
+$(ECO_RTL_FILES): $(ECO_SRC)/applied ;
+
+# Synthesize the patched RTL with the frozen script and settings
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_DIR)/synth.sha: $(ECO_SRC)/applied $(SDC_FILES) tools/synth.tcl flow/settings.tcl FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl flow/settings.tcl | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of the ECO synthesis changed"; fi
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/synth.sha
+	$(MAKE) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_NETLIST=$@ synth-run
+
+# Equivalence of the patched RTL and its synthesis
+eco-equiv-synth: $(ECO_SYNTH_NETLIST)
+	$(MAKE) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_NETLIST=$(ECO_SYNTH_NETLIST) \
+	  EQUIV_DIR=$(shell readlink -f $(BUILD_DIR))/eco_$(ECO)/equiv_synth equiv-run
+
+# The synthesis and equivalence steps alone, for a sub-make that sets their folders and sources
+.PHONY: synth-run equiv-run
+synth-run:
+	@mkdir -p $(SYNTH_DIR)
+	$(synth_step)
+	$(synth_log_check)
+
+equiv-run:
+	$(equiv_step)
