@@ -279,3 +279,62 @@ only noted. ``make test-check-floorplan`` runs the check on
 ``tests/cases/macro_flipped.def``, which holds the floorplan's memories and
 pins with one replay macro turned upside down, and passes only if the check
 fails on that macro's orientation.
+
+ECO of release 1.1
+------------------
+
+Release 1.1 is built as a functional ECO on the routed database of release
+1.0. The frozen RTL, testbench and flow scripts stay as they are, so
+``make signoff`` still rebuilds release 1.0. The change lives in
+``eco/credits/``: ``rtl.patch`` and ``tb.patch`` are applied in name order to
+a copy of ``rtl/`` and ``tb/`` under ``build/eco_credits/src/``, and
+``bench_runs.txt`` adds the bench runs of release 1.1. The ECO's own sign-off
+configuration is ``signoff/srio_port-credits.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Step
+     - Result
+   * - ``eco-sources``
+     - the patched copy and its design file
+     - ``build/eco_credits/src/``, ``build/eco_credits/design.json``
+   * - ``eco-synth``
+     - synthesis of the patched copy with the frozen script and settings
+     - ``build/eco_credits/synth/srio_port.synth.v``
+   * - ``eco-patch``
+     - the patch, from the released netlist and that synthesis
+     - ``build/eco_credits/patch/eco_patch.tcl``
+   * - ``eco``
+     - the ECO script on ``build/layout/final.odb``, then the GDS
+     - ``build/eco_credits/layout/``
+   * - ``eco-check-final``, ``eco-image``
+     - the project's own checks and the picture of the ECO layout
+     -
+   * - ``signoff-credits``
+     - scan shift simulation, unknown outputs, and the sign-off command
+     - ``build/signoff/srio_port-credits/``
+
+Finding the changed logic
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so ``scripts/eco_patch.py`` compares the
+released netlist (``build/layout/final.v``) with the synthesis of the patched
+RTL. Registers keep their RTL names through synthesis and layout, so the two
+netlists share their state. The script gives every register, input port and
+memory output the same random values in both netlists and simulates their
+logic over many patterns at once. A register input, output port, memory input
+or clock gate enable whose values differ between the two needs new logic, and
+so does a register that only the new netlist has. From each of these the script
+walks back through the new netlist, and copies a gate only when no net of the
+released netlist carries the same values; otherwise it reuses that net. The
+released gates that are left without a load are removed. The resynthesis
+numbers its gates afresh, so comparing by function rather than by name keeps
+the patch to the logic that the RTL change moves.
+
+The comparison is a simulation, so a false match is possible in principle. The
+script therefore simulates the patched netlist against the new one again with
+other random values and stops on any difference, and the sign-off command's
+equivalence check then proves the routed ECO netlist equal to the synthesis of
+the patched RTL (``equiv``) and to the patched RTL (``rtl``).

@@ -404,9 +404,11 @@ follow these rules:
 
 The block holds up to four credits for each priority (release 1.0: two).
 Taking the first beat of a packet uses one. Because the fabric acts on the
-value of the cycle before, ``s_axis_credit[p]`` is high while two or more
-credits are left, and while one is left it is high only in every other cycle,
-so a credit shown is never taken twice. Release 1.0 shows credits by the same
+value of the cycle before, ``s_axis_credit[p]`` is high in a cycle while two or
+more credits are left, and while one is left it is high only if it was low in
+the cycle before, so a credit shown is never taken twice. Credits left count
+the first beats already offered, and the flag of cycle k is high exactly when
+the credits left less the flag of cycle k - 1 are one or more. Release 1.0 shows credits by the same
 rule. A first beat that waits for ``s_axis_tready`` counts as having taken its
 credit. A credit comes back when the block has taken its packet's last beat
 from the FIFO, or dropped the packet.
@@ -414,19 +416,22 @@ from the FIFO, or dropped the packet.
 A credit is granted only while the free slots left unreserved after it still
 hold one slot for each higher priority that has no credit. Grants go to the
 highest priority that holds fewer than four credits and passes this rule, one
-grant every three lclk cycles at most. After a reset or a flush, each priority
-is therefore filled in turn: priority 3 receives its four credits, one every
+grant every three lclk cycles at most. After a reset or a flush with at least
+16 free slots, each priority is therefore filled in turn: priority 3 receives its four credits, one every
 three lclk cycles, then priority 2, 1 and 0, so that priority 0's first credit
 is the 13th grant, 36 lclk cycles after the first (release 1.0: the 7th grant,
-18 cycles after the first).
+18 cycles after the first). With fewer free slots, after ``frst_n`` alone
+for example, the grants go the same way until the room rule stops them, and
+the rest follow as slots are freed.
 
-The credit round trip is the time from the lclk edge that follows a first beat
-taken on ``s_axis`` to the clock edge at which ``s_axis_credit`` shows the
-credit that the packet returned. It is about four lclk cycles after the
-packet's last beat, for the FIFO crossing and the grant, and three fclk cycles
-more for the crossing of the grant. For 8-byte packets it is 16 lclk cycles,
-so four credits keep one priority at the four-priority rate of one packet
-every four lclk cycles, where two credits gave one packet every eight. Maximum
+The credit round trip is the period of the credit loop, from a first beat
+taken on ``s_axis`` to the first beat that the returned credit lets the fabric
+start. It holds the outbound FIFO crossing, the assembler taking the packet,
+the grant, the grant's crossing back into fclk and the fabric's registered
+cycle. For 8-byte packets it is 16 lclk cycles, so four credits keep one
+priority at the four-priority rate of one packet every four lclk cycles, where
+two credits gave one packet every eight. The plan's section Fabric credits
+derives the count. Maximum
 packets run at the full rate with either count. Four priorities together are
 limited by the transmit window and the line.
 
@@ -523,8 +528,9 @@ writes nothing, and is acknowledged.
      - ``ID``
      - read
      - ``32'h5352_0003``
-     - block identifier: bits 31:16 ``16'h5352``, bits 15:0 the release
-       (``16'h0003`` for release 1.1, ``16'h0002`` for release 1.0)
+     - block identifier: bits 31:16 ``16'h5352``, bits 15:0 a release number
+       that rises with each release (``16'h0003`` for release 1.1,
+       ``16'h0002`` for release 1.0)
    * - ``8'h04``
      - ``CONTROL``
      - read/write

@@ -219,9 +219,10 @@ Outbound FIFO to the transmit unit (lclk side):
 credits granted exceeded that count, and marks their first beat as credited.
 The assembler drops a packet whose first beat is not marked and returns a
 credit only for a marked packet, so the two sides never disagree on which
-packet holds a credit. The assembler keeps at most two credits a priority, so
-the granted count is never more than two ahead of the started count, and
-three bits are enough. The lclk side clears its counts as soon as its side
+packet holds a credit. The assembler keeps at most four credits a priority
+(release 1.0: two), so the granted count is never more than four ahead of the
+started count, and three bits, which tell apart differences up to seven, are
+enough. The lclk side clears its counts as soon as its side
 of the FIFO stops for a flush, and the fclk side's synchronizers and count are
 held at zero while its side holds the pointers. The fclk side leaves the
 flush only after the lclk side has acknowledged it, which happens after the
@@ -332,21 +333,31 @@ when C >= R4 x T. Release 1.0 had C = 2, and the ``workload`` run of r006
 measured R4 at 250 packets per 1,000 lclk cycles for 8-byte packets and 111
 for 64-byte ones, against 125 and 80 for one priority.
 
-The round trip runs from the lclk edge after a first beat on ``s_axis`` to the
-edge at which ``s_axis_credit`` shows the returned credit again. It holds the
-outbound FIFO crossing, the assembler taking the last beat, the credit count
-and the room flags (two lclk cycles), the grant and the credit's crossing back
-(two flops in fclk and the registered credit flag). From the rates of r006,
+The round trip T is the period of the credit loop: from a first beat taken on
+``s_axis`` to the first beat that the same credit lets the fabric start next.
+It holds the outbound FIFO crossing (the write, the two-flop pointer
+synchronizer and the read), the assembler taking the last beat, the credit
+count and the room flags (two lclk cycles), the grant and its Gray register,
+the credit's crossing back (two flops in fclk and the registered credit flag),
+and the fabric's one registered fclk cycle. From the rates of r006,
 T = 2 x 1,000 / 125 = 16 lclk cycles for 8-byte packets and about 25 for
-64-byte ones, whose last beat comes three fclk cycles after the first. The
-testbench measures T in the ``workload`` run for each clock phase that it
-runs (``FIGURE credit_round_trip_cycles``).
+64-byte ones, whose four beats the assembler takes at one every two lclk
+cycles. The testbench measures the part inside the block, from the lclk edge
+after a first beat to the edge at which ``s_axis_credit`` shows the returned
+credit, in the ``workload`` run for each clock phase that it runs
+(``FIGURE credit_round_trip_cycles``); T is that figure plus the fabric's
+fclk cycle.
 
 For 8-byte packets C >= 0.25 x 16 = 4, and for 64-byte ones
 C >= 0.111 x 25 = 2.8. Release 1.1 therefore grants four credits per
-priority. Three would fit the present 2-bit credit counters and leave the ECO
-one register smaller, but give 3 / 16 = 188 packets per 1,000 cycles for
-8-byte packets, short of the four-priority rate. Four needs a third bit in
+priority. Three would fit the present 2-bit credit counters and add no flop,
+but give 3 / 16 = 188 packets per 1,000 cycles for 8-byte packets, short of
+the four-priority rate. Four meets C >= R4 x T with no margin, so a phase of
+the two clocks that lengthens T by one cycle costs one packet in 17; the
+``workload`` run measures the rate at each phase that it runs, and the goal of
+release 1.1 (237 per 1,000, 95% of R4) allows for that. Five would leave one
+priority 15 outstanding packets with the acknowledgements held, below the
+window of 16 that the requirements allow. Four needs a third bit in
 each priority's credit counter and a fifth bit in the reserved total
 (4 x 4 = 16), five flops in all. The grant pacing of one grant every three
 lclk cycles allows 333 grants per 1,000 cycles, more than R4, and the 3-bit
@@ -356,9 +367,21 @@ neither changes.
 The count costs room in the replay buffer. With the acknowledgements held,
 the three idle priorities keep 12 slots instead of 6, so one priority reaches
 18 outstanding packets instead of 24. That still covers a round trip of
-18 x 36 = 648 lclk cycles of maximum packets at the full rate. After a reset
-or a flush, the 16 grants take 48 lclk cycles, and priority 0 receives its
-first credit 36 cycles after priority 3.
+18 x 36 = 648 lclk cycles of maximum packets at the full rate. For short
+packets of one priority, 18 slots cover a packet's life from grant to release
+of 18 / R4 = 72 lclk cycles at the four-priority rate, so the one-priority rate
+is the least of C / T, R4 and 18 / L for a packet life of L cycles. About 50 of
+those cycles are spent inside the block (26 to 28 to the line, the
+acknowledgement and the release), which leaves about 20 lclk cycles (16 ns)
+for the PCS, the SerDes and the partner's own latency. The testbench's
+partner answers at once. A longer link round trip lowers the one-priority
+rate of short packets in release 1.1 below 4 / T, and beyond a life of 144
+cycles 18 / L falls below release 1.0's 2 / T, so release 1.1 is then slower
+for one priority than release 1.0. After a reset or a flush with at least 16 free
+slots, the 16 grants come one every three lclk cycles, the last 45 cycles
+after the first, and priority 0 receives its first credit 36 cycles after
+priority 3. With fewer free slots the grants go highest priority first until
+the room rule stops them.
 
 Latency of an acknowledgement
 -----------------------------
@@ -413,7 +436,7 @@ bit still set, so a gate closes only after its pipeline has drained.
      - a queue write or read in the next cycle, a commit or rewind from the FIFO unit, reset
    * - assembler
      - lclk side of the outbound FIFO, line packing, slot map, credit grants
-     - outbound FIFO not empty, a packet in assembly, a credit short of two, a slot returned by the window, a flush, reset
+     - outbound FIFO not empty, a packet in assembly, fewer than four credits held by some priority (release 1.0: two), a slot returned by the window, a flush, reset
    * - transmit
      - transmitter pipeline and the replay macros
      - a packet being sent or replayed, an assembler write in the next cycle, reset
@@ -552,3 +575,19 @@ Changes after the freeze:
        removed
      - design review R3-2 (a retried packet blocked the responses behind it),
        and the lint report for the parameters
+
+Release 1.1 leaves ``rtl/`` as released and changes the RTL by an ECO: the
+patch ``eco/credits/rtl.patch`` is applied to a copy, and the change is made
+on the routed database of release 1.0 (see the flow page, ECO of release 1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Change
+     - Reason
+   * - ``eco/credits/rtl.patch``
+     - four fabric credits per priority (credit counters of three bits, a
+       reserved total of five), ``ID`` value ``32'h5352_0003``
+     - the ``workload`` rates of r006: one priority of short packets reached
+       half the four-priority rate (design review R3-9)
