@@ -494,8 +494,9 @@ After a flush, credits are granted again by the same rule and in the order
 given above, and new packets are taken from the cycle after the first credit
 is shown, which ``s_axis_tready`` shows. The rest of a packet cut by the flush is taken before
 that, through its ``tlast``, and dropped. A packet whose first beat was
-offered while the flush was under way never holds a credit, so it is taken
-with the first new packets and dropped.
+offered while the flush was under way, or was waiting for ``s_axis_tready``
+when the flush began, never holds a credit, so it is taken with the first new
+packets, dropped and counted in ``TX_DROPS``, and it uses no new credit.
 
 ``m_axis`` offers a packet only when all of it is in the inbound crossing FIFO
 (64 beats),

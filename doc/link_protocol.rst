@@ -352,13 +352,15 @@ testbench's link model.
      - The same partner. Priority-0 requests arrive until the replay buffer
        keeps only the reserved room, then a priority-1 response arrives.
      - further requests wait, the response enters, is sent first and frees
-       the partner, and every packet is delivered once
+       the partner, and every packet is delivered once (the reserved room is
+       12 slots in release 1.1, 6 in release 1.0)
    * - LP-3
      - The same partner. Forty maximum priority-0 requests are queued at the
        fabric ahead of a priority-1 response.
-     - the requests stop when priority 0 runs out of credits, the response
-       starts on a priority-1 credit and is sent first, and every packet is
-       delivered once
+     - the requests stop when priority 0 runs out of credits (after 18
+       outstanding in release 1.1, 24 in release 1.0), the response starts on
+       a priority-1 credit and is sent first, and every packet is delivered
+       once
    * - LP-4
      - The first link-response of a recovery is lost.
      - a second link-request after ``TIMEOUT`` x 64 cycles, then normal
@@ -398,7 +400,9 @@ testbench's link model.
      - the timeout is measured from the next packet's own transmission
    * - LP-13
      - ``WINDOW_DEPTH`` packets outstanding across the ackID wrap (31 to 28),
-       then a link-response naming the oldest ackID.
+       then a link-response naming the oldest ackID. The packets are of all
+       four priorities, since an idle priority keeps the slots of its
+       credits.
      - every packet sent again from that ackID, none released
    * - LP-14
      - packet-accepted and packet-retry each for an ackID that is not
