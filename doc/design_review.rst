@@ -372,5 +372,5 @@ Fourth review: replay buffer slots
      - Fixed in the RTL (commit ``32b9e63``): the selection moves down with
        its entry in a compaction and stays valid. LP-16.
      - ``timeout`` (first packet 19 cycles after a link-response that
-       releases 1, 20 or 24 packets), ``make model``
+       releases 1, 20 or 24 packets; in release 1.1 1, 20 (18 of priority 0 and 2 of priority 1) or 18), ``make model``
        (``window_selection_over_compaction``)

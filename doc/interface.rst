@@ -420,7 +420,8 @@ grant every three lclk cycles at most. After a reset or a flush with at least
 16 free slots, each priority is therefore filled in turn: priority 3 receives its four credits, one every
 three lclk cycles, then priority 2, 1 and 0, so that priority 0's first credit
 is the 13th grant, 36 lclk cycles after the first (release 1.0: the 7th grant,
-18 cycles after the first). With fewer free slots, after ``frst_n`` alone
+18 cycles after the first). After ``frst_n`` alone the crossing can show
+priority 3's first two credits in one fclk cycle. With fewer free slots, after ``frst_n`` alone
 for example, the grants go the same way until the room rule stops them, and
 the rest follow as slots are freed.
 

@@ -343,10 +343,12 @@ and the fabric's one registered fclk cycle. From the rates of r006,
 T = 2 x 1,000 / 125 = 16 lclk cycles for 8-byte packets and about 25 for
 64-byte ones, whose four beats the assembler takes at one every two lclk
 cycles. The testbench measures the part inside the block, from the lclk edge
-after a first beat to the edge at which ``s_axis_credit`` shows the returned
-credit, in the ``workload`` run for each clock phase that it runs
-(``FIGURE credit_round_trip_cycles``); T is that figure plus the fabric's
-fclk cycle.
+after a first beat to the edge at which the fabric samples ``s_axis_credit``
+high with the returned credit, in the ``workload`` run for each clock phase
+that it runs (``FIGURE credit_round_trip_cycles``, the worst 8-byte case). It
+read 14.1 to 14.9 lclk cycles for 8-byte packets and 22.9 to 23.6 for 64-byte
+ones over the four phases, and the loop period, up to the next first beat on
+the returned credit, 16.2 and 25.0, the same in both releases.
 
 For 8-byte packets C >= 0.25 x 16 = 4, and for 64-byte ones
 C >= 0.111 x 25 = 2.8. Release 1.1 therefore grants four credits per
