@@ -7,6 +7,10 @@ const
   REQUESTS : 2;
   CHANNEL_DEPTH : 3;
 
+  -- Fabric credits a priority may hold. The window must exceed the credits
+  -- of the higher priority, or its idle credits can keep every slot.
+  CREDITS : 1;
+
   -- The waiting partner drains its request queue only after it has taken
   -- this many responses.
   RESPONSES_NEEDED : 1;
@@ -30,6 +34,7 @@ type
   place_t : 0..CHANNEL_DEPTH-1;
   seq_t : 0..PACKETS;
   need_t : 0..RESPONSES_NEEDED;
+  credit_t : 0..CREDITS;
 
   kind_t : enum {
     PACKET, STOMP, RESTART_FROM_RETRY, LINK_REQUEST, ERROR_SYMBOL,
@@ -67,6 +72,9 @@ var
   oldest_ackid : ackid_t;
   sending : boolean;
   output_state : output_t;
+
+  -- port A, fabric credits
+  credits : array [prio_t] of credit_t;
 
   -- port A, packets in storage order, kept only when room is freed that way
   stored : array [slot_t] of packet_t;
@@ -190,8 +198,24 @@ begin
   return total;
 end;
 
+function reserved() : 0..2*CREDITS;
+begin
+  return credits[0] + credits[1];
+end;
+
+-- A grant leaves one unreserved slot for each higher priority that has no
+-- credit. Grants may come in any order.
+function grant_allowed(p : prio_t) : boolean;
+var keep : 0..1;
+begin
+  keep := 0;
+  if RESERVATION & p = 0 & credits[1] = 0 then
+    keep := 1;
+  end;
+  return credits[p] < CREDITS & occupied() + reserved() + 1 + keep <= WINDOW;
+end;
+
 function admissible(data : packet_t) : boolean;
-var reserve : 0..1;
 begin
   if packet_state[data] != IN_FABRIC then
     return false;
@@ -206,11 +230,7 @@ begin
     end;
   end;
 
-  reserve := 0;
-  if RESERVATION then
-    reserve := 1 - priority_of(data);
-  end;
-  return occupied() + 1 + reserve <= WINDOW;
+  return credits[priority_of(data)] > 0;
 end;
 
 function next_to_send() : packet_t;
@@ -503,6 +523,9 @@ begin
   output_state := OUT_NORMAL;
   undefine stored;
   stored_count := 0;
+  for p : prio_t do
+    credits[p] := 0;
+  end;
 
   input_state := IN_NORMAL;
   expected_ackid := 0;
@@ -534,6 +557,9 @@ begin
   output_state := OUT_NORMAL;
   undefine stored;
   stored_count := 0;
+  for p : prio_t do
+    credits[p] := 0;
+  end;
 
   input_state := IN_NORMAL;
   expected_ackid := 0;
@@ -551,12 +577,23 @@ begin
   link_faulty := true;
 end;
 
--- Run the sender
+-- Run the sender. A packet enters on a credit of its priority, which
+-- returns as it enters.
+ruleset p : prio_t do
+  rule "grant credit"
+    grant_allowed(p)
+  ==>
+  begin
+    credits[p] := credits[p] + 1;
+  end;
+end;
+
 ruleset d : packet_t do
   rule "admit packet"
     admissible(d)
   ==>
   begin
+    credits[priority_of(d)] := credits[priority_of(d)] - 1;
     packet_state[d] := UNSENT;
     if FREE_IN_STORAGE_ORDER then
       stored[stored_count] := d;
@@ -716,8 +753,8 @@ begin
 end;
 
 -- Check ownership, data, order and progress
-invariant "window holds at most WINDOW packets"
-  occupied() <= WINDOW;
+invariant "packets and credits hold at most WINDOW slots"
+  occupied() + reserved() <= WINDOW;
 
 invariant "outstanding list matches the packet states"
   forall d : packet_t do

@@ -54,6 +54,18 @@ link_storage_order.source := link_protocol
 link_storage_order.edits := $(call model_set,REQUESTS,1) $(call model_set,RESPONSES_NEEDED,2) $(call model_set,FREE_IN_STORAGE_ORDER,true)
 link_storage_order.expect := every packet is delivered and released
 
+# Five slots are the fewest in which priority 1 can hold four credits and
+# still leave one slot to priority 0. Both credit counts run at that size.
+link_five_slots := $(call model_set,ACKID_MODULUS,6) $(call model_set,WINDOW,5) $(call model_set,PACKETS,4) $(call model_set,RESPONSES_NEEDED,2)
+
+link_credits_2.source := link_protocol
+link_credits_2.edits := $(link_five_slots) $(call model_set,CREDITS,2)
+link_credits_2.expect := pass
+
+link_credits_4.source := link_protocol
+link_credits_4.edits := $(link_five_slots) $(call model_set,CREDITS,4)
+link_credits_4.expect := pass
+
 window_pipeline.source := window_pipeline
 window_pipeline.edits :=
 window_pipeline.expect := pass
@@ -66,8 +78,10 @@ window_pipeline_modulus_8.source := window_pipeline
 window_pipeline_modulus_8.edits := $(call model_set,ACKID_MODULUS,8)
 window_pipeline_modulus_8.expect := pass
 
+window_responses := $(call model_set,STAMP_CLOCK,false) $(call model_set,CHECK_PROGRESS,true) $(call model_set,RESPONSES_NEEDED,3)
+
 window_pipeline_responses.source := window_pipeline
-window_pipeline_responses.edits := $(call model_set,STAMP_CLOCK,false) $(call model_set,CHECK_PROGRESS,true) $(call model_set,RESPONSES_NEEDED,3)
+window_pipeline_responses.edits := $(window_responses)
 window_pipeline_responses.expect := pass
 
 window_cancel_on_rewind.source := window_pipeline
@@ -98,14 +112,51 @@ window_compaction_drops_selection.source := window_pipeline
 window_compaction_drops_selection.edits := $(call model_set,COMPACTION_KEEPS_SELECTION,false)
 window_compaction_drops_selection.expect := pass
 
+# The five-slot runs leave out link errors and the spacing of grants, and
+# stop the stamp clock, to stay within the time limit.
+window_five_slots := $(call model_set,WINDOW_DEPTH,5) $(call model_set,SLOTS,5) $(call model_set,ACKID_MODULUS,6) \
+  $(call model_set,GRANT_INTERVAL,1) $(call model_set,LINK_ERRORS,false) $(call model_set,STAMP_CLOCK,false) \
+  $(call model_set,CHECK_PROGRESS,true) $(call model_set,RESPONSES_NEEDED,5)
+
+window_credits_2.source := window_pipeline
+window_credits_2.edits := $(window_five_slots) $(call model_set,CREDITS,2)
+window_credits_2.expect := pass
+
+window_credits_4.source := window_pipeline
+window_credits_4.edits := $(window_five_slots) $(call model_set,CREDITS,4)
+window_credits_4.expect := pass
+
+window_credits_fill_slots.source := window_pipeline
+window_credits_fill_slots.edits := $(call model_set,STAMP_CLOCK,false) $(call model_set,CHECK_PROGRESS,true) $(call model_set,CREDITS,4)
+window_credits_fill_slots.expect := window drains and priority 0 gets a credit
+
+window_credit_kept.source := window_pipeline
+window_credit_kept.edits := $(call model_set,CREDIT_RETURNS,false)
+window_credit_kept.expect := credits held never exceed the free slots
+
+window_no_reservation.source := window_pipeline
+window_no_reservation.edits := $(window_responses) $(call model_set,RESERVATION,false)
+window_no_reservation.expect := pass
+
+window_grant_lowest_first.source := window_pipeline
+window_grant_lowest_first.edits := $(window_responses) $(call model_set,GRANT_HIGHEST_FIRST,false)
+window_grant_lowest_first.expect := pass
+
+window_unreserved_lowest_first.source := window_pipeline
+window_unreserved_lowest_first.edits := $(window_responses) $(call model_set,RESERVATION,false) $(call model_set,GRANT_HIGHEST_FIRST,false)
+window_unreserved_lowest_first.expect := window drains
+
 MODEL_RUNS := \
   link_protocol link_protocol_wide link_fifo_replay link_no_reservation \
   link_ordered_fabric link_short_link_timeout link_retry_stopped_deaf \
   link_window_equals_modulus link_waits_for_responses link_storage_order \
+  link_credits_2 link_credits_4 \
   window_pipeline window_pipeline_progress window_pipeline_modulus_8 \
   window_pipeline_responses window_cancel_on_rewind window_timeout_beats_ack \
   window_stale_timer window_stale_ack window_silent_partner \
-  window_selection_over_compaction window_compaction_drops_selection
+  window_selection_over_compaction window_compaction_drops_selection \
+  window_credits_2 window_credits_4 window_credits_fill_slots window_credit_kept \
+  window_no_reservation window_grant_lowest_first window_unreserved_lowest_first
 
 .PHONY: model model-tools
 

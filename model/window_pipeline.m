@@ -5,6 +5,11 @@ const
   SLOTS : 3;
   ACKID_MODULUS : 4;
 
+  -- Fabric credits a priority may hold, and the fewest cycles from one grant
+  -- to the next
+  CREDITS : 2;
+  GRANT_INTERVAL : 3;
+
   -- Stamp values never steer the tables, so progress is proved with the
   -- stamp clock stopped and the stamp checks are run with it going.
   STAMP_CLOCK : true;
@@ -14,6 +19,10 @@ const
   -- it has accepted that many priority-1 packets.
   RESPONSES_NEEDED : 0;
 
+  -- Timeouts and packet-not-accepted, with the recovery by link-request
+  -- that follows them
+  LINK_ERRORS : true;
+
   -- Rule switches. The shipped values are the specification, and make model
   -- flips each one to show the counterexample it guards against.
   CANCEL_ON_STOP : true;
@@ -21,6 +30,12 @@ const
   RESTAMP_HOLDS_TIMEOUT : true;
   DROP_STALE_ACK : true;
   SELECTION_MOVES_IN_COMPACTION : true;
+  CREDIT_RETURNS : true;
+
+  -- Either of these keeps a slot for priority 1, and make model turns off
+  -- both to show the hang. The shipped design has both.
+  RESERVATION : true;
+  GRANT_HIGHEST_FIRST : true;
 
   -- Set to false for the earlier rule, in which a compaction drops the
   -- selection. It is slower but also safe, and make model keeps it passing.
@@ -34,6 +49,8 @@ type
   prio_t : 0..1;
   stamp_t : 0..1;
   need_t : 0..RESPONSES_NEEDED;
+  credit_t : 0..CREDITS;
+  wait_t : 0..GRANT_INTERVAL-1;
 
   -- Slot numbers are only compared, so the checker folds states that differ
   -- only in them.
@@ -110,9 +127,11 @@ var
   assembly_prio : prio_t;
   assembly_slot : slot_t;
 
-  -- assembler slot map
+  -- assembler slot map and credits
   slot_free : array [slot_t] of boolean;
   free_count : slot_count_t;
+  credits : array [prio_t] of credit_t;
+  grant_wait : wait_t;
 
   -- link-maintenance controller
   output_state : output_t;
@@ -191,6 +210,39 @@ begin
     total := total + 1;
   end;
   return total;
+end;
+
+function reserved() : 0..2*CREDITS;
+begin
+  return credits[0] + credits[1];
+end;
+
+-- Slots and credits that priority 0 holds
+function priority_0_share() : 0..SLOTS+CREDITS;
+var total : 0..SLOTS+CREDITS;
+begin
+  total := credits[0];
+  for e : entry_t do
+    if e < entries & desc[e].state != FREE & desc[e].prio = 0 then
+      total := total + 1;
+    end;
+  end;
+  if assembly_pending & assembly_prio = 0 then
+    total := total + 1;
+  end;
+  return total;
+end;
+
+-- A grant leaves one unreserved free slot for each higher priority that has
+-- no credit
+function grant_allowed(p : prio_t) : boolean;
+var keep : 0..1;
+begin
+  keep := 0;
+  if RESERVATION & p = 0 & credits[1] = 0 then
+    keep := 1;
+  end;
+  return credits[p] < CREDITS & free_count >= reserved() + 1 + keep;
 end;
 
 function slots_in_map() : slot_count_t;
@@ -355,7 +407,9 @@ begin
 end;
 
 -- Environment limits per cycle. The partner acknowledges in order and may
--- skip some acknowledgements, as when they are lost.
+-- skip some acknowledgements, as when they are lost. Without link errors it
+-- sends the last one before a packet-retry, because only a timeout could
+-- release those packets otherwise.
 function ack_possible(ack : ack_choice_t) : boolean;
 begin
   return ack = 0 | ack <= offset(partner_acked, partner_expected);
@@ -371,7 +425,7 @@ begin
   case REPEATED_RETRY:
     return partner_state = PARTNER_RETRY_STOPPED & !retry_due & output_state = OUT_RETRY_STOPPED;
   case NOT_ACCEPTED:
-    return not_accepted_due | partner_state != PARTNER_ERROR_STOPPED;
+    return LINK_ERRORS & (not_accepted_due | partner_state != PARTNER_ERROR_STOPPED);
   case LINK_RESPONSE:
     return link_response_due & !retry_due & !not_accepted_due;
   end;
@@ -384,7 +438,7 @@ begin
   elsif last.prio = 0 & responses_taken < RESPONSES_NEEDED then
     return verdict = REFUSE_RETRY;
   else
-    return true;
+    return LINK_ERRORS | verdict != REFUSE_ERROR;
   end;
 end;
 
@@ -398,11 +452,25 @@ var next_output : output_t;
 var next_choice : entry_t;
 var any_unsent : boolean;
 var hole : entry_t;
+var grant : boolean;
+var grant_prio : prio_t;
 begin
   undefine arriving_ackid;
   ack_arrives := ack_choice > 0;
   if ack_arrives then
     arriving_ackid := ackid_add(partner_acked, ack_choice - 1);
+  end;
+
+  -- Choose a credit to grant, highest priority first
+  grant := false;
+  undefine grant_prio;
+  if grant_wait = 0 then
+    for p : prio_t do
+      if grant_allowed(p) & (GRANT_HIGHEST_FIRST | !grant) then
+        grant := true;
+        grant_prio := p;
+      end;
+    end;
   end;
 
   -- Return the slot that the last compaction removed
@@ -618,6 +686,15 @@ begin
     undefine choice;
   end;
 
+  -- Grant the credit. The slots only grow during a cycle, so the choice
+  -- made at its start still holds.
+  if grant then
+    credits[grant_prio] := credits[grant_prio] + 1;
+    grant_wait := GRANT_INTERVAL - 1;
+  elsif grant_wait > 0 then
+    grant_wait := grant_wait - 1;
+  end;
+
   if STAMP_CLOCK then
     now := 1 - now;
   end;
@@ -657,6 +734,10 @@ begin
     slot_free[s] := true;
   end;
   free_count := SLOTS;
+  for p : prio_t do
+    credits[p] := 0;
+  end;
+  grant_wait := 0;
 
   output_state := OUT_NORMAL;
   clear_stage(selected);
@@ -673,23 +754,38 @@ begin
 end;
 
 -- The assembler's request and the timer comparator's output are registers,
--- so they are set between cycles and taken in the next one. A packet takes
--- a free slot when it is offered, and priority 0 leaves one for priority 1.
+-- so they are set between cycles and taken in the next one. A packet starts
+-- only on a credit of its priority, takes a free slot when it is complete,
+-- and its credit returns then.
 ruleset prio : prio_t; s : slot_t do
-  rule "assembler offers a packet"
-    !assembly_pending & slot_free[s] & free_count >= 2 - prio
+  rule "assembler takes a packet"
+    !assembly_pending & slot_free[s] & credits[prio] > 0
   ==>
   begin
     slot_free[s] := false;
     free_count := free_count - 1;
+    if CREDIT_RETURNS then
+      credits[prio] := credits[prio] - 1;
+    end;
     assembly_pending := true;
     assembly_prio := prio;
     assembly_slot := s;
   end;
 end;
 
+-- A credited packet that breaks a length rule is dropped, and its credit
+-- returns without a slot
+ruleset prio : prio_t do
+  rule "assembler drops a packet"
+    credits[prio] > 0
+  ==>
+  begin
+    credits[prio] := credits[prio] - 1;
+  end;
+end;
+
 rule "timer expires"
-  !timer_expired & timer_valid & output_state = OUT_NORMAL
+  LINK_ERRORS & !timer_expired & timer_valid & output_state = OUT_NORMAL
 ==>
 begin
   timer_expired := true;
@@ -698,6 +794,7 @@ end;
 ruleset ack_choice : ack_choice_t; symbol : symbol_t; verdict : verdict_t do
   rule "cycle"
     verdict_possible(verdict) & ack_possible(ack_choice) & symbol_possible(symbol)
+    & (LINK_ERRORS | symbol != RETRY | ack_choice = offset(partner_acked, partner_expected))
   ==>
   begin
     cycle(ack_choice, symbol, verdict);
@@ -758,6 +855,13 @@ invariant "slot of a live descriptor is held by nothing else"
 invariant "no slot leaks"
   free_count = slots_in_map() & free_count + slots_held() = SLOTS;
 
+invariant "credits held never exceed the free slots"
+  reserved() <= free_count;
+
+-- Priority 0 is granted a credit only while priority 1 holds all of its own
+invariant "priority 0 leaves CREDITS slots to priority 1"
+  !GRANT_HIGHEST_FIRST | priority_0_share() = 0 | priority_0_share() + CREDITS <= SLOTS;
+
 invariant "timer holds the oldest outstanding stamp"
   (outstanding > 0 -> timer_valid)
   & (timer_valid -> outstanding > 0)
@@ -767,7 +871,10 @@ invariant "timer holds the oldest outstanding stamp"
 invariant "partner never ahead of the window"
   offset(oldest_ackid, partner_expected) <= outstanding;
 
-liveness "window drains"
+-- Priority 0 starves if the credits of an idle priority 1 can keep every
+-- slot
+liveness "window drains and priority 0 gets a credit"
   !CHECK_PROGRESS |
   outstanding = 0 & count_in(UNSENT) = 0 & !assembly_pending
-  & output_state = OUT_NORMAL & !selected.valid & !first.valid & !last.valid;
+  & output_state = OUT_NORMAL & !selected.valid & !first.valid & !last.valid
+  & credits[0] > 0;
