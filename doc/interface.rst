@@ -473,7 +473,8 @@ clocks.
 A priority-0 request that cannot start does not delay a priority-1 response:
 the fabric starts the response on its own credit, and the block sends it
 first (see the link protocol page, Admission). With the acknowledgements held
-and the other priorities idle, one priority is given credits for exactly
+and the other priorities idle, holding their credits (which they receive
+within 48 lclk cycles of a reset), one priority is given credits for exactly
 30 - 12 = 18 packets of any length, since the other three priorities' twelve
 credits keep twelve slots (release 1.0: 30 - 6 = 24).
 

@@ -114,6 +114,17 @@ packets (release 1.0: 24). It does not change the rule or the argument below,
 since a credit held by an idle priority is a slot that its next packet finds
 free, as the reserved slot of a priority without a credit is.
 
+The models, run with both counts, add three points. Because grants go highest
+priority first and are made whether or not a packet waits, a lower priority is
+granted a credit only while every higher one holds all of its credits, so the
+reservation never refuses a grant in normal operation; it keeps progress only
+if the order is lost, and without both the window hangs. The slots must exceed
+the credits that the three higher priorities can hold (12 in release 1.1, 6 in
+release 1.0), or the lowest priority never receives a credit. And the count of
+18 (24) holds for a priority whose others are idle and hold their credits: a
+higher priority that uses each credit as soon as it is granted can fill every
+slot and keep the lower ones without credits for as long as it streams.
+
 The rule cannot deadlock. Suppose that the partner retries every packet below
 priority k. Packets of priority k and above are sent ahead of the others and
 accepted, and each one's slot and descriptor are freed when it is released,
