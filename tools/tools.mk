@@ -70,3 +70,6 @@ scan_sim_step = poppy sim --top scan_shift_tb -I$(1) tests/scan/scan_shift_tb.sv
 # Four-state simulation from reset of the sources $(1), the log $(2)
 xcheck_step = poppy sim --top xcheck_tb $(1) tests/xcheck/xcheck_tb.sv -nospecify --seed 1 --threads $(NUM_THREADS) \
   2>&1 | tee $(2)
+
+# The ECO: laypnr runs the ECO script on the start database $(1) with the patch $(2), into the folder $(3)
+eco_step = mkdir -p $(3) && LAYOUT_DIR=$(3) ECO_START=$(1) ECO_PATCH=$(2) laypnr -exit flow/eco.tcl 2>&1 | tee $(3)/eco.log
