@@ -155,6 +155,11 @@ read_back_errors = ^(\[ERROR|Error|ERROR)|Traceback|Segmentation fault
 read_back = $(1) 2>&1 | tee $(2) && ! grep -E -q '$(read_back_errors)' $(2) && tail -n 1 $(2) | grep -q '^PASS'
 
 views: $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.odb
+	$(MAKE) views-run
+
+# The views of the layout in LAYOUT_DIR, with no rule to rebuild it
+.PHONY: views-run
+views-run:
 	rm -rf $(VIEWS_DIR) $(VIEWS_WORK_DIR)
 	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK_DIR)
 	$(PYTHON_EXE) flow/view_gds.py $(LAYOUT_DIR)/final.gds $(VIEWS_DIR)/$(DESIGN).gds $(view_macro_lefs) 2>&1 \
@@ -274,13 +279,13 @@ ci-early: $(LAYOUT_DIR)/place_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place_global.def --out $(BUILD_DIR)/signoff_early
 
 # The test command
-ci: ci-signoff ci-flow equiv-placed ci-early test-check-floorplan scan-sim test-scan-sim xcheck test-xcheck
+ci: ci-signoff ci-signoff-credits ci-flow equiv-placed ci-early test-check-floorplan scan-sim test-scan-sim xcheck test-xcheck
 	@echo "ci: every step passed"
 
 # A whole rebuild to GDS, then the sign-off command and the project's own checks
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 SIGNOFF_ARGS ?=
-signoff: gds check-final test-final-checks
+signoff: gds eco check-final test-final-checks
 	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) xcheck
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN)
@@ -413,3 +418,88 @@ synth-run:
 
 equiv-run:
 	$(equiv_step)
+
+# The patch: the logic of the patched RTL's synthesis that the released netlist lacks, found by comparing
+# the two netlists, with the released cells that it leaves without loads
+.PHONY: eco-patch eco eco-image eco-check-final
+ECO_PATCH_DIR = $(ECO_DIR)/patch
+ECO_PATCH = $(ECO_PATCH_DIR)/eco_patch.tcl
+ECO_LAYOUT_DIR = $(ECO_DIR)/layout
+ECO_DEF = $(ECO_LAYOUT_DIR)/final.def
+eco_libs = $(shell echo 'source flow/settings.tcl; puts [concat $$slow_libs $$macro_libs]' | tclsh)
+
+eco-patch: $(ECO_PATCH)
+
+$(ECO_PATCH_DIR)/patch.sha: $(ECO_SYNTH_NETLIST) $(LAYOUT_DIR)/final.v scripts/eco_patch.py flow/settings.tcl FORCE
+	$(stamp)
+
+$(ECO_PATCH): $(ECO_PATCH_DIR)/patch.sha
+	python3 scripts/eco_patch.py --old $(LAYOUT_DIR)/final.v --new $(ECO_SYNTH_NETLIST) --top $(DESIGN) \
+	  $(addprefix --lib ,$(eco_libs)) --tcl $@.new --verilog $(ECO_PATCH_DIR)/patched.v \
+	  --report $(ECO_PATCH_DIR)/eco_patch.rpt 2>&1 | tee $(ECO_PATCH_DIR)/eco_patch.log
+	mv $@.new $@
+
+# The ECO on the released routed database, which make rebuilds first when its sources changed
+eco: $(ECO_LAYOUT_DIR)/final.gds
+
+$(ECO_LAYOUT_DIR)/eco.sha: $(LAYOUT_DIR)/final.odb $(ECO_PATCH) flow/eco.tcl flow/clock_tree.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(stamp)
+$(ECO_LAYOUT_DIR)/gds.sha: $(ECO_LAYOUT_DIR)/final.odb flow/stream_gds.py flow/settings.tcl FORCE
+	$(stamp)
+
+$(ECO_LAYOUT_DIR)/final.odb: $(ECO_LAYOUT_DIR)/eco.sha
+	$(call eco_step,$(LAYOUT_DIR)/final.odb,$(ECO_PATCH),$(ECO_LAYOUT_DIR))
+$(ECO_DEF) $(ECO_LAYOUT_DIR)/final.v: $(ECO_LAYOUT_DIR)/final.odb ;
+
+$(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/gds.sha
+	$(PYTHON_EXE) flow/stream_gds.py $(ECO_DEF) $@ 2>&1 | tee $(ECO_LAYOUT_DIR)/stream_gds.log
+
+# Targets that sign-off does not measure, on the ECO's DEF
+eco-check-final: $(ECO_LAYOUT_DIR)/final.odb
+	$(call script_check,clock_report,$(ECO_DEF),$(ECO_LAYOUT_DIR)/clock_report.log)
+	$(call script_check,gating_share,$(ECO_DEF),$(ECO_LAYOUT_DIR)/gating_share.log)
+	$(call script_check,vt_share,$(ECO_DEF),$(ECO_LAYOUT_DIR)/vt_share.log)
+	$(call floorplan_check,$(ECO_DEF),$(ECO_LAYOUT_DIR)/check_floorplan.final.log)
+
+# Draw the ECO's layout with the cells that it added marked
+eco-image: $(ECO_LAYOUT_DIR)/final.odb scripts/eco_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_DEF) IMAGE_PNG=$(ECO_LAYOUT_DIR)/final.png \
+	  IMAGE_MARK=$(ECO_LAYOUT_DIR)/eco_added.txt openroad -no_splash -exit scripts/eco_image.tcl 2>&1 \
+	  | tee $(ECO_LAYOUT_DIR)/image.log
+	test -s $(ECO_LAYOUT_DIR)/final.png
+
+# Sign-off of release 1.1: the ECO's layout, its scan chains and unknown outputs, then the command
+.PHONY: signoff-credits ci-signoff-credits
+SIGNOFF_CREDITS_CONFIG = signoff/$(DESIGN)-$(ECO).toml
+
+signoff-credits: eco eco-check-final eco-frozen-check
+	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_SIM_DIR=$(ECO_DIR)/scan_sim
+	$(MAKE) xcheck RTL_FILES="$(ECO_RTL_FILES)" XCHECK_DIR=$(ECO_DIR)/xcheck
+	signoff run $(SIGNOFF_CREDITS_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN)-$(ECO)
+
+# Sign-off's function checks on the patched sources
+ci-signoff-credits: eco-sources
+	signoff run $(SIGNOFF_CREDITS_CONFIG) --only $(SIGNOFF_ONLY) --out $(BUILD_DIR)/signoff_ci_$(ECO)
+
+# Hand-off views of the ECO layout, and their read-backs on bad inputs
+.PHONY: eco-views eco-test-views
+ECO_VIEWS = LAYOUT_DIR=$(ECO_LAYOUT_DIR) VIEWS_DIR=$(ECO_DIR)/views VIEWS_WORK_DIR=$(ECO_DIR)/views_work \
+  TESTS_DIR=$(ECO_DIR)/tests
+
+eco-views: $(ECO_LAYOUT_DIR)/final.gds
+	$(MAKE) $(ECO_VIEWS) views-run
+
+eco-test-views:
+	$(MAKE) $(ECO_VIEWS) test-views
+
+# The cells that the ECO removes, as exceptions of its frozen placement; the file is committed, and
+# eco-frozen-check fails when it no longer matches the patch
+.PHONY: eco-frozen eco-frozen-check
+ECO_FROZEN = signoff/$(DESIGN)-$(ECO).frozen.toml
+
+eco-frozen: $(ECO_PATCH)
+	python3 scripts/eco_frozen.py $(ECO_PATCH) $(SIGNOFF_CREDITS_CONFIG) $(ECO_FROZEN)
+
+eco-frozen-check: $(ECO_PATCH)
+	python3 scripts/eco_frozen.py $(ECO_PATCH) $(SIGNOFF_CREDITS_CONFIG) $(ECO_DIR)/frozen.toml
+	cmp $(ECO_DIR)/frozen.toml $(ECO_FROZEN) || { echo "eco-frozen-check: $(ECO_FROZEN) is stale; run make eco-frozen"; exit 1; }

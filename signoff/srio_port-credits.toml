@@ -1,6 +1,6 @@
 # srio_port release 1.1 sign-off configuration: ECO credits on the release 1.0 layout
 
-include = "signoff/srio_port.limits.toml"
+include = ["signoff/srio_port.limits.toml", "signoff/srio_port-credits.frozen.toml"]
 design = "build/eco_credits/design.json"
 patience = 3
 
@@ -19,11 +19,11 @@ min = 237
 figure = "bench_tx_short64_one_priority_per_kcycle"
 min = 105
 
-# the released routed database is the start
+# the released routed layout is the start, as a DEF, since the database's schema is newer than the checker's;
+# the removed cells and their reason are in the included file, which make eco-frozen writes from the patch
 [frozen]
-start = "build/layout/final.odb"
+start = "build/layout/final.def"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 is a functional ECO on the routed database of release 1.0"
 
 # macros with the project's own models
 [[macro]]
