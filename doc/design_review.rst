@@ -9,7 +9,8 @@ and the test or run that covers it. Test names are the testbench runs
 plan, with their state in the design as it stands. The third holds the review
 of the architecture change that added ``s_axis_credit``, and the fourth the
 review of the replay buffer's slots, each made from the requirements, the
-plan and the changed pages alone.
+plan and the changed pages alone. The fifth holds the release review of 1.0
+and the review of release 1.1's four credits per priority.
 
 First review
 ------------
@@ -372,5 +373,135 @@ Fourth review: replay buffer slots
      - Fixed in the RTL (commit ``32b9e63``): the selection moves down with
        its entry in a compaction and stays valid. LP-16.
      - ``timeout`` (first packet 19 cycles after a link-response that
-       releases 1, 20 or 24 packets; in release 1.1 1, 20 (18 of priority 0 and 2 of priority 1) or 18), ``make model``
+       releases 1, 20 or 24 packets; in release 1.1, 1, 20 (18 of priority
+       0 and 2 of priority 1) or 18), ``make model``
        (``window_selection_over_compaction``)
+
+Fifth review: release 1.0 and four fabric credits
+-------------------------------------------------
+
+The release review of 1.0 gave R5-1 to R5-3. The change to four credits per
+priority was then reviewed by a reviewer with no part in it, given the
+requirements, the plan and the changed pages, which gave R5-4 to R5-16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R5-1
+     - Sign-off's DRC drew 85 of the die's 425 windows of 10 um, so a marker
+       in the other 340 would not be seen.
+     - moderate
+     - The drc check is run alone on the release 1.1 layout with further
+       seeds, side by side, and the windows and markers recorded.
+     - r007 (drc with seeds)
+   * - R5-2
+     - The plan's table of trunk routes was read on r004 and never again.
+     - minor
+     - Read again on the release 1.1 layout.
+     - r007 (``make clock-table``)
+   * - R5-3
+     - ``make test-views`` and ``make test-scan-sim`` were not run on the
+       release build.
+     - minor
+     - Run on the release 1.1 build.
+     - r007 (``make eco-test-views``, ``make test-scan-sim``)
+   * - R5-4
+     - The plan's gate table still opened the assembler's gate only while a
+       credit was short of two. Built so, the gate closes after the 14th
+       grant of an idle fabric and priority 0 keeps two credits.
+     - serious
+     - The text was stale: the enable holds the gate open while the reserved
+       total is below four credits for each priority. The plan now says so.
+     - ``admission``, ``lreset``, ``freset`` (exactly four starts on each
+       priority from an idle fabric after power-up and after each reset)
+   * - R5-5
+     - The plan's unit interface still kept at most two credits a priority,
+       so an assertion written from it fires at three.
+     - moderate
+     - Four, with three bits telling apart differences up to seven.
+     - ``admission`` (four credits per priority)
+   * - R5-6
+     - Four credits meet C >= R4 x T with no margin, and T was inferred from
+       a rate, not measured; a phase with T = 17 gives 235 per 1,000.
+     - moderate
+     - The bench measures the round trip at each phase (14.1 to 14.9 lclk
+       cycles inside the block, a loop of 16.2) and the one-priority rates;
+       the goal of 237 allows 5%. The plan gives the figures.
+     - ``workload`` (FIGURE lines, round trip at most 16 lclk cycles)
+   * - R5-7
+     - The round trip was defined inside the block but derived from the
+       loop, and its breakdown did not add up to 16.
+     - moderate
+     - T is the loop period; the figure inside the block and the loop are
+       both given, by phase.
+     - ``workload``
+   * - R5-8
+     - With 18 slots, short packets of one priority cover a packet life of
+       only 72 lclk cycles; a longer link round trip lowers the rate, below
+       release 1.0's beyond 144 cycles, and nothing budgets it.
+     - moderate
+     - The plan gives the rate as the least of C / T, R4 and 18 / L and the
+       budget left for the PCS, SerDes and partner (about 20 lclk cycles).
+     - ``workload`` with a slow partner (listed in r007)
+   * - R5-9
+     - "High only in every other cycle" lets a free-running toggle show two
+       credits three times.
+     - moderate
+     - The exact rule is given: the flag of cycle k is high when the
+       credits left less the flag of cycle k - 1 are one or more.
+     - ``admission`` (flag high with 14 to 16 packets in, alternating with
+       17, low with 18)
+   * - R5-10
+     - The change was not in the freeze record, and the ECO was not
+       described.
+     - moderate
+     - The plan's freeze section lists the patch and its reason; the flow
+       page describes the ECO.
+     - r007
+   * - R5-11
+     - ``lrst_n`` alone clears the lclk side's Gray counts before the fclk
+       side is held, so the fclk synchronizer can sample a count in
+       transition and show a credit after the reset began, in both releases.
+     - moderate
+     - Listed in r007 with the result of its test.
+     - ``lreset`` (no credit rises after ``lrst_n`` falls, at each phase)
+   * - R5-12
+     - The grant order after a flush needs 16 free slots; after ``frst_n``
+       alone the replay buffer is kept and fewer may be free.
+     - moderate
+     - The condition and the order with fewer free slots are stated.
+     - ``freset`` (20 slots held across ``frst_n``)
+   * - R5-13
+     - A first beat waiting for ``s_axis_tready`` when a flush begins was
+       neither a cut packet nor one offered during the flush.
+     - moderate
+     - It is taken with the first new packets, dropped, counted in
+       ``TX_DROPS`` and uses no new credit.
+     - ``lreset``, ``freset``
+   * - R5-14
+     - LP-2, LP-3 and LP-13 gave no release 1.1 counts, and LP-13 cannot
+       reach 30 outstanding from one priority.
+     - minor
+     - Counts added; LP-13 uses four priorities.
+     - ``retry``, ``timeout``
+   * - R5-15
+     - The 16 grants were said to take 48 cycles (the last is 45 after the
+       first); three credits were said to save a register (they add none);
+       the ``ID`` field's encoding was not stated.
+     - minor
+     - Reworded; the ``ID`` low half is a release number that rises with
+       each release.
+     - ``ring`` (``ID`` reads ``32'h5352_0003``)
+   * - R5-16
+     - The resets section says both that a reset is asserted asynchronously
+       and that a domain enters reset at the second edge.
+     - minor
+     - No change in release 1.1: the section lists, for each reset, which
+       outputs fall at once and when the logic follows.
+     - ``lreset``, ``freset``, ``rreset``
