@@ -503,3 +503,14 @@ eco-frozen: $(ECO_PATCH)
 eco-frozen-check: $(ECO_PATCH)
 	python3 scripts/eco_frozen.py $(ECO_PATCH) $(SIGNOFF_CREDITS_CONFIG) $(ECO_DIR)/frozen.toml
 	cmp $(ECO_DIR)/frozen.toml $(ECO_FROZEN) || { echo "eco-frozen-check: $(ECO_FROZEN) is stale; run make eco-frozen"; exit 1; }
+
+# Equivalence of the patched released netlist and the patched RTL, before the layout is touched
+.PHONY: eco-equiv-patch equiv-placed-run
+EQUIV_NETLIST ?= $(LAYOUT_DIR)/place_global.v
+
+eco-equiv-patch: $(ECO_PATCH)
+	$(MAKE) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" EQUIV_NETLIST=$(ECO_PATCH_DIR)/patched.v \
+	  PLACED_EQUIV_DIR=$(shell readlink -f $(BUILD_DIR))/eco_$(ECO)/equiv_patch equiv-placed-run
+
+equiv-placed-run:
+	$(call equiv_placed_step,$(EQUIV_NETLIST))

@@ -338,3 +338,46 @@ script therefore simulates the patched netlist against the new one again with
 other random values and stops on any difference, and the sign-off command's
 equivalence check then proves the routed ECO netlist equal to the synthesis of
 the patched RTL (``equiv``) and to the patched RTL (``rtl``).
+
+The ECO script
+~~~~~~~~~~~~~~
+
+``flow/eco.tcl`` reads ``build/layout/final.odb`` and writes every database of
+its own to ``build/eco_credits/layout/`` (``eco_logic``, ``eco_routed`` and
+``final``), so the released database stays as built. It runs these steps:
+
+#. Bring in the patch: create its nets and cells, add each new register as the
+   scan twin of its master with its clock pin on the leaf net of its reference
+   register (the register of the same vector, so the same gated region and
+   leaf buffer) and its scan enable on that register's, move the pins that the
+   patch moves, and delete the cells that the patch leaves without a load and
+   the nets that they leave empty.
+#. Place: take out the fill, put each new cell at the mean position of the
+   placed cells that share its nets (nets of more than 24 pins, such as
+   resets, do not pull), lock every cell of the start, legalize, and unlock
+   them. Only the new cells move.
+#. Stitch: each new flop enters the chain of its reference register right after
+   it. The script follows the reference's scan path through the buffers that
+   repairs put on it to the next flop's SI pin (or ``scan_out``), feeds the new
+   flop from that net and the next flop from the new one.
+#. Route the changed nets globally: the wires of every net whose pins changed
+   are dropped, and the incremental global route takes them and the new nets.
+#. Repair on the global routes: setup and hold with every cell of the start
+   marked don't-touch, so repairs only size new cells and add buffers, and no
+   released cell is resized or moved; legalize the additions with the start
+   locked; route incrementally, globally and in detail.
+#. Repair again on extracted wires (written and read back as SPEF), and route
+   what it changed.
+#. Fill, join the supplies, check placement, antennas and design rules, and
+   write ``final.odb``, ``final.def``, ``final.v`` and the list of added cells
+   (``eco_added.txt``), then report timing on the extracted wires.
+
+The hold repair uses a margin just under zero. With a margin of zero or more
+the repair also pads every endpoint that meets hold narrowly, which on this
+layout means hundreds of endpoints that the change never touched; a trial with
+the release's margin of 10 ps added 725 buffers for a two-cell change. Routing
+runs on eight threads, as in the release. The ECO's sign-off configuration
+compares the final layout with the released DEF under ``[frozen]``; the cells
+that the patch removes are its only exceptions, written by
+``make eco-frozen`` into ``signoff/srio_port-credits.frozen.toml``, and
+``make eco-frozen-check`` fails when that file no longer matches the patch.
