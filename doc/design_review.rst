@@ -448,7 +448,8 @@ requirements, the plan and the changed pages, which gave R5-4 to R5-16.
      - moderate
      - The plan gives the rate as the least of C / T, R4 and 18 / L and the
        budget left for the PCS, SerDes and partner (about 20 lclk cycles).
-     - ``workload`` with a slow partner (listed in r007)
+     - ``workload`` (partner 150 cycles late: 92.8 per 1,000 against a
+       bound of 100.1, no packet lost)
    * - R5-9
      - "High only in every other cycle" lets a free-running toggle show two
        credits three times.
@@ -469,8 +470,10 @@ requirements, the plan and the changed pages, which gave R5-4 to R5-16.
        side is held, so the fclk synchronizer can sample a count in
        transition and show a credit after the reset began, in both releases.
      - moderate
-     - Listed in r007 with the result of its test.
-     - ``lreset`` (no credit rises after ``lrst_n`` falls, at each phase)
+     - Tested at five phases with every credit used: no bit of
+       ``s_axis_credit`` rose before the flush ended, in release 1.1 and in
+       a scratch run on release 1.0, so no fix.
+     - ``lreset`` (no credit rises after ``lrst_n`` falls, at five phases)
    * - R5-12
      - The grant order after a flush needs 16 free slots; after ``frst_n``
        alone the replay buffer is kept and fewer may be free.
@@ -482,7 +485,8 @@ requirements, the plan and the changed pages, which gave R5-4 to R5-16.
        neither a cut packet nor one offered during the flush.
      - moderate
      - It is taken with the first new packets, dropped, counted in
-       ``TX_DROPS`` and uses no new credit.
+       ``TX_DROPS`` and uses no new credit; for the fabric the flush begins
+       in the cycle in which ``s_axis_tready`` falls.
      - ``lreset``, ``freset``
    * - R5-14
      - LP-2, LP-3 and LP-13 gave no release 1.1 counts, and LP-13 cannot

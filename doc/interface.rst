@@ -495,7 +495,8 @@ without being counted.
 After a flush, credits are granted again by the same rule and in the order
 given above, and new packets are taken from the cycle after the first credit
 is shown, which ``s_axis_tready`` shows. The rest of a packet cut by the flush is taken before
-that, through its ``tlast``, and dropped. A packet whose first beat was
+that, through its ``tlast``, and dropped. For the fabric, a flush begins in the cycle in which ``s_axis_tready``
+falls. A packet whose first beat was
 offered while the flush was under way, or was waiting for ``s_axis_tready``
 when the flush began, never holds a credit, so it is taken with the first new
 packets, dropped and counted in ``TX_DROPS``, and it uses no new credit.
