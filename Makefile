@@ -430,12 +430,17 @@ eco_libs = $(shell echo 'source flow/settings.tcl; puts [concat $$slow_libs $$ma
 
 eco-patch: $(ECO_PATCH)
 
-$(ECO_PATCH_DIR)/patch.sha: $(ECO_SYNTH_NETLIST) $(LAYOUT_DIR)/final.v scripts/eco_patch.py flow/settings.tcl FORCE
+$(ECO_PATCH_DIR)/patch.sha: $(ECO_SYNTH_NETLIST) $(LAYOUT_DIR)/final.v scripts/eco_patch.py scripts/eco_scope.py \
+  eco/$(ECO)/rtl.patch flow/settings.tcl FORCE
 	$(stamp)
 
+# Only the points that the changed modules' logic reaches are proved; the rest rest on simulation, and
+# the equivalence checks prove the whole result
 $(ECO_PATCH): $(ECO_PATCH_DIR)/patch.sha
+	python3 scripts/eco_scope.py $(DESIGN) eco/$(ECO)/rtl.patch $(ECO_RTL_FILES) > $(ECO_PATCH_DIR)/scope.txt
 	python3 scripts/eco_patch.py --old $(LAYOUT_DIR)/final.v --new $(ECO_SYNTH_NETLIST) --top $(DESIGN) \
-	  $(addprefix --lib ,$(eco_libs)) --tcl $@.new --verilog $(ECO_PATCH_DIR)/patched.v \
+	  $(addprefix --lib ,$(eco_libs)) $$(sed 's/^/--scope /' $(ECO_PATCH_DIR)/scope.txt) \
+	  --tcl $@.new --verilog $(ECO_PATCH_DIR)/patched.v \
 	  --report $(ECO_PATCH_DIR)/eco_patch.rpt 2>&1 | tee $(ECO_PATCH_DIR)/eco_patch.log
 	mv $@.new $@
 
