@@ -519,3 +519,9 @@ eco-equiv-patch: $(ECO_PATCH)
 
 equiv-placed-run:
 	$(call equiv_placed_step,$(EQUIV_NETLIST))
+
+# Trunk plan's table of routes, read from the routed DEF that CLOCK_DEF names
+.PHONY: trunk-table
+TRUNK_TABLE ?= doc/trunk_routes.rst
+trunk-table: $(CLOCK_DEF)
+	python3 scripts/trunk_routes.py $(CLOCK_DEF) '$(CLOCK_RUN)' $(TRUNK_TABLE)

@@ -466,43 +466,18 @@ bound of 20 ps. ``flow/cts.tcl`` finds the gates and the lclk pin by name and
 places the column and the taps from them.
 
 Because the column stands in the corner, every trunk leaves it into one arm or
-the other. The transmit trunk climbs on M7 beside the notch's right edge and
-turns west on M6 into the transmit arm. The receive, queue and window trunks
-run east and south into the receive arm, and the assembler trunk runs north to
-the centre of its flops below the outbound FIFO. The routes below were read
-on the layout of r004 and were not read again on r006:
+the other. The receive trunk runs east on M6 along the notch's top edge and
+down to its tap. The queue trunk runs east on M6 into the receive arm. The
+assembler trunk runs north on M7 to the centre of its flops below the outbound
+FIFO. The transmit trunk climbs on M7 beside the notch's right edge and turns
+west on M6 into the transmit arm. The window trunk runs south on M7 and east
+on M6, and the ungated one east and south to its tap beside the column. The
+table below was read from the routed layout of release 1.1 (run r007) by
+``make trunk-table`` (``scripts/trunk_routes.py``); the ECO left the trunks as
+release 1.0 routed them, and the taps now stand where the tree stage of r005
+and later placed them, not where r004 had them.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Branch
-     - Tap (x, y in um)
-     - Route
-     - Length (um)
-   * - receive gate
-     - 153.7, 69.7
-     - east on M6 along the notch's top edge, then down to the tap
-     - 69
-   * - queue gate
-     - 180.7, 78.3
-     - east on M6 just below the notch's top edge
-     - 88
-   * - assembler gate
-     - 105.4, 115.6
-     - north on M7
-     - 40
-   * - transmit gate
-     - 41.9, 105.3
-     - north on M7, then west on M6
-     - 78
-   * - window gate
-     - 114.8, 62.1
-     - south on M7, then east on M6
-     - 39
-   * - ungated branch
-     - 115.5, 85.9
-     - east on M6
-     - 19
+.. include:: trunk_routes.rst
 
 The latest branch sets the target, and every other branch gets ``BUFx2``
 delay cells ahead of its gate or root buffer until its mean arrival is within
