@@ -474,8 +474,8 @@ west on M6 into the transmit arm. The window trunk runs south on M7 and east
 on M6, and the ungated one east and south to its tap beside the column. The
 table below was read from the routed layout of release 1.1 (run r007) by
 ``make trunk-table`` (``scripts/trunk_routes.py``); the ECO left the trunks as
-release 1.0 routed them, and the taps now stand where the tree stage of r005
-and later placed them, not where r004 had them.
+release 1.0 routed them. The taps no longer stand where the table read on
+r004 had them, for the receive, queue and window branches by 10 to 20 um.
 
 .. include:: trunk_routes.rst
 
