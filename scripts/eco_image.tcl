@@ -28,15 +28,42 @@ if {![llength $marked]} {
 }
 puts "eco image: [llength $marked] added cells marked"
 
-# Draw the cells and macros dimmed, the added cells highlighted, without wires and fill
+# Draw the layout as make image does, with the added cells highlighted
 proc draw_eco {} {
   global marked
-  gui::set_display_controls "*" visible false
-  gui::set_display_controls "Instances/StdCells/*" visible true
-  gui::set_display_controls "Instances/Macro" visible true
-  gui::set_display_controls "Misc/Labels" visible true
+  gui::set_display_controls "*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Layers/M8" visible false
+  gui::set_display_controls "Layers/M9" visible false
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Tracks/*" visible false
+  gui::set_display_controls "Layers/M1" visible false
+  gui::set_display_controls "Layers/V*" visible false
   foreach name $marked {
-    gui::highlight_inst $name 0
+    gui::highlight_inst $name 2
+  }
+
+  # Label each module's added cells at their centre
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set groups {}
+  foreach name $marked {
+    regexp {^(u_[^.]+(\.u_[^.]+)?)} $name -> module
+    lassign [[$block findInst $name] getLocation] x y
+    dict lappend groups $module [list $x $y]
+  }
+  dict for {module places} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach place $places {
+      set sum_x [expr {$sum_x + [lindex $place 0]}]
+      set sum_y [expr {$sum_y + [lindex $place 1]}]
+    }
+    set count [llength $places]
+    gui::add_label [expr {$sum_x / $count / $dbu + 6}] [expr {$sum_y / $count / $dbu}] \
+      "$module ($count)" "left center" white 14
   }
   save_image -width $::image_width $::env(IMAGE_PNG)
   puts "eco image: wrote $::env(IMAGE_PNG)"
