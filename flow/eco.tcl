@@ -314,7 +314,9 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
-# Resizing a kept cell would move it, so repairs may only size new cells and add buffers
+# Resizing a kept cell would move it, so repairs may only size new cells and add buffers. The repair
+# of setup otherwise sizes every cell together, on paths that met too, and don't-touch holds only with
+# -few_cells, which changes the cells of failing paths alone.
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -343,7 +345,7 @@ proc repair_and_route {label} {
   set before [cell_count]
   global_route -start_incremental
   repair_design
-  repair_timing -setup -hold -hold_margin $hold_margin
+  repair_timing -setup -hold -hold_margin $hold_margin -few_cells
   lock_start_cells
   detailed_placement
   unlock_start_cells
