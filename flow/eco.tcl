@@ -90,7 +90,9 @@ foreach entry $eco_registers {
   if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive flavour]} {
     error "eco: register $name of $master_name has no scan twin"
   }
-  set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] $name]
+  # Store brackets escaped, as the released registers have them
+  set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] \
+    [string map {[ \\[ ] \\]} $name]]
   set reference [existing_inst $reference_name]
   [$flop findITerm CLK] connect [[$reference findITerm CLK] getNet]
   [$flop findITerm SE] connect [[$reference findITerm SE] getNet]

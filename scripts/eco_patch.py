@@ -7,7 +7,6 @@ import gzip
 import hashlib
 import heapq
 import itertools
-import random
 import os
 import re
 import shutil
@@ -764,10 +763,6 @@ class Patterns:
                 | (words[1] & words[2] & words[3] & self.sparse)
                 | ((words[1] | words[2] | words[3]) & self.dense))
 
-    def informative(self, value):
-        ones = value.bit_count()
-        return min(ones, self.width - ones) >= self.width // 64
-
 
 class Simulation:
     def __init__(self, netlist, patterns, hold, ignore_ports, label):
@@ -1007,15 +1002,10 @@ class Solver:
         self.seen = []
         self.trail = []
         self.limits = []
-        self.units = []
         self.heap = []
         self.qhead = 0
         self.increment = 1.0
         self.empty = False
-        self.mark = []
-        self.stamp = 0
-        self.learnt = []
-        self.learnt_count = 0
 
     def new_var(self):
         var = self.count
@@ -1027,11 +1017,10 @@ class Solver:
         self.activity.append(0.0)
         self.phase.append(1)
         self.seen.append(False)
-        self.mark.append(0)
         return var
 
     def add_clause(self, literals):
-        # Clauses are added between searches, at level 0, so fixed literals can be dropped
+        # Clauses are added before the search, at level 0, so fixed literals can be dropped
         present = set(literals)
         kept = []
         for literal in dict.fromkeys(literals):
@@ -1050,7 +1039,6 @@ class Solver:
         else:
             index = len(self.clauses)
             self.clauses.append(kept)
-            self.learnt.append(False)
             self.watches[kept[0]].append(index)
             self.watches[kept[1]].append(index)
 
@@ -1112,11 +1100,11 @@ class Solver:
         if self.activity[var] > 1e100:
             self.activity = [value * 1e-100 for value in self.activity]
             self.increment *= 1e-100
-            self.heap = [(-self.activity[v], v) for v in range(self.count)
-                         if self.assigns[2 * v] == 0 and self.mark[v] == self.stamp]
+            self.heap = [(-self.activity[v], v) for v in range(self.count) if self.assigns[2 * v] == 0]
             heapq.heapify(self.heap)
 
     def analyze(self, conflict):
+        # Learn the first unique implication point clause and the level to go back to
         learnt = [0]
         counter = 0
         literal = -1
@@ -1162,8 +1150,7 @@ class Solver:
             self.assigns[literal ^ 1] = 0
             self.reason[var] = None
             self.phase[var] = literal & 1
-            if self.mark[var] == self.stamp:
-                heapq.heappush(self.heap, (-self.activity[var], var))
+            heapq.heappush(self.heap, (-self.activity[var], var))
         del self.trail[self.limits[level]:]
         del self.limits[level:]
         self.qhead = len(self.trail)
@@ -1175,29 +1162,12 @@ class Solver:
                 return var
         return None
 
-    def solve(self, budget, assumptions=(), decisions=None):
-        outcome = self.search(budget, assumptions, decisions)
-        self.cancel(0)
-        if not self.empty and self.propagate() is not None:
-            self.empty = True
-        return outcome
-
-    def search(self, budget, assumptions, decisions):
-        # Return True (satisfiable), False (unsatisfiable) or None (budget spent), back at level 0.
-        # Decisions can be kept to the variables of the question when every other variable is
-        # the output of a gate, which can always take the value of its inputs.
-        if self.empty:
+    def solve(self, budget):
+        # Return True (satisfiable), False (unsatisfiable) or None (budget spent)
+        if self.empty or self.propagate() is not None:
             return False
-        self.stamp += 1
-        if decisions is None:
-            decisions = range(self.count)
-        for var in decisions:
-            self.mark[var] = self.stamp
-        self.heap = [(-self.activity[var], var) for var in decisions if self.assigns[2 * var] == 0]
+        self.heap = [(-self.activity[var], var) for var in range(self.count) if self.assigns[2 * var] == 0]
         heapq.heapify(self.heap)
-        if self.propagate() is not None:
-            self.empty = True
-            return False
         conflicts = 0
         restarts = 0
         next_restart = 64 * luby(0)
@@ -1206,7 +1176,6 @@ class Solver:
             if conflict is not None:
                 conflicts += 1
                 if not self.limits:
-                    self.empty = True
                     return False
                 learnt, back = self.analyze(conflict)
                 self.cancel(back)
@@ -1215,91 +1184,33 @@ class Solver:
                 else:
                     index = len(self.clauses)
                     self.clauses.append(learnt)
-                    self.learnt.append(True)
-                    self.learnt_count += 1
                     self.watches[learnt[0]].append(index)
                     self.watches[learnt[1]].append(index)
                     self.enqueue(learnt[0], index)
                 self.increment /= 0.95
                 if conflicts >= budget:
-                    self.cancel(0)
                     return None
                 if conflicts >= next_restart:
                     restarts += 1
                     next_restart = conflicts + 64 * luby(restarts)
                     self.cancel(0)
                 continue
-            level = len(self.limits)
-            if level < len(assumptions):
-                literal = assumptions[level]
-                if self.assigns[literal] == -1:
-                    self.cancel(0)
-                    return False
-                self.limits.append(len(self.trail))
-                self.enqueue(literal, None)
-                continue
             var = self.decide()
             if var is None:
-                self.cancel(0)
                 return True
             self.limits.append(len(self.trail))
             self.enqueue(2 * var + self.phase[var], None)
 
-    def reduce(self):
-        # Drop the learnt clauses and those satisfied at level 0; call between searches only
-        clauses = []
-        for clause, learnt in zip(self.clauses, self.learnt):
-            if learnt and len(clause) > 2:
-                continue
-            if any(self.assigns[literal] == 1 for literal in clause):
-                continue
-            clause = [literal for literal in clause if self.assigns[literal] == 0]
-            if len(clause) < 2:
-                if not clause or not self.enqueue(clause[0], None):
-                    self.empty = True
-                continue
-            clauses.append((clause, learnt))
-        self.clauses = [clause for clause, _ in clauses]
-        self.learnt = [learnt for _, learnt in clauses]
-        self.learnt_count = 0
-        self.watches = [[] for _ in range(2 * self.count)]
-        self.reason = [None] * self.count
-        for index, clause in enumerate(self.clauses):
-            self.watches[clause[0]].append(index)
-            self.watches[clause[1]].append(index)
-        if self.propagate() is not None:
-            self.empty = True
-
-    def value(self, var):
-        return self.assigns[2 * var] == 1
-
 
 class Encoder:
-    def __init__(self, solver, limit):
+    # Tseitin clauses for the trees of Liberty functions
+    def __init__(self, solver):
         self.solver = solver
         self.true = 2 * solver.new_var()
         solver.add_clause([self.true])
-        self.cells = 0
-        self.limit = limit
-        self.fanin = {}
 
     def const(self, value):
         return self.true if value else self.true ^ 1
-
-    def cone(self, literals):
-        seen = set()
-        stack = [literal >> 1 for literal in literals]
-        while stack:
-            var = stack.pop()
-            if var in seen:
-                continue
-            seen.add(var)
-            stack += self.fanin.get(var, ())
-        return seen
-
-    def cell(self, tree, inputs):
-        self.cells += 1
-        return self.encode(tree, inputs)
 
     def encode(self, tree, inputs):
         kind, value = tree
@@ -1318,7 +1229,6 @@ class Encoder:
             if second >> 1 == self.true >> 1:
                 return first ^ (second & 1) ^ 1
             out = 2 * solver.new_var()
-            self.fanin[out >> 1] = (first >> 1, second >> 1)
             solver.add_clause([out ^ 1, first, second])
             solver.add_clause([out ^ 1, first ^ 1, second ^ 1])
             solver.add_clause([out, first ^ 1, second])
@@ -1338,7 +1248,6 @@ class Encoder:
                 result = literals[0]
             else:
                 result = 2 * solver.new_var()
-                self.fanin[result >> 1] = tuple(literal >> 1 for literal in literals)
                 for literal in literals:
                     solver.add_clause([result ^ 1, literal])
                 solver.add_clause([result] + [literal ^ 1 for literal in literals])
@@ -1394,7 +1303,7 @@ class Prover:
     # Prove nets of the new netlist equal to nodes of the old one. Every net gets a form: the sum
     # over GF(2) of atoms (sources and the outputs of old logic cells) plus a constant. Exclusive-or
     # trees then compare by their sums, other cells by a hash of function and input nodes, and
-    # what remains by SAT on a solver that both netlists share.
+    # what remains by SAT on the logic under each pair of nets.
     def __init__(self, old, old_sim, new, new_sim, hold, budget, cone_limit, label, wanted=None):
         self.wanted = wanted
         self.old = old
@@ -1403,7 +1312,7 @@ class Prover:
         self.new_sim = new_sim
         self.hold = hold
         self.budget = budget
-        self.sweep_budget = min(budget, 1000)
+        self.sweep_budget = min(budget, 500)
         self.cone_limit = cone_limit
         self.label = label
         self.mask = old_sim.patterns.mask
@@ -1529,7 +1438,7 @@ class Prover:
                     if self.tried % 1000 == 0:
                         say(f'{self.label}: {self.tried} nets tried by SAT, {len(forms)} nets proven')
                 for candidate in candidates:
-                    outcome = self.prove(net, candidate, self.sweep_budget)
+                    outcome = self.prove(net, candidate, self.sweep_budget, (0, 2, 6))
                     if outcome is False:
                         forms[net] = candidate
                         self.stats['nets by SAT'] += 1
@@ -1552,11 +1461,11 @@ class Prover:
             return ('const', bool(form[1]), 0)
         return ('node', form[0], form[1])
 
-    def prove(self, new_net, old_form, budget):
-        # Can new_net differ from old_form? Old logic is cut at a depth that grows until the
-        # answer holds: an unsatisfiable cut problem proves equality, and only a problem
-        # without cuts shows a real difference.
-        for depth in (0, 1, 2, 4, 8, 16, 10 ** 9):
+    def prove(self, new_net, old_form, budget, depths):
+        # Can new_net differ from old_form? The old logic under both nets is cut at a depth that
+        # grows until the answer holds: an unsatisfiable cut problem proves equality, and only a
+        # problem without cuts shows a real difference.
+        for depth in depths:
             query = Query(self, depth)
             try:
                 outcome = query.run(new_net, old_form, budget)
@@ -1578,7 +1487,7 @@ class Prover:
             return None, 'undecided'
         if new_form is not None and new_form == old_form:
             return True, 'structure'
-        outcome = self.prove(new_net, old_form, self.budget)
+        outcome = self.prove(new_net, old_form, self.budget, (0, 1, 2, 4, 8, 16, 10 ** 9))
         if outcome is False:
             return True, 'SAT'
         if outcome is True:
@@ -1591,7 +1500,7 @@ class Query:
     def __init__(self, prover, depth):
         self.prover = prover
         self.solver = Solver()
-        self.encoder = Encoder(self.solver, 0)
+        self.encoder = Encoder(self.solver)
         self.depth = depth
         self.node_memo = {}
         self.new_memo = {}
@@ -1610,6 +1519,7 @@ class Query:
         return self.node_literal(node, depth) ^ parity
 
     def node_literal(self, node, depth):
+        # Old logic below the depth is a free variable
         if node in self.node_memo:
             return self.node_memo[node]
         prover = self.prover
@@ -2613,10 +2523,26 @@ def run(arguments, report):
     failures += [f'point only in the new netlist: {" ".join(key)}' for key in only_check]
     say(f'self-check: {len(patched_sim.points)} points compared, {len(still)} differ, '
         f'{len(patched.insts)} cells in the patched netlist (old {len(old.insts)})')
+
+    # Prove the points again on the patched netlist, where simulation alone could miss a rare case
+    check_reached = None
+    check_wanted = None
+    if arguments.scope:
+        check_reached = scope_reach(check_sim, arguments.scope)
+        check_wanted = fan_in(check_sim, check_reached)
+    check_prover = Prover(patched, patched_sim, new, check_sim, hold, arguments.budget, arguments.cone_limit,
+                          'self-check proof', check_wanted)
+    check_counts, proven_different, unproven = prove_points(check_prover, patched_sim, check_sim, set(still),
+                                                            check_reached)
+    failures += [f'point differs by proof: {" ".join(key)}' for key in proven_different]
+    if unproven:
+        say(f'self-check: {len(unproven)} points agree in simulation but the proof gave up on them')
     report += [
         f'patched netlist    {arguments.verilog}',
         f'  cells            {len(patched.insts)} (old {len(old.insts)}, expected {expected_cells})',
         f'  points compared  {len(patched_sim.points)}, differing {len(still)}',
+        f'  points proven    ' + ', '.join(f'{how} {count}' for how, count in sorted(check_counts.items())),
+        f'  not proven       {len(unproven)} (simulation only)',
         f'  unconnected      {len(patched_sim.unconnected)} inputs (old netlist {len(old_sim.unconnected)})',
     ]
     return failures
