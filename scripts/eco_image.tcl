@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 set marked {}
 set file [open $::env(IMAGE_MARK)]
 foreach line [split [read $file] \n] {
-  set name [lindex $line 0]
+  set name [lindex [split $line " "] 0]
   if {$name eq ""} continue
   if {[$block findInst $name] eq "NULL"} {
     puts "FAIL eco image: added cell $name is not in the layout"
