@@ -100,12 +100,41 @@ foreach entry $eco_registers {
   lappend new_flops [list $flop $reference]
 }
 
+# An input of a new cell meets an input port behind the port's buffer, as every released cell does,
+# since the synthesis that the patch comes from has no port buffers
+proc behind_port_buffer {net_name} {
+  global start_cells
+  set net [existing_net $net_name]
+  if {[llength [$net getBTerms]] == 0} {
+    return $net_name
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [dict exists $start_cells [$inst getName]]
+        && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      return [[output_net $inst] getName]
+    }
+  }
+  return $net_name
+}
+
 # Connect the pins of the new cells
+set port_inputs 0
 foreach entry $eco_pins {
   lassign $entry inst_name pin net_name
-  attach [existing_inst $inst_name] $pin $net_name
+  set inst [existing_inst $inst_name]
+  set iterm [$inst findITerm $pin]
+  if {$iterm ne "NULL" && [$iterm isInputSignal]} {
+    set buffered [behind_port_buffer $net_name]
+    if {$buffered ne $net_name} {
+      incr port_inputs
+      set net_name $buffered
+    }
+  }
+  attach $inst $pin $net_name
   dict set touched $net_name 1
 }
+puts "eco: $port_inputs inputs of new cells moved behind their port's buffer"
 
 # Move the pins of kept cells onto the new logic
 foreach entry $eco_reconnect {
