@@ -64,3 +64,12 @@ uncertainties. The record of each run is the file named in its first column.
      - 0
      - 0
      - 8,580
+   * - ``r007_release_1_1``
+     - ECO of release 1.1 on the release 1.0 layout, routed GDS, whole
+       sign-off of both configurations from a clean checkout, recorded
+     - +32.2 ps
+     - 0
+     - +9.8 ps
+     - 0
+     - 0
+     - 8,590
