@@ -397,19 +397,22 @@ requirements, the plan and the changed pages, which gave R5-4 to R5-16.
      - Sign-off's DRC drew 85 of the die's 425 windows of 10 um, so a marker
        in the other 340 would not be seen.
      - moderate
-     - The drc check is run alone on the release 1.1 layout with further
-       seeds, side by side, and the windows and markers recorded.
+     - The drc check ran alone on the ECO layout with seeds 11, 12 and 13,
+       side by side: no marker in any draw. The reports name no window, so
+       the distinct windows covered are not known.
      - r007 (drc with seeds)
    * - R5-2
      - The plan's table of trunk routes was read on r004 and never again.
      - minor
-     - Read again on the release 1.1 layout.
-     - r007 (``make clock-table``)
+     - Read again on the release 1.1 layout by a script; the taps of three
+       branches had moved by 10 to 20 um since r004.
+     - r007 (``make trunk-table``)
    * - R5-3
      - ``make test-views`` and ``make test-scan-sim`` were not run on the
        release build.
      - minor
-     - Run on the release 1.1 build.
+     - Run on the release 1.1 layout: every read-back fails on its bad
+       input, and the scan trace and simulation fail on both broken netlists.
      - r007 (``make eco-test-views``, ``make test-scan-sim``)
    * - R5-4
      - The plan's gate table still opened the assembler's gate only while a

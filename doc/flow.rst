@@ -351,7 +351,11 @@ its own to ``build/eco_credits/layout/`` (``eco_logic``, ``eco_routed`` and
    register (the register of the same vector, so the same gated region and
    leaf buffer) and its scan enable on that register's, move the pins that the
    patch moves, and delete the cells that the patch leaves without a load and
-   the nets that they leave empty.
+   the nets that they leave empty. The synthesis that the patch comes from
+   has no port buffers, so an input of a new cell that reads an input port is
+   connected behind the port's buffer, as every released cell is. New
+   registers are stored with their brackets escaped, as the released ones
+   are.
 #. Place: take out the fill, put each new cell at the mean position of the
    placed cells that share its nets (nets of more than 24 pins, such as
    resets, do not pull), lock every cell of the start, legalize, and unlock

@@ -436,8 +436,9 @@ derives the count. Maximum
 packets run at the full rate with either count. Four priorities together are
 limited by the transmit window and the line.
 
-The rates below were measured by the testbench's ``workload`` run, with the
-fabric always offering and the partner accepting at once. They are not
+The rates below were measured by the testbench's ``workload`` run in the
+release runs r007 (release 1.1) and r006 (release 1.0), with the fabric always
+offering and the partner accepting at once. They are not
 limits, and they help you size the fabric.
 
 .. list-table::
