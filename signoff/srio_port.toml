@@ -9,6 +9,16 @@ synth = "build/synth/srio_port.synth.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
 
+# release 1.1's goals, kept since: short packets of one priority at 95% of the four-priority rates
+# of release 1.0, from the FIGURE lines of the bench's workload run
+[[goal]]
+figure = "bench_tx_short8_one_priority_per_kcycle"
+min = 237
+
+[[goal]]
+figure = "bench_tx_short64_one_priority_per_kcycle"
+min = 105
+
 # macros with the project's own models
 [[macro]]
 name = "fakeram_256x64"
