@@ -8,10 +8,12 @@ layer (ackIDs, acknowledgement, replay, recovery) itself, and takes its
 configuration from a register ring. This page gives everything that is seen at
 the ports and registers, so that you can verify the block from it.
 
-The page describes release 1.1. Release 1.1 differs from release 1.0 only in
-the number of fabric credits per priority (four, where 1.0 has two) and in the
-value of the ``ID`` register. Each rule that the credit count moves is given
-below with the value of release 1.0 beside it.
+The page describes releases 1.1 and 1.2, which behave alike and differ only
+in the value of the ``ID`` register (release 1.2 is a new base-layer revision
+of the same function; see "Telling releases apart"). Both differ from release
+1.0 only in the number of fabric credits per priority (four, where 1.0 has
+two) and in the value of ``ID``. Each rule that the credit count moves is
+given below with the value of release 1.0 beside it.
 
 Ports
 -----
@@ -532,10 +534,11 @@ writes nothing, and is acknowledged.
    * - ``8'h00``
      - ``ID``
      - read
-     - ``32'h5352_0003``
+     - ``32'h5352_0004``
      - block identifier: bits 31:16 ``16'h5352``, bits 15:0 a release number
-       that rises with each release (``16'h0003`` for release 1.1,
-       ``16'h0002`` for release 1.0)
+       that rises with each release, a new base-layer revision included
+       (``16'h0004`` for release 1.2, ``16'h0003`` for release 1.1,
+       ``16'h0002`` for release 1.0); see "Telling releases apart" below
    * - ``8'h04``
      - ``CONTROL``
      - read/write
@@ -654,6 +657,42 @@ Where requests meet on one resource, the outcomes are:
 
 Commands are one-shot events. A reset never repeats them, and a command
 written while the lclk domain is in reset is lost.
+
+Telling releases apart
+~~~~~~~~~~~~~~~~~~~~~~
+
+Software reads ``ID`` once after reset and takes the behaviour of the block
+from its low half, never from anything else it can observe:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID[15:0]``
+     - Release
+     - Fabric credits a priority
+     - Layout
+   * - ``16'h0002``
+     - 1.0
+     - two
+     - first base layers
+   * - ``16'h0003``
+     - 1.1
+     - four
+     - ECO on the base layers of 1.0
+   * - ``16'h0004``
+     - 1.2
+     - four
+     - new base layers, with spare cells
+
+Releases 1.1 and 1.2 behave alike at every port and register. ``ID`` still
+changes with release 1.2, since a new base-layer revision can carry its own
+errata and test programs, and software or a production test that must tell
+the two layouts apart has no other way to do so. Every later release raises
+the number again, a metal-only revision included: the constant is built from
+tie cells and gates of the ring node, and a metal-only revision changes its
+bits with the spare cells near the ring node (see the plan, "Spare cells").
+Software that only needs the credit count reads four credits for any value
+from ``16'h0003`` up.
 
 Resets
 ------
