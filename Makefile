@@ -279,13 +279,13 @@ ci-early: $(LAYOUT_DIR)/place_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place_global.def --out $(BUILD_DIR)/signoff_early
 
 # The test command
-ci: ci-signoff ci-signoff-credits ci-flow equiv-placed ci-early test-check-floorplan scan-sim test-scan-sim xcheck test-xcheck
+ci: ci-signoff ci-flow equiv-placed ci-early test-check-floorplan scan-sim test-scan-sim xcheck test-xcheck
 	@echo "ci: every step passed"
 
 # A whole rebuild to GDS, then the sign-off command and the project's own checks
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 SIGNOFF_ARGS ?=
-signoff: gds eco check-final test-final-checks
+signoff: gds check-final test-final-checks
 	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) xcheck
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN)
@@ -363,11 +363,13 @@ test-xcheck:
 	@echo "test-xcheck: the check fails on the RTL without the reset, as it must"
 
 # ---------------------------------------------------------------------------
-# ECO credits: release 1.1, four fabric credits a priority, on the routed database of release 1.0
+# ECO on the routed database: the RTL and bench patches of eco/$(ECO)/ applied to a copy, their synthesis,
+# the netlist patch, the layout script on build/layout/final.odb and the ECO's own sign-off
+# configuration signoff/$(DESIGN)-$(ECO).toml (make eco ECO=name)
 # ---------------------------------------------------------------------------
 
 .PHONY: eco-sources eco-synth eco-equiv-synth
-ECO = credits
+ECO ?=
 ECO_DIR = $(BUILD_DIR)/eco_$(ECO)
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
@@ -383,6 +385,7 @@ $(ECO_DIR)/sources.sha: $(RTL_FILES) $(TB_FILES) $(ECO_PATCHES) design.json scri
 	$(stamp)
 
 $(ECO_SRC)/applied: $(ECO_DIR)/sources.sha design.json $(wildcard eco/$(ECO)/bench_runs.txt)
+	@test -n "$(ECO)" -a -f eco/$(ECO)/rtl.patch || { echo "eco-sources: set ECO to a folder of eco/ with rtl.patch"; exit 1; }
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
@@ -473,18 +476,14 @@ eco-image: $(ECO_LAYOUT_DIR)/final.odb scripts/eco_image.tcl
 	  | tee $(ECO_LAYOUT_DIR)/image.log
 	test -s $(ECO_LAYOUT_DIR)/final.png
 
-# Sign-off of release 1.1: the ECO's layout, its scan chains and unknown outputs, then the command
-.PHONY: signoff-credits ci-signoff-credits
-SIGNOFF_CREDITS_CONFIG = signoff/$(DESIGN)-$(ECO).toml
+# Sign-off of the ECO: its layout, its scan chains and unknown outputs, then the command
+.PHONY: signoff-eco
+SIGNOFF_ECO_CONFIG = signoff/$(DESIGN)-$(ECO).toml
 
-signoff-credits: eco eco-check-final eco-frozen-check
+signoff-eco: eco eco-check-final eco-frozen-check
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_SIM_DIR=$(ECO_DIR)/scan_sim
 	$(MAKE) xcheck RTL_FILES="$(ECO_RTL_FILES)" XCHECK_DIR=$(ECO_DIR)/xcheck
-	signoff run $(SIGNOFF_CREDITS_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN)-$(ECO)
-
-# Sign-off's function checks on the patched sources
-ci-signoff-credits: eco-sources
-	signoff run $(SIGNOFF_CREDITS_CONFIG) --only $(SIGNOFF_ONLY) --out $(BUILD_DIR)/signoff_ci_$(ECO)
+	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN)-$(ECO)
 
 # Hand-off views of the ECO layout, and their read-backs on bad inputs
 .PHONY: eco-views eco-test-views
@@ -503,10 +502,10 @@ eco-test-views:
 ECO_FROZEN = signoff/$(DESIGN)-$(ECO).frozen.toml
 
 eco-frozen: $(ECO_PATCH)
-	python3 scripts/eco_frozen.py $(ECO_PATCH) $(SIGNOFF_CREDITS_CONFIG) $(ECO_FROZEN)
+	python3 scripts/eco_frozen.py $(ECO_PATCH) $(SIGNOFF_ECO_CONFIG) $(ECO_FROZEN)
 
 eco-frozen-check: $(ECO_PATCH)
-	python3 scripts/eco_frozen.py $(ECO_PATCH) $(SIGNOFF_CREDITS_CONFIG) $(ECO_DIR)/frozen.toml
+	python3 scripts/eco_frozen.py $(ECO_PATCH) $(SIGNOFF_ECO_CONFIG) $(ECO_DIR)/frozen.toml
 	cmp $(ECO_DIR)/frozen.toml $(ECO_FROZEN) || { echo "eco-frozen-check: $(ECO_FROZEN) is stale; run make eco-frozen"; exit 1; }
 
 # Equivalence of the patched released netlist and the patched RTL, before the layout is touched
