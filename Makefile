@@ -57,9 +57,9 @@ $(LAYOUT_DIR)/pdn.sha: $(LAYOUT_DIR)/floorplan.odb flow/pdn.tcl $(LAYOUT_SCRIPTS
 	$(stamp)
 $(LAYOUT_DIR)/scan.sha: $(LAYOUT_DIR)/pdn.odb flow/scan_swap.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
-$(LAYOUT_DIR)/place_global.sha: $(LAYOUT_DIR)/scan.odb flow/place_global.tcl flow/scan_stitch.tcl $(LAYOUT_SCRIPTS) FORCE
+$(LAYOUT_DIR)/place_global.sha: $(LAYOUT_DIR)/scan.odb flow/place_global.tcl flow/scan_stitch.tcl flow/spares.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
-$(LAYOUT_DIR)/place_detail.sha: $(LAYOUT_DIR)/place_global.odb flow/place_detail.tcl $(LAYOUT_SCRIPTS) FORCE
+$(LAYOUT_DIR)/place_detail.sha: $(LAYOUT_DIR)/place_global.odb flow/place_detail.tcl flow/spares.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
 
 $(LAYOUT_DIR)/floorplan.odb: $(LAYOUT_DIR)/floorplan.sha
@@ -285,12 +285,13 @@ ci: ci-signoff ci-flow equiv-placed ci-early test-check-floorplan scan-sim test-
 # A whole rebuild to GDS, then the sign-off command and the project's own checks
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 SIGNOFF_ARGS ?=
-signoff: gds check-final test-final-checks
+signoff: gds check-final test-final-checks spare-report test-spare-report
 	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) xcheck
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN)
 
 include model/model.mk
+include scripts/spare_report.mk
 
 # ---------------------------------------------------------------------------
 # Scan shift simulation and unknown outputs after reset
@@ -303,7 +304,8 @@ XCHECK_NETLIST ?=
 XCHECK_DIR = $(BUILD_DIR)/xcheck
 KIT_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SIM_MODELS = $(sort $(wildcard sim/*.sv))
-scan_chains = python3 tests/scan/scan_chains.py $(1) --kit-models $(KIT_CELL_MODELS) --project-models $(SIM_MODELS)
+scan_chains = python3 tests/scan/scan_chains.py $(1) --kit-models $(KIT_CELL_MODELS) --project-models $(SIM_MODELS) \
+  --spare-prefix $(SPARE_PREFIX)
 
 # The netlists are written with their checkpoints
 $(LAYOUT_DIR)/place_global.v: $(LAYOUT_DIR)/place_global.odb ;

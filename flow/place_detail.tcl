@@ -9,9 +9,12 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_design -case_ports
 
-# Legalize and refine, then check the placement and the supplies
+# Legalize and refine, add spare groups where cells moved away from theirs, then check the
+# placement and the supplies
 detailed_placement
 improve_placement -random_seed $place_seed
+source [file join [file dirname [info script]] spares.tcl]
+detailed_placement
 check_placement -verbose
 connect_supplies
 

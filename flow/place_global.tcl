@@ -15,6 +15,9 @@ buffer_ports -buffer_cell $port_buffer
 # Place again, driven by timing, from where the cells stand
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 
+# Spare cells on their grid, outside the chains
+source [file join [file dirname [info script]] spares.tcl]
+
 # Stop on supply pins off the grid
 connect_supplies
 

@@ -78,4 +78,27 @@ set supply_pin_layer M9
 set place_density 0.62
 set place_seed 1
 set port_buffer BUFx4_ASAP7_75t_L
+
+# Spare cells (plan, "Spare cells"): one group's cells and counts, LVT as the design's; the flops
+# are the design's own scan flop, so that a fix can stitch a used one into a chain
+set spare_prefix spare_
+set spare_group {
+  {AO21x1_ASAP7_75t_L 4} {AND2x2_ASAP7_75t_L 3} {INVx1_ASAP7_75t_L 2} {NAND2x1_ASAP7_75t_L 1}
+  {NOR2x1_ASAP7_75t_L 1} {OR2x2_ASAP7_75t_L 1} {AO32x1_ASAP7_75t_L 1} {XNOR2x2_ASAP7_75t_L 1}
+  {BUFx2_ASAP7_75t_L 1} {SDFHx1_ASAP7_75t_L 1}
+}
+set spare_inputs_per_tie 12
+# Largest Manhattan distance in um from a design cell to a group, in the control units and in all
+# other logic
+set spare_distance_control 12.0
+set spare_distance_other 30.0
+# Groups are made this much nearer, for the cells that legalization moves
+set spare_drift 3.0
+set spare_units {
+  assembler u_tx.u_assembler.
+  link_controller u_tx.u_link_ctrl.
+  receive_parser u_rx.
+  queue_control u_iq.u_control.
+}
 set num_threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
+

@@ -431,10 +431,16 @@ proc clock_source {inst} {
   return none
 }
 
+# Spare flops join no chain, so they are counted apart
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
+    if {[string first $spare_prefix [$inst getName]] == 0} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
   }
 }
 set chained 0
@@ -485,7 +491,8 @@ for {set chain 0} {$chain < [llength $spec_chain_clocks]} {incr chain} {
 }
 verdict scan/chains [expr {[llength $chain_faults] == 0}] \
   [expr {[llength $chain_faults] ? [lrange $chain_faults 0 5] : "12 chains, one clock each, lengths $lengths"}]
-verdict scan/coverage [expr {$chained == $scan_flops && $scan_flops > 0}] "$chained of $scan_flops scan flops in chains"
+verdict scan/coverage [expr {$chained == $scan_flops && $scan_flops > 0}] \
+  "$chained of $scan_flops scan flops in chains, $spare_flops spare flops kept out"
 
 set plain 0
 foreach inst [$block getInsts] {

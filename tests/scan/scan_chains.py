@@ -219,10 +219,13 @@ def source_port(net, drivers, netlist):
     return None, inversions
 
 
-def trace(netlist, outputs_of):
+def trace(netlist, outputs_of, spare_prefix=None):
     drivers, loads = connectivity(netlist, outputs_of)
     scan_flops = {name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell)}
-    log(f"{len(netlist.cells)} instances, {len(scan_flops)} scan flops")
+    # Spare flops join no chain: their inputs are tied until a fix uses one
+    spares = {name for name in scan_flops if spare_prefix and name.startswith(spare_prefix)}
+    scan_flops -= spares
+    log(f"{len(netlist.cells)} instances, {len(scan_flops)} scan flops, {len(spares)} spare flops kept out")
     chains = []
     errors = []
     on_chain = set()
@@ -263,9 +266,13 @@ def trace(netlist, outputs_of):
     missing = scan_flops - on_chain
     if missing:
         errors.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+    chained_spares = spares & on_chain
+    if chained_spares:
+        errors.append(f"{len(chained_spares)} spare flops on a chain, such as {sorted(chained_spares)[0]}")
 
     # Every scan flop and clock gate must take scan_en as it is
-    enabled = sorted(name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell) or CLOCK_GATE.match(cell))
+    enabled = sorted(name for name, cell in netlist.cells.items()
+                     if (SCAN_FLOP.match(cell) and name not in spares) or CLOCK_GATE.match(cell))
     sources = {}
     for name in enabled:
         net = netlist.resolve(netlist.pins[name].get("SE", ""))
@@ -360,6 +367,7 @@ def main():
                         help="write a copy with the scan inputs of two flops of a chain swapped")
     parser.add_argument("--cut", nargs=3, metavar=("CHAIN", "INDEX", "OUT"),
                         help="write a copy with the scan input of one flop of a chain unconnected")
+    parser.add_argument("--spare-prefix", help="name prefix of the spare flops, which join no chain")
     args = parser.parse_args()
 
     log(f"reading {args.netlist}")
@@ -374,7 +382,7 @@ def main():
             return
 
     # Trace every chain and stop on a structural fault
-    chains, errors = trace(netlist, make_outputs_of(modules, project_outputs))
+    chains, errors = trace(netlist, make_outputs_of(modules, project_outputs), args.spare_prefix)
     if errors:
         for error in errors:
             print(f"scan: {error}")

@@ -1,0 +1,61 @@
+# Spare cells of the final layout
+
+.PHONY: spare-report test-spare-report spare-mapping unit-slack
+SPARE_TESTS_DIR = $(TESTS_DIR)/spares
+SPARE_PREFIX = $(shell echo 'source flow/settings.tcl; puts $$spare_prefix' | tclsh)
+
+spare-report: $(LAYOUT_DIR)/final.odb
+	$(call script_check,spare_report,$(FINAL_DEF),$(LAYOUT_DIR)/spare_report.log)
+
+# Expect the report to fail on the bad copy $(1) and print the line $(2), which the shell expands
+define expect_spare_failure
+	@if $(call script_check,spare_report,$(1),$(1:.def=.log)) > /dev/null; then \
+	  echo "test-spare-report: spare_report passed the bad input $(1)"; exit 1; fi
+	@grep -q '^FAIL spare report' $(1:.def=.log) || { echo "test-spare-report: spare_report stopped without a verdict"; exit 1; }
+	@grep -qF -- "$(2)" $(1:.def=.log) || { echo "test-spare-report: $(1:.def=.log) does not name the fault"; exit 1; }
+	@echo "test-spare-report: spare_report fails on $(notdir $(1)), as it must"
+endef
+
+# Make two bad copies of the final DEF, one with a spare input taken off its tie net and one without the
+# middle group and its nets. Each copy notes what it changed beside it, for the line that the report must print.
+test-spare-report: $(LAYOUT_DIR)/final.odb
+	@mkdir -p $(SPARE_TESTS_DIR)
+	awk -v prefix=$(SPARE_PREFIX) -v changed=$(SPARE_TESTS_DIR)/input_cut.txt ' \
+	  $$1 == "-" { statement = $$2 } \
+	  statement == prefix "g000_tielo_net_0" && !done { \
+	    for (i = 1; i + 3 <= NF; i++) \
+	      if ($$i == "(" && $$(i + 3) == ")" && index($$(i + 1), prefix) == 1 && $$(i + 1) !~ /_tie(lo|hi)_[0-9]+$$/) { \
+	        print $$(i + 1) "/" $$(i + 2) > changed; \
+	        $$i = $$(i + 1) = $$(i + 2) = $$(i + 3) = ""; \
+	        done = 1; \
+	        break \
+	      } \
+	  } \
+	  { print } \
+	  END { exit !done }' $(FINAL_DEF) > $(SPARE_TESTS_DIR)/input_cut.def
+	awk -v prefix=$(SPARE_PREFIX) -v changed=$(SPARE_TESTS_DIR)/group_removed.txt ' \
+	  /^(COMPONENTS|NETS) / { section = $$1; group = "" } \
+	  /^END (COMPONENTS|NETS)/ { section = ""; group = "" } \
+	  section != "" && $$1 == "-" { group = match($$2, "^" prefix "g[0-9]+_") ? substr($$2, 1, RLENGTH - 1) : "" } \
+	  FNR == NR { \
+	    if (section != "" && $$1 == "-" && group != "") { \
+	      if (!(group in seen)) { seen[group] = 1; groups++ } \
+	      removed[section, group]++ \
+	    } \
+	    next \
+	  } \
+	  FNR == 1 { drop = sprintf("%sg%03d", prefix, int(groups / 2)); print drop > changed } \
+	  /^(COMPONENTS|NETS) / { print $$1, $$2 - removed[$$1, drop], ";"; next } \
+	  section != "" && group == drop { next } \
+	  { print } \
+	  END { exit !groups }' $(FINAL_DEF) $(FINAL_DEF) > $(SPARE_TESTS_DIR)/group_removed.def
+	$(call expect_spare_failure,$(SPARE_TESTS_DIR)/input_cut.def,$$(cat $(SPARE_TESTS_DIR)/input_cut.txt) is on no net)
+	$(call expect_spare_failure,$(SPARE_TESTS_DIR)/group_removed.def,$$(cat $(SPARE_TESTS_DIR)/group_removed.txt) is missing)
+
+# Gates of the assembler mapped with the flow's cells and with the spare kinds, for the plan's derivation
+spare-mapping:
+	python3 scripts/spare_mapping.py --work $(BUILD_DIR)/spare_mapping
+
+# Setup slack of each control unit's flops on the final layout, for the plan's distance rule
+unit-slack: $(LAYOUT_DIR)/final.odb
+	SLACK_SPEF=$(LAYOUT_DIR)/final.spef $(call script_check,unit_slack,$(FINAL_DEF),$(LAYOUT_DIR)/unit_slack.log)
