@@ -111,7 +111,7 @@ image: $(LAYOUT_DIR)/final.png
 
 $(LAYOUT_DIR)/cts.sha: $(LAYOUT_DIR)/place_detail.odb flow/cts.tcl flow/clock_tree.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
-$(LAYOUT_DIR)/route.sha: $(LAYOUT_DIR)/cts.odb flow/route.tcl $(LAYOUT_SCRIPTS) FORCE
+$(LAYOUT_DIR)/route.sha: $(LAYOUT_DIR)/cts.odb flow/route.tcl flow/decaps.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
 $(LAYOUT_DIR)/finish.sha: $(LAYOUT_DIR)/route_detail.odb flow/finish.tcl flow/clock_tree.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)

@@ -64,6 +64,10 @@ check_placement -verbose
 connect_supplies
 set overflow [route_globally]
 
+# Decoupling cells in the free sites, which the detailed route then sees
+source [file join [file dirname [info script]] decaps.tcl]
+connect_supplies
+
 # Judge the global routes before the detailed route: no overflow, setup nearly met
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/route_global.timing.rpt

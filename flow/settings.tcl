@@ -102,3 +102,14 @@ set spare_units {
 }
 set num_threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
 
+# Decoupling (plan, "Decoupling"): cells widest first; width of decap in um beside each clock driver
+# and along each memory, within a reach in um; over the highest drop, bins of decap_bin um each get
+# up to decap_bin_width um until decap_logic_width um are placed
+set decap_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
+set decap_clock_width 2.4
+set decap_clock_reach 2.0
+set decap_macro_width 12.0
+set decap_macro_reach 3.0
+set decap_bin 10.0
+set decap_bin_width 12.0
+set decap_logic_width 1200.0
