@@ -292,6 +292,7 @@ signoff: gds check-final test-final-checks spare-report test-spare-report
 
 include model/model.mk
 include scripts/spare_report.mk
+include scripts/decap.mk
 
 # ---------------------------------------------------------------------------
 # Scan shift simulation and unknown outputs after reset
