@@ -26,14 +26,14 @@ inputs changes, so touching a file does not rebuild anything.
      - flops replaced by scan flops
      - ``scan``
    * - ``place``
-     - global placement, scan stitch, timing-driven placement, repair,
-       detailed placement
+     - global placement, scan stitch, timing-driven placement, spare cells,
+       repair, detailed placement
      - ``place_global``, ``place_detail``
    * - ``cts``
      - clock trees, repair of setup and hold after the tree
      - ``cts``
    * - ``route``
-     - global routing, judged before detailed routing
+     - global routing, decoupling cells, judged before detailed routing
      - ``route_global``, ``route_detail``
    * - ``finish``
      - extracted repair, fill, final netlist
@@ -213,6 +213,22 @@ its end nearer the left edge. A chain whose last flop is a synchronizer's
 first stage has that flop moved to its start. The design is then placed again,
 driven by timing.
 
+Spare cells
+~~~~~~~~~~~
+
+After the timing-driven placement, ``flow/spares.tcl`` makes the spare
+groups (plan, "Spare cells"): on a 30 um grid over the rows, on a 12 um grid
+over each control unit's cells, and at any design cell still farther from a
+group than its distance less 3 um. Each group's 16 cells and four tie-low
+cells are set don't-touch, with their tie nets, and join no scan chain. After
+legalization the same script runs again and adds a group wherever a moved
+cell has lost its group. ``make spare-report`` runs
+``scripts/spare_report.tcl`` on the final DEF: groups and their contents,
+cells by type and region, the largest distance from a design cell to each
+kind of spare, and every spare input tied and output unloaded.
+``make test-spare-report`` shows it failing on a copy with one spare input
+cut from its tie and on one with a group removed.
+
 Clock trees
 -----------
 
@@ -241,7 +257,10 @@ Signals and clocks route on M1 to M7. Global routing runs, the timing is read
 on its estimates and repaired, and global routing runs again. The stage stops
 unless overflow is zero and setup WNS is above -40 ps, so detailed routing
 starts only on a layout that can close. Detailed routing runs on eight
-threads. The finishing stage extracts the routed wires, writes and reads them
+threads. Between the second global route and the detailed route,
+``flow/decaps.tcl`` fills free sites with decoupling cells beside the clock
+drivers, along the memories and over the highest drop (plan, "Decoupling");
+the cells are set firm, so later legalization leaves them. The finishing stage extracts the routed wires, writes and reads them
 back as SPEF (the timer sees the extraction only that way), balances the
 branches again, repairs setup and hold as an incremental change with the
 touched nets routed again, fills the rows, joins the supplies, and writes
@@ -280,16 +299,22 @@ only noted. ``make test-check-floorplan`` runs the check on
 pins with one replay macro turned upside down, and passes only if the check
 fails on that macro's orientation.
 
-ECO of release 1.1
-------------------
+ECO on the routed database
+--------------------------
 
-Release 1.1 is built as a functional ECO on the routed database of release
-1.0. The frozen RTL, testbench and flow scripts stay as they are, so
-``make signoff`` still rebuilds release 1.0. The change lives in
-``eco/credits/``: ``rtl.patch`` and ``tb.patch`` are applied in name order to
-a copy of ``rtl/`` and ``tb/`` under ``build/eco_credits/src/``, and
-``bench_runs.txt`` adds the bench runs of release 1.1. The ECO's own sign-off
-configuration is ``signoff/srio_port-credits.toml``.
+A functional change to a released layout is made as an ECO on its routed
+database, so that no released cell moves. The machinery stays in the tree for
+the next ECO. It served release 1.1, whose change (four fabric credits per
+priority) was made on the routed database of release 1.0 and has since been
+folded into ``rtl/`` and ``tb/``. Release 1.1's patches, its configuration
+``signoff/srio_port-credits.toml`` and its frozen table remain at the release
+commit ``fe2105b``, from which ``make signoff-credits`` rebuilds it.
+
+An ECO named ``NAME`` keeps its RTL and testbench changes as patches in
+``eco/NAME/`` (``rtl.patch``, ``tb.patch`` and, if it needs them, extra bench
+runs in ``bench_runs.txt``), and its own sign-off configuration in
+``signoff/srio_port-NAME.toml`` with the same locked limits, a ``[frozen]``
+table and its own goals. Every target takes ``ECO=NAME``:
 
 .. list-table::
    :header-rows: 1
@@ -299,22 +324,31 @@ configuration is ``signoff/srio_port-credits.toml``.
      - Result
    * - ``eco-sources``
      - the patched copy and its design file
-     - ``build/eco_credits/src/``, ``build/eco_credits/design.json``
+     - ``build/eco_NAME/src/``, ``build/eco_NAME/design.json``
    * - ``eco-synth``
      - synthesis of the patched copy with the frozen script and settings
-     - ``build/eco_credits/synth/srio_port.synth.v``
+     - ``build/eco_NAME/synth/srio_port.synth.v``
    * - ``eco-patch``
      - the patch, from the released netlist and that synthesis
-     - ``build/eco_credits/patch/eco_patch.tcl``
+     - ``build/eco_NAME/patch/eco_patch.tcl``
    * - ``eco``
      - the ECO script on ``build/layout/final.odb``, then the GDS
-     - ``build/eco_credits/layout/``
+     - ``build/eco_NAME/layout/``
    * - ``eco-check-final``, ``eco-image``
      - the project's own checks and the picture of the ECO layout
      -
-   * - ``signoff-credits``
+   * - ``eco-frozen``, ``eco-frozen-check``
+     - the frozen table's exceptions from the patch, and the check that the
+       committed table still matches it
+     - ``signoff/srio_port-NAME.frozen.toml``
+   * - ``signoff-eco``
      - scan shift simulation, unknown outputs, and the sign-off command
-     - ``build/signoff/srio_port-credits/``
+     - ``build/signoff/srio_port-NAME/``
+
+The ECO script adds cells, so it changes the base layers. A fix after
+tape-out must change metal only: it takes its cells from the spare groups of
+release 1.2 (plan, "Spare cells") and reconnects them, which this script does
+not yet do.
 
 Finding the changed logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -343,7 +377,7 @@ The ECO script
 ~~~~~~~~~~~~~~
 
 ``flow/eco.tcl`` reads ``build/layout/final.odb`` and writes every database of
-its own to ``build/eco_credits/layout/`` (``eco_logic``, ``eco_routed`` and
+its own to ``build/eco_NAME/layout/`` (``eco_logic``, ``eco_routed`` and
 ``final``), so the released database stays as built. It runs these steps:
 
 #. Bring in the patch: create its nets and cells, add each new register as the
@@ -378,10 +412,10 @@ its own to ``build/eco_credits/layout/`` (``eco_logic``, ``eco_routed`` and
 
 The hold repair uses a margin just under zero. With a margin of zero or more
 the repair also pads every endpoint that meets hold narrowly, which on this
-layout means hundreds of endpoints that the change never touched; a trial with
-the release's margin of 10 ps added 725 buffers for a two-cell change. Routing
+layout means hundreds of endpoints that the change never touched; in release
+1.1 a trial with the release's margin of 10 ps added 725 buffers. Routing
 runs on eight threads, as in the release. The ECO's sign-off configuration
 compares the final layout with the released DEF under ``[frozen]``; the cells
 that the patch removes are its only exceptions, written by
-``make eco-frozen`` into ``signoff/srio_port-credits.frozen.toml``, and
+``make eco-frozen`` into ``signoff/srio_port-NAME.frozen.toml``, and
 ``make eco-frozen-check`` fails when that file no longer matches the patch.

@@ -530,6 +530,296 @@ names. Its figures come from the release run r006, as its header says.
 
 .. include:: clock_table.rst
 
+Spare cells
+-----------
+
+Release 1.2 carries spare cells, so that a fix found after tape-out changes
+metal only. A fix takes its logic from a nearby group of spares by cutting
+their inputs off the tie cells and routing the design's nets to them. This
+section derives what a group holds, where groups stand and what they cost.
+
+The fixes they serve
+~~~~~~~~~~~~~~~~~~~~
+
+The largest fix seen so far is release 1.1's credit change. Its patch added
+164 gates of 27 kinds and five flops, 40 of its 41 changed register inputs
+in the assembler and one in the ring node. The most common kinds were
+``INVx1`` (35), ``AO32x1`` (33), ``AND2x2`` (12), ``OR2x2`` and ``FAx1``
+(9 each). A metal-only fix can't choose its cells, so its logic must be
+mapped onto the kinds that the spares offer. The assembler's RTL mapped with
+the flow's cells has 2,611 gates, and mapped with only the spare kinds below
+3,436, 1.32 times as many (``make spare-mapping``, an open synthesis of that
+one module at SS). At that ratio the credit change needs about 216 spare
+gates, of which 44% are ``AO21x1``, 24% ``AND2x2``, 12% ``INVx1`` and 5% or
+less each of ``NAND2``, ``OR2``, ``AO32``, ``NOR2`` and ``XNOR2``, and five
+flops.
+
+The usual small fixes need far less, but they need it close to any control
+register:
+
+- an inverted or extra term in a condition: one ``INVx1``, ``AND2x2`` or
+  ``AO21x1``;
+- a changed reset value: every register of the block resets synchronously
+  through its D logic (only the reset synchronizers have an asynchronous
+  reset), so a reset value is changed with one ``INVx1``, ``AND2x2`` or
+  ``OR2x2`` in the D path, and no flop is replaced;
+- one or two state bits added to a controller: one or two flops, with their
+  next-state logic of two to six gates;
+- a register field's decode: an address compare of up to eight bits, about
+  four ``AND2x2`` or ``AO21x1`` and one ``XNOR2x2`` per changed bit.
+
+The group
+~~~~~~~~~
+
+Every group is the same, which keeps the distance rule below the same for
+every kind. Its mix follows the mapping above. The gates are the kit's LVT
+cells that the flow already uses, at their smallest drive, since a fix's
+nets are short. ``BUFx2`` drives a longer fix route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs
+     - Area (um\ :sup:`2`)
+   * - ``AO21x1_ASAP7_75t_L``
+     - 4
+     - 12
+     - 0.350
+   * - ``AND2x2_ASAP7_75t_L``
+     - 3
+     - 6
+     - 0.262
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - 2
+     - 0.087
+   * - ``NAND2x1``, ``NOR2x1``, ``OR2x2`` (``_ASAP7_75t_L``)
+     - 1 each
+     - 6
+     - 0.262
+   * - ``AO32x1_ASAP7_75t_L``
+     - 1
+     - 5
+     - 0.117
+   * - ``XNOR2x2_ASAP7_75t_L``
+     - 1
+     - 2
+     - 0.160
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - 1
+     - 0.073
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - 4
+     - 0.365
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 4
+     - 
+     - 0.175
+   * - group
+     - 19 cells
+     - 38
+     - 1.851
+
+The flop is the design's own scan flop (``SDFHx1``, output ``QN`` only), so
+that a fix can join a used spare to the nearest scan chain in metal, by
+cutting ``SI`` and ``SE`` off the tie and routing the chain through it. A
+used spare flop that is not joined to a chain is not tested by scan, and the
+fix must say so. The group has one flop, since release 1.1's five flops are
+far fewer than the groups within reach of the assembler, and a flop is a
+fifth of a group's area.
+
+Every input, the flop's ``CLK`` included, is tied low by a ``TIELOx1`` cell
+of its own group, at most 12 inputs to a tie cell, so a tie net stays within
+its group and a fix cuts it next to the pin that it frees. The outputs are
+left unconnected. Every spare cell's name starts with ``spare_``
+(``spare_g042_ao21x1_3``, ``spare_g042_tielo_1``), so a later ECO's
+``[frozen] except`` can name them. The sign-off command's ``structure``
+check asks for no ``[[allow]]`` entry for them (see run r008).
+
+Distance
+~~~~~~~~
+
+A fix adds a route from the design's net to the spare and back. At SS on the
+platform's signal wire (32.3 ohm and 0.173 fF per um) an ``INVx1``-sized
+driver slows by 5.1 ps per fF, so each um of each of the two legs costs
+about 0.88 ps, and the wire's own RC adds under 1.2 ps at 20 um. A one-gate
+fix at distance d therefore adds about 20 ps of gate and 1.76 d ps of wire
+to its path, and the release keeps 15 ps of setup margin.
+
+The setup slack of the control units' flops on the routed layout of release
+1.1 (run r007's layout, read by ``scripts/unit_slack.tcl`` at SS with the
+flow's extraction) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Worst (ps)
+     - 1% (ps)
+     - 10% (ps)
+     - 25% (ps)
+   * - assembler
+     - 630
+     - 21.1
+     - 68.2
+     - 144.9
+     - 162.2
+   * - link-maintenance controller
+     - 147
+     - 46.6
+     - 49.4
+     - 55.7
+     - 94.6
+   * - receive parser
+     - 651
+     - 22.0
+     - 25.0
+     - 43.3
+     - 134.3
+   * - inbound queue control
+     - 1,000
+     - 26.0
+     - 40.8
+     - 96.1
+     - 171.0
+   * - all other flops
+     - 9,090
+     - 35.4
+     - 97.7
+     - 137.4
+     - 175.7
+
+A fix at 12 um costs 20 + 21 = 41 ps, so with the margin it fits every path
+with 56 ps of slack: 90% of the control units' flops but for the receive
+parser, whose tightest quarter are the CRC-16 paths. Those need a fix that
+keeps its gates within a few um, or a base-layer change. In all other logic,
+a fix at 30 um costs 73 ps and fits 99% of the flops with the margin.
+
+Every design cell of the assembler, the link-maintenance controller, the
+receive parser (``u_rx``) and the inbound queue's control therefore has a
+group within 12 um, and every other design cell one within 30 um, Manhattan,
+from cell centre to the nearest spare of each kind. Within 12 um of the
+assembler's cells the placement of release 1.2 has more than 20 groups,
+which hold the 216 gates and five flops of release 1.1's change.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+The spare flop's clock is tied low like its other inputs. A fix connects it
+in metal to the nearest leaf net of the clock region that the new register
+belongs to (one of the five gated lclk regions, the ungated lclk tree, fclk
+or rclk), and every such leaf net has flops within a few um of any group in
+its region. A spare left on a clock leaf would be ready for one region only,
+would be balanced into that tree, and would add its clock pin's power in
+every cycle. The added leaf wire of up to 12 um adds about 2 fF to a leaf
+buffer (``BUFx4`` or larger) and a few ps to that leaf's arrival, well
+inside the skew target. A fix's reset comes from the unit's own synchronous
+reset net through a gate in the D path, as in the design's registers.
+
+Placement
+~~~~~~~~~
+
+Spare groups are made after global placement, when the design cells' places
+are known, at points on a 30 um grid over every placement region, then on a
+12 um grid over the bounding box of each control unit's cells where a cell of
+that unit stands within 6 um, and then at any design cell still farther
+from a group than its distance less 3 um (``flow/spares.tcl``). After
+legalization, the same script adds a group wherever a moved cell has lost
+its group. A group's cells stand in two rows from its point; legalization
+moves them with the design cells. Made earlier, unconnected cells would be
+pulled together by the placer. The cells and their tie nets are set
+don't-touch, so repair, the clock tree builder and the router leave them.
+They are made after the scan chains are stitched and join no chain: their
+inputs are tied, and a used one joins a chain by the fix above.
+
+Cost
+~~~~
+
+On the placement of release 1.2 the grid, the control units and the cover
+gave 98 groups of 19 cells, about 1,860 cells and 180 um\ :sup:`2`. That is
+2.3% of the synthesized cell area with scan flops (7,704 um\ :sup:`2`),
+above the usual 1 to 2%, since half of the groups serve the 12 um distance
+over the control units. The spares raise the utilization over the L by 0.6
+points. Their leakage is about 10 nW a group at TT from Liberty's averages,
+1 uW in all. They have no load and no switching power, and the design's
+timing, IR drop and clock targets stay met (run r008).
+
+Decoupling
+----------
+
+Release 1.2 places the kit's decoupling cells (``DECAPx1`` to ``DECAPx10``,
+LVT) in free sites of the rows, where a local charge reservoir does the
+most: beside the cells that switch every cycle with the largest loads,
+around the memories, and over the logic with the highest drop.
+
+Where and how much
+~~~~~~~~~~~~~~~~~~
+
+``flow/decaps.tcl`` fills free sites, widest cell first, in three passes:
+
+#. Beside every driver of a clock net (the five gates, the root buffer, the
+   trunk taps, the leaf buffers, the delay cells and the memory clock
+   buffers, about 600 cells): up to 2.4 um of decap width within 2 um of the
+   driver. These cells switch their whole load on both edges of every
+   cycle.
+#. Along each memory: up to 12 um of width within 3 um of the macro's edge,
+   where its supply pins meet the grid and its read current is drawn.
+#. Over the highest static drop on VDD, read by the grid analysis at SS
+   before detailed routing: the 10 um bins in order of falling voltage get up
+   to 12 um of width each, until 1,200 um of width is placed. The drop map
+   follows the power density of the busiest logic.
+
+The fixed outline at 52% starting utilization leaves about 14,000 um\ :sup:`2`
+of free sites once the tree, repair and spares have taken theirs (44% of the
+L). The passes above place about 730 um\ :sup:`2`, about 5% of that room,
+and leave the rest to filler cells and to a later base-layer ECO. Counted as
+cells, they would lift the utilization over the L by 2.3 points, still
+within the range of 50 to 65%. The utilization figure leaves them out, as it
+does filler and tap cells.
+
+Capacitance and leakage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The platform's Liberty files hold no decap cells, so neither the flow nor
+sign-off's power figure knows their capacitance or leakage. ``make
+decap-table`` measures both with ngspice from the kit's own cell netlists
+and device models:
+
+.. include:: decap_table.rst
+
+The capacitance comes from the netlists without wiring, and the kit's
+extracted netlist of ``DECAPx10`` gives about a quarter more (5.4 fF against
+4.0 fF at TT). The leakage is gate tunnelling alone, since every transistor
+of these cells is on with no voltage across it.
+
+In the layout of release 1.2 (run r008) the three passes placed 4,680 cells:
+954 ``DECAPx10``, 764 ``DECAPx6``, 653 ``DECAPx4``, 1,236 ``DECAPx2`` and
+1,073 ``DECAPx1``, 728 um\ :sup:`2` with 8.1 pF and 46 nW of leakage at TT.
+The block switches about 139 pF a cycle (85 mW at 0.7 V and 1.25 GHz), so the
+decaps hold about 6% of one cycle's charge. They are a local reservoir at the
+clock drivers and the memories; the block's main decoupling remains the
+capacitance of its idle logic and of the grid.
+
+What reads them
+~~~~~~~~~~~~~~~
+
+Decaps are placed before detailed routing, so the router sees them, and
+their supply pins are joined by the global connections like every other
+cell's. Placed after routing, as the fill is, they can break spacing to wires
+already drawn, which is why the finishing stage still fills with filler cells
+alone. The decaps are physical cells with supply pins only: the GDS holds
+them, LVS traces their supply pins to the grid, the netlist without supply
+leaves them out, and the netlist with supply lists them. Sign-off's power and
+IR checks read Liberty, so their leakage is not in the power figure and they
+draw no current in the drop analysis. The drop analysis is static, so the
+decaps' effect on dynamic droop is not measured by any check of this
+project.
+
 RTL freeze
 ----------
 
@@ -553,18 +843,26 @@ Changes after the freeze:
      - design review R3-2 (a retried packet blocked the responses behind it),
        and the lint report for the parameters
 
-Release 1.1 leaves ``rtl/`` as released and changes the RTL by an ECO: the
-patch ``eco/credits/rtl.patch`` is applied to a copy, and the change is made
-on the routed database of release 1.0 (see the flow page, ECO of release 1.1).
+Release 1.1 left ``rtl/`` as released and changed the RTL by an ECO on the
+routed database of release 1.0, with the patch ``eco/credits/rtl.patch``
+applied to a copy. Release 1.2 is a new implementation and folds that patch
+into the sources; the folded ``rtl/`` and ``tb/`` were the same text as the
+patched copies before the ``ID`` change.
 
 .. list-table::
    :header-rows: 1
 
-   * - Patch
+   * - Commit
      - Change
      - Reason
-   * - ``eco/credits/rtl.patch``
-     - four fabric credits per priority (credit counters of three bits, a
-       reserved total of five), ``ID`` value ``32'h5352_0003``
+   * - ``c2b906c``
+     - release 1.1's patch folded into ``rtl/`` and ``tb/``: four fabric
+       credits per priority (credit counters of three bits, a reserved total
+       of five), ``ID`` value ``32'h5352_0003``
      - the ``workload`` rates of r006: one priority of short packets reached
-       half the four-priority rate (design review R3-9)
+       half the four-priority rate (design review R3-9); release 1.2 builds
+       release 1.1's function on new base layers
+   * - ``7d0307f``
+     - ``ID`` value ``32'h5352_0004``
+     - a new base-layer revision gets a release number of its own (interface
+       page, "Telling releases apart")
