@@ -620,7 +620,7 @@ nets are short. ``BUFx2`` drives a longer fix route.
      - 
      - 0.175
    * - group
-     - 19 cells
+     - 20 cells
      - 38
      - 1.851
 
@@ -703,9 +703,12 @@ a fix at 30 um costs 73 ps and fits 99% of the flops with the margin.
 Every design cell of the assembler, the link-maintenance controller, the
 receive parser (``u_rx``) and the inbound queue's control therefore has a
 group within 12 um, and every other design cell one within 30 um, Manhattan,
-from cell centre to the nearest spare of each kind. Within 12 um of the
-assembler's cells the placement of release 1.2 has more than 20 groups,
-which hold the 216 gates and five flops of release 1.1's change.
+from cell centre to the nearest spare of each kind. In the layout of release
+1.2, 25 groups stand in the assembler's region (those with more assembler
+cells within 12 um than cells of any other control unit). Their 375 gates,
+100 of them ``AO21x1`` and 75 ``AND2x2``, and 25 flops hold the 216 gates
+(about 95 ``AO21x1``, 52 ``AND2x2`` and 26 ``INVx1``) and five flops of
+release 1.1's change.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -740,12 +743,12 @@ inputs are tied, and a used one joins a chain by the fix above.
 Cost
 ~~~~
 
-On the placement of release 1.2 the grid, the control units and the cover
-gave 98 groups of 19 cells, about 1,860 cells and 180 um\ :sup:`2`. That is
-2.3% of the synthesized cell area with scan flops (7,704 um\ :sup:`2`),
-above the usual 1 to 2%, since half of the groups serve the 12 um distance
-over the control units. The spares raise the utilization over the L by 0.6
-points. Their leakage is about 10 nW a group at TT from Liberty's averages,
+In the layout of release 1.2 (run r008) the grid, the control units and the
+cover gave 113 groups of 20 cells, 2,260 cells and 209 um\ :sup:`2`. That is
+2.4% of the standard-cell area of the final layout (8,811 um\ :sup:`2`, taps,
+fill and decaps left out), above the usual 1 to 2%, since 94 of the groups
+stand over the control units to keep the 12 um distance. The spares raise the
+utilization over the L by 0.6 points. Their leakage is about 10 nW a group at TT from Liberty's averages,
 1 uW in all. They have no load and no switching power, and the design's
 timing, IR drop and clock targets stay met (run r008).
 
