@@ -109,7 +109,7 @@ finish: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 image: $(LAYOUT_DIR)/final.png
 
-$(LAYOUT_DIR)/cts.sha: $(LAYOUT_DIR)/place_detail.odb flow/cts.tcl flow/clock_tree.tcl $(LAYOUT_SCRIPTS) FORCE
+$(LAYOUT_DIR)/cts.sha: $(LAYOUT_DIR)/place_detail.odb flow/cts.tcl flow/clock_tree.tcl flow/spares.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
 $(LAYOUT_DIR)/route.sha: $(LAYOUT_DIR)/cts.odb flow/route.tcl flow/decaps.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)

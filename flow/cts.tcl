@@ -303,6 +303,10 @@ repair_design
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 improve_placement -random_seed $place_seed
+
+# Add spare groups where the repair moved or added cells out of reach of one
+source [file join [file dirname [info script]] spares.tcl]
+detailed_placement
 check_placement -verbose
 connect_supplies
 

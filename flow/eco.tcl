@@ -456,7 +456,7 @@ close $file
 # Write the layout before extraction, which drops the router's patches
 write_db $out/final.odb
 write_def $out/final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $out/final.v
+write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $out/final.v
 puts "eco: wrote $out/final.odb, $out/final.def and $out/final.v"
 
 # Report timing on the extracted wires: setup at the slow corner, hold at both

@@ -13,6 +13,7 @@ set_thread_count $routing_threads
 set delay_cell BUFx2_ASAP7_75t_L
 set delay_step 20
 set hold_margin 10
+set setup_margin 15
 
 # Time the routed wires: extract first, so that port budgets count from the mean arrival on them,
 # and leave scan_en free so that the repair keeps the shift paths' hold. The timer takes the
@@ -39,6 +40,22 @@ check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $out/finish.drc.rpt -verbose 1
 
+# Repair setup again on the extracted wires of that route, to the release's margin at SS. The first
+# repair saw the new delay cells and its own changes only through estimates, and in release 1.2 the
+# extraction after it read up to 27 ps below the extraction before it.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/finish_round.spef
+read_spef $out/finish_round.spef
+puts "finish: timing on the extracted wires of the first repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $out/finish_round.drc.rpt -verbose 1
+
 # Fill every gap in the rows; decap cells are left out, as they can break spacing to the wires
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fill_cells
@@ -63,7 +80,7 @@ puts "finish: $markers design rule markers, $antennas antenna violations"
 # Write the layout before extraction, which drops the router's patches
 write_db $out/final.odb
 write_def $out/final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $out/final.v
+write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $out/final.v
 puts "finish: wrote $out/final.odb, $out/final.def and $out/final.v"
 
 # Report timing on the extracted wires: setup at the slow corner, hold at both

@@ -39,6 +39,11 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 # Keep less in reserve on M6 and M7, whose straps already take a third of their tracks
 set_global_routing_layer_adjustment $trunk_layers $trunk_layer_adjustment
+
+# Keep no reserve on M5, whose vertical tracks beside the notch's right edge carry every net that
+# leaves the corner block downwards: the gcell at the notch corner, half inside the notch, has
+# three of them, and in two of five layouts of release 1.2 four nets met there
+set_global_routing_layer_adjustment M5 0.0
 set overflow [route_globally]
 puts "route: first global route with overflow $overflow"
 

@@ -91,15 +91,22 @@ set spare_inputs_per_tie 12
 # Largest Manhattan distance in um from a design cell to a group, in the control units and in all
 # other logic
 set spare_distance_control 12.0
-set spare_distance_other 30.0
-# Groups are made this much nearer, for the cells that legalization moves
-set spare_drift 3.0
+set spare_distance_other 25.0
+# Groups are made this much nearer, for the cells that later stages move or add; a group of the two
+# coarser grids stands at the least crowded row point within spare_shift um of its grid point
+set spare_drift 4.0
+set spare_shift 2.0
 set spare_units {
   assembler u_tx.u_assembler.
   link_controller u_tx.u_link_ctrl.
   receive_parser u_rx.
   queue_control u_iq.u_control.
 }
+# The assembler's credit and grant logic, which release 1.1 changed, gets groups on a finer grid
+# within the control distance of its registers: 24 groups hold the 95 AO21x1 of a change of that size
+set spare_dense_cells {u_tx.u_assembler.credit_* u_tx.u_assembler.grant_* u_tx.u_assembler.reserved_*}
+set spare_dense_pitch 5.0
+set spare_dense_groups 24
 set num_threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 4}]
 
 # Decoupling (plan, "Decoupling"): cells widest first; width of decap in um beside each clock driver

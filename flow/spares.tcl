@@ -32,9 +32,43 @@ proc spare_row_point {x y} {
   return {}
 }
 
-# Nearest row point within a search radius, stepping by rows and sites
-proc spare_snap {x y} {
-  global row_height_dbu dbu
+# Cell area placed around a point, from the bins of the design cells
+proc spare_crowding {x y} {
+  global crowding crowding_bin
+  set ix [expr {$x / $crowding_bin}]
+  set iy [expr {$y / $crowding_bin}]
+  set area 0.0
+  for {set i [expr {$ix - 1}]} {$i <= $ix + 1} {incr i} {
+    for {set j [expr {$iy - 1}]} {$j <= $iy + 1} {incr j} {
+      if {[info exists crowding($i,$j)]} {
+        set area [expr {$area + $crowding($i,$j)}]
+      }
+    }
+  }
+  return $area
+}
+
+# Row point near a point: the least crowded one within spare_shift um, else the nearest within a
+# larger search, stepping by rows and sites
+proc spare_snap {x y {shift 1}} {
+  global row_height_dbu dbu spare_shift
+  set reach [expr {$shift ? round($spare_shift * $dbu) : 0}]
+  set best {}
+  set best_area 0
+  for {set dy [expr {-$reach}]} {$dy <= $reach} {incr dy $row_height_dbu} {
+    for {set dx [expr {-$reach}]} {$dx <= $reach} {incr dx [expr {round(1.08 * $dbu)}]} {
+      set point [spare_row_point [expr {$x + $dx}] [expr {$y + $dy}]]
+      if {$point eq ""} continue
+      set area [spare_crowding {*}[lrange $point 0 1]]
+      if {$best eq "" || $area < $best_area} {
+        set best $point
+        set best_area $area
+      }
+    }
+  }
+  if {$best ne ""} {
+    return $best
+  }
   set step [expr {round(0.54 * $dbu)}]
   for {set r 0} {$r <= 12} {incr r} {
     foreach dy [list 0 [expr {$r * $row_height_dbu}] [expr {-$r * $row_height_dbu}]] {
@@ -152,13 +186,21 @@ proc spare_unit_of {name} {
   return other
 }
 set design_cells {}
+set crowding_bin [expr {round(2.0 * $dbu)}]
+array unset crowding
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} continue
   if {[string match TAPCELL* [$master getName]] || [string first $spare_prefix [$inst getName]] == 0} continue
   set box [$inst getBBox]
-  lappend design_cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-    [spare_unit_of [$inst getName]]]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend design_cells [list $cx $cy [spare_unit_of [$inst getName]]]
+  set key "[expr {$cx / $crowding_bin}],[expr {$cy / $crowding_bin}]"
+  if {![info exists crowding($key)]} {
+    set crowding($key) 0.0
+  }
+  set crowding($key) [expr {$crowding($key) + double([$master getWidth]) * [$master getHeight]}]
 }
 
 # Distance from a point to the nearest group, Manhattan
@@ -243,6 +285,38 @@ foreach {unit prefix} [expr {$cover_only ? {} : $spare_units}] {
       if {!$near} continue
       set point [spare_snap $x $y]
       if {$point ne "" && [spare_nearest {*}[lrange $point 0 1]] > $fine / 2} {
+        spare_make_group $point
+      }
+    }
+  }
+}
+# 2b. Finest grid over the logic that changed before, within the control distance of its cells
+set dense [expr {round($spare_dense_pitch * $dbu)}]
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set match 0
+  foreach pattern $spare_dense_cells {
+    if {[string match $pattern $name]} {
+      set match 1
+      break
+    }
+  }
+  if {!$match || [$inst getPlacementStatus] eq "NONE"} continue
+  lappend xs [[$inst getBBox] xMin]
+  lappend ys [[$inst getBBox] yMin]
+}
+if {!$cover_only} {
+  if {![llength $xs]} {
+    error "spares: no cell matches $spare_dense_cells"
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  for {set y [expr {[lindex $ys 0] - $fine}]} {$y <= [lindex $ys end] + $fine} {incr y $dense} {
+    for {set x [expr {[lindex $xs 0] - $fine}]} {$x <= [lindex $xs end] + $fine} {incr x $dense} {
+      set point [spare_snap $x $y 0]
+      if {$point ne "" && [spare_nearest {*}[lrange $point 0 1]] > $dense / 2} {
         spare_make_group $point
       }
     }

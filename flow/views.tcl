@@ -29,8 +29,9 @@ if {$view ne "layout"} {
   exit
 }
 
-# Write the netlist with and without supply connections, leaving out fill and tap cells, which hold no devices
-write_verilog -remove_cells {FILLER* TAPCELL*} $views/$design.v
+# Write the netlist with and without supply connections, leaving out fill and tap cells, which hold no
+# devices, and the decaps from the netlist without supply, where they would be cells without pins
+write_verilog -remove_cells {FILLER* TAPCELL* DECAP*} $views/$design.v
 write_verilog -include_pwr_gnd -remove_cells {FILLER* TAPCELL*} $views/$design.pwr.v
 puts "views: wrote $views/$design.v and $views/$design.pwr.v"
 

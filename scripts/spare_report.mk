@@ -1,6 +1,6 @@
 # Spare cells of the final layout
 
-.PHONY: spare-report test-spare-report spare-mapping unit-slack
+.PHONY: spare-report test-spare-report spare-mapping unit-slack spare-image
 SPARE_TESTS_DIR = $(TESTS_DIR)/spares
 SPARE_PREFIX = $(shell echo 'source flow/settings.tcl; puts $$spare_prefix' | tclsh)
 
@@ -59,3 +59,10 @@ spare-mapping:
 # Setup slack of each control unit's flops on the final layout, for the plan's distance rule
 unit-slack: $(LAYOUT_DIR)/final.odb
 	SLACK_SPEF=$(LAYOUT_DIR)/final.spef $(call script_check,unit_slack,$(FINAL_DEF),$(LAYOUT_DIR)/unit_slack.log)
+
+# Picture of the final layout with the spare cells and decaps marked
+SPARE_IMAGE ?= $(LAYOUT_DIR)/spares.png
+spare-image: $(LAYOUT_DIR)/final.odb scripts/spare_image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(SPARE_IMAGE) openroad -no_splash -exit \
+	  scripts/spare_image.tcl 2>&1 | tee $(LAYOUT_DIR)/spare_image.log
+	test -s $(SPARE_IMAGE)

@@ -116,6 +116,7 @@ set groups {}
 set strays {}
 set unplaced_spares {}
 set bins {}
+set dense_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
@@ -147,6 +148,12 @@ foreach inst [$block getInsts] {
     continue
   }
   incr design_count
+  foreach pattern $spare_dense_cells {
+    if {[string match $pattern $name]} {
+      lappend dense_cells [list $x $y]
+      break
+    }
+  }
   dict lappend bins [list [expr {$x / $bin_size}] [expr {$y / $bin_size}]] [list $x $y [unit_of $name] $name]
 }
 progress "$spare_count spare cells, $design_count placed design cells, $unplaced_design design cells not placed"
@@ -342,6 +349,30 @@ foreach master_name $spare_masters {
   }
 }
 progress "distances measured"
+
+# Count the groups within the control distance of the logic that changed before
+progress "counting the groups near [join $spare_dense_cells {, }]"
+set limit [expr {round($spare_distance_control * $dbu)}]
+set near_dense 0
+dict for {number cells} $groups {
+  set sx 0
+  set sy 0
+  dict for {key cell} $cells {
+    incr sx [lindex $cell 1]
+    incr sy [lindex $cell 2]
+  }
+  set gx [expr {$sx / [dict size $cells]}]
+  set gy [expr {$sy / [dict size $cells]}]
+  foreach point $dense_cells {
+    if {abs([lindex $point 0] - $gx) + abs([lindex $point 1] - $gy) <= $limit} {
+      incr near_dense
+      break
+    }
+  }
+}
+verdict [expr {[llength $dense_cells] && $near_dense >= $spare_dense_groups}] groups/changed_logic \
+  [format "%d groups within %.1f um of %d cells of the logic that changed before, at least %d" \
+  $near_dense $spare_distance_control [llength $dense_cells] $spare_dense_groups]
 
 # Check the tie nets and the outputs
 progress "checking the tie nets and the outputs"

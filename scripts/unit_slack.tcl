@@ -16,7 +16,10 @@ read_sdc constraints/srio_port.func.sdc
 set_propagated_clock [all_clocks]
 puts "unit slack: [file tail $::env(CHECK_DEF)] with [file tail $::env(SLACK_SPEF)], slow corner"
 
-# Worst setup slack at the data pin of each flop, by unit
+# Worst setup slack at the data pin of each flop, by unit; a control flop with less slack than a
+# spare gate with no wire and the margin (ps) takes no metal fix
+set metal_fix_least 35.0
+set base_only {}
 array set slacks {}
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
@@ -38,6 +41,9 @@ foreach inst [$block getInsts] {
   set slack [expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}]
   if {$slack > 1e6} continue
   lappend slacks($unit) $slack
+  if {$unit ne "other" && $slack < $metal_fix_least} {
+    lappend base_only [format "%-16s %8.1f  %s" $unit $slack $name]
+  }
 }
 
 # Percentiles of each unit, in ps
@@ -54,5 +60,9 @@ foreach unit [concat [dict keys $spare_units] other] {
     lappend row [lindex $values [expr {min($count - 1, int($share * $count))}]]
   }
   puts [format "%-16s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" {*}$row]
+}
+puts "control flops with less than $metal_fix_least ps, which take no metal fix: [llength $base_only]"
+foreach line [lsort $base_only] {
+  puts "  $line"
 }
 puts "PASS unit slack: every unit timed"
