@@ -512,3 +512,131 @@ requirements, the plan and the changed pages, which gave R5-4 to R5-16.
      - No change in release 1.1: the section lists, for each reset, which
        outputs fall at once and when the logic follows.
      - ``lreset``, ``freset``, ``rreset``
+
+Sixth review: release 1.1 and spare cells
+-----------------------------------------
+
+The release review of 1.1 gave R6-1 to R6-3. The plan's new sections on
+spare cells and decoupling were then reviewed by a reviewer with no part in
+them, given the requirements and the plan, who worked each class of fix on
+the placed and routed layout of release 1.2 before its last changes. That
+gave R6-4 to R6-13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R6-1
+     - Release 1.1's ``--release`` run was still running when r007 landed,
+       so its release bars were never seen.
+     - moderate
+     - Run again in a clean clone of the 1.1 release commit ``fe2105b``
+       with an empty build folder: ``make signoff``, ``make
+       signoff-credits``, then ``--release`` on the same build.
+     - r007, section "Release bars"
+   * - R6-2
+     - CI took 22 minutes on a shared machine, over the 20 asked.
+     - minor
+     - Release 1.1's CI step left with its ECO; CI was timed alone in a
+       fresh clone with an empty HOME.
+     - r008, section "CI"
+   * - R6-3
+     - The block has no spare cells, so any fix after tape-out changes the
+       base layers, and no decoupling cells on its 1.25 GHz rails.
+     - moderate
+     - Release 1.2: spare groups and decaps, specified in the plan first
+       (sections Spare cells and Decoupling).
+     - ``make spare-report``, ``make decap-table``, r008
+   * - R6-4
+     - The receive parser's tightest control registers take no metal fix:
+       ``u_rx.u_packet.expected_ackid_q[0]`` keeps 26.2 ps, and a spare
+       gate with no wire and the margin needs 35 ps. In release 1.1, 31 of
+       the parser's flops were below 35 ps (acknowledgement queue,
+       ``expected_ackid_q``, ``input_state_q``, accept events).
+     - major
+     - The plan lists them as base-layer only, with the assembler's three
+       tightest credit counters. Reserving slack on them would change the
+       receive pipeline's RTL, which a release of the same function does
+       not do.
+     - ``make unit-slack`` lists every control flop under 35 ps (r008)
+   * - R6-5
+     - The plan's cost of a fix (20 ps and 1.76 ps per um) left out the
+       spare's own delay and the slew of both legs. At 12 um the kinds cost
+       44 to 60 ps, not 41, and at 30 um an ``AO21x1`` costs 92 ps, so with
+       the margin it did not fit the 1% point of the other flops (97.7 ps)
+       as the plan said.
+     - moderate
+     - Cost redone from the Liberty tables (``AO21x1`` 28 + 2.1 d ps); the
+       distance in all other logic cut from 30 to 25 um, where an
+       ``AO21x1`` with the margin fits 99% of the other flops. A routed
+       trial of a fix on a copy of the database was not run.
+     - ``make spare-report`` (distances against 12 and 25 um), r008
+   * - R6-6
+     - A change of release 1.1's size does not fit in its own place: only
+       seven groups stood within 12 um of the 48 credit and grant
+       registers, where its 95 ``AO21x1`` need 24 groups; the 24th nearest
+       was 39 um away.
+     - moderate
+     - A 5 um grid of groups over the credit and grant logic; the spare
+       report checks at least 24 groups within 12 um of it. It fails on the
+       first layout of release 1.2 (seven groups), as it must.
+     - ``make spare-report`` (``groups/changed_logic``), r008
+   * - R6-7
+     - The netlist without supply listed all 4,680 decaps, as cells without
+       pins.
+     - minor
+     - The decaps are left out of the netlist without supply and of
+       ``final.v``, and kept in the netlist with supply.
+     - ``make views`` (r008)
+   * - R6-8
+     - The spares' leakage was given at TT only.
+     - minor
+     - The plan gives Liberty's figures with the inputs low: 9.7 nW a group
+       at TT and 92 nW at SS, about 11 uW in all at SS.
+     - arithmetic in the plan
+   * - R6-9
+     - The cost figures were stale (19 cells a group where the table adds
+       to 20, 98 groups), run r008 was cited before it existed, and the
+       range of 50 to 65% is in no requirement.
+     - minor
+     - Figures taken from the spare report of the release layout; r008 is
+       cited once it is recorded; the range is named as the floorplan
+       check's own.
+     - r008
+   * - R6-10
+     - Outside the control units the clock leaf can be 20 um or more from a
+       spare flop (``u_tx.u_window.stamp_q[26][10]``: 21 um), 3.4 fF and
+       5.5 ps on a ``BUFx4`` leaf, not the 2 fF the plan gave.
+     - minor
+     - The plan gives the leaf wire up to the spare distance, its load and
+       delay, and the hold check at FF that a fix then needs.
+     - plan text; the report does not measure leaf distance per group
+   * - R6-11
+     - With one flop a group, the second state bit of a controller finds
+       its flop 13 to 19 um away in the control units.
+     - minor
+     - The plan states that the distance rule covers one flop, and the
+       distance of the second.
+     - plan text
+   * - R6-12
+     - A spare flop on a gated leaf is clocked only while its region's
+       enable is high, and the plan had no rule for the enable.
+     - minor
+     - The plan states that such a fix also extends the enable; a group
+       stands within 4 um of the five gates, whose worst enable keeps 68 ps.
+     - plan text; no simulation of such a fix was run
+   * - R6-13
+     - Decap pass 3 follows the flow's drop map at default activity (17%
+       worst, hot spots away from sign-off's), so the crossing FIFOs'
+       register files got none; 230 of 598 clock drivers got less than
+       their 2.4 um.
+     - minor
+     - Not changed: the workload's activity exists only after sign-off's
+       own simulation. The plan says what pass 3 follows, and r008 gives
+       each pass's count.
+     - r008, section "Decaps"

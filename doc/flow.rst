@@ -217,12 +217,13 @@ Spare cells
 ~~~~~~~~~~~
 
 After the timing-driven placement, ``flow/spares.tcl`` makes the spare
-groups (plan, "Spare cells"): on a 30 um grid over the rows, on a 12 um grid
-over each control unit's cells, and at any design cell still farther from a
-group than its distance less 3 um. Each group's 16 cells and four tie-low
-cells are set don't-touch, with their tie nets, and join no scan chain. After
-legalization the same script runs again and adds a group wherever a moved
-cell has lost its group. ``make spare-report`` runs
+groups (plan, "Spare cells"): on a 25 um grid over the rows, on a 12 um grid
+over each control unit's cells, on a 5 um grid over the assembler's credit
+and grant logic, and at any design cell still farther from a group than its
+distance less 4 um. Each group's 16 cells and four tie-low cells are set
+don't-touch, with their tie nets, and join no scan chain. After legalization,
+and again after the repair of the clock tree stage, the same script adds a
+group wherever a moved or added cell is out of reach. ``make spare-report`` runs
 ``scripts/spare_report.tcl`` on the final DEF: groups and their contents,
 cells by type and region, the largest distance from a design cell to each
 kind of spare, and every spare input tied and output unloaded.
@@ -263,8 +264,12 @@ drivers, along the memories and over the highest drop (plan, "Decoupling");
 the cells are set firm, so later legalization leaves them. The finishing stage extracts the routed wires, writes and reads them
 back as SPEF (the timer sees the extraction only that way), balances the
 branches again, repairs setup and hold as an incremental change with the
-touched nets routed again, fills the rows, joins the supplies, and writes
-``final.odb``, ``final.def`` and ``final.v``. The GDS is streamed from the DEF
+touched nets routed again, then extracts that route and repairs setup once
+more to a margin of 15 ps, fills the rows, joins the supplies, and writes
+``final.odb``, ``final.def`` and ``final.v``. The second round exists because
+the first repair sees its own changes and the new delay cells only through
+estimates: in release 1.2 the extraction after it read 27 ps below the one
+before it, and the second round brought the worst setup back to +16 ps. The GDS is streamed from the DEF
 with KLayout, with the platform's layer map and the memories as empty cells.
 
 The project's scripts measure what sign-off does not: insertion and skew per

@@ -643,12 +643,13 @@ check asks for no ``[[allow]]`` entry for them (see run r008).
 Distance
 ~~~~~~~~
 
-A fix adds a route from the design's net to the spare and back. At SS on the
-platform's signal wire (32.3 ohm and 0.173 fF per um) an ``INVx1``-sized
-driver slows by 5.1 ps per fF, so each um of each of the two legs costs
-about 0.88 ps, and the wire's own RC adds under 1.2 ps at 20 um. A one-gate
-fix at distance d therefore adds about 20 ps of gate and 1.76 d ps of wire
-to its path, and the release keeps 15 ps of setup margin.
+A fix adds a route from the design's net to the spare and back, and the
+spare's own delay. Worked from the Liberty tables at SS, with an ``INVx1``
+driver, the platform's signal wire (32.3 ohm and 0.173 fF per um), the spare
+in series, the slew that both legs lose and the flop's setup against it, an
+``AO21x1``, the most common kind, costs about 28 + 2.1 d ps at a distance of d
+um. At 12 um the kinds cost 44 ps (``AND2x2``) to 60 ps (``XNOR2x2``), the
+``AO21x1`` 48 ps. The release keeps 15 ps of setup margin.
 
 The setup slack of the control units' flops on the routed layout of release
 1.1 (run r007's layout, read by ``scripts/unit_slack.tcl`` at SS with the
@@ -694,21 +695,33 @@ flow's extraction) is:
      - 137.4
      - 175.7
 
-A fix at 12 um costs 20 + 21 = 41 ps, so with the margin it fits every path
-with 56 ps of slack: 90% of the control units' flops but for the receive
-parser, whose tightest quarter are the CRC-16 paths. Those need a fix that
-keeps its gates within a few um, or a base-layer change. In all other logic,
-a fix at 30 um costs 73 ps and fits 99% of the flops with the margin.
+At 12 um an ``AO21x1`` fix with the margin fits a path with 63 ps of slack:
+90% of the assembler's and the queue control's flops, 80% of the
+link-maintenance controller's and 75% of the receive parser's. In all other
+logic, a fix at 25 um costs about 80 ps and fits the flops with 96 ps, 99% of
+them (the 1% point is 97.7 ps). A nearer spare does not help the tightest flops: a spare gate with no
+wire and the margin needs 35 ps. In release 1.1, 42 control flops had less,
+39 of them in the receive parser at the end of the CRC-16 and ackID paths
+(the acknowledgement queue ``u_rx.u_response.entry_q``, ``expected_ackid_q``,
+``input_state_q`` and the accept and not-accept events), and three of the
+assembler's credit counters. A change to these registers is a base-layer
+change; ``make unit-slack`` lists them for the layout at hand.
 
 Every design cell of the assembler, the link-maintenance controller, the
 receive parser (``u_rx``) and the inbound queue's control therefore has a
-group within 12 um, and every other design cell one within 30 um, Manhattan,
-from cell centre to the nearest spare of each kind. In the layout of release
-1.2, 25 groups stand in the assembler's region (those with more assembler
-cells within 12 um than cells of any other control unit). Their 375 gates,
-100 of them ``AO21x1`` and 75 ``AND2x2``, and 25 flops hold the 216 gates
-(about 95 ``AO21x1``, 52 ``AND2x2`` and 26 ``INVx1``) and five flops of
-release 1.1's change.
+group within 12 um, and every other design cell one within 25 um, Manhattan,
+from cell centre to the nearest spare of each kind. The rule covers one
+flop: a second state bit takes the flop of the next group, 13 to 19 um away
+in the control units of release 1.2.
+
+The rule per cell does not size the spares for a large change in one place.
+Release 1.1's change sat in the assembler's credit and grant logic, whose 48
+registers stand within a patch of about 7 x 14 um. Its 216 spare gates need
+95 ``AO21x1``, the kind in shortest supply, so 24 groups, and at 12 um no
+more than seven groups stood near it in the first placement. That logic is
+the most likely to change again, so groups stand on a 5 um grid over it, to
+12 um beyond its registers, and at least 24 groups stand within 12 um of
+them (``make spare-report`` checks the count).
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -716,24 +729,36 @@ Clocks and resets
 The spare flop's clock is tied low like its other inputs. A fix connects it
 in metal to the nearest leaf net of the clock region that the new register
 belongs to (one of the five gated lclk regions, the ungated lclk tree, fclk
-or rclk), and every such leaf net has flops within a few um of any group in
-its region. A spare left on a clock leaf would be ready for one region only,
+or rclk). A spare left on a clock leaf would be ready for one region only,
 would be balanced into that tree, and would add its clock pin's power in
-every cycle. The added leaf wire of up to 12 um adds about 2 fF to a leaf
-buffer (``BUFx4`` or larger) and a few ps to that leaf's arrival, well
-inside the skew target. A fix's reset comes from the unit's own synchronous
-reset net through a gate in the D path, as in the design's registers.
+every cycle. In the control units a flop of the same region stands within
+about 6 um of the spare flop. Elsewhere the leaf wire can reach the spare
+distance of 25 um: with the clock pin that is about 4.1 fF, 7 ps later on a
+``BUFx4`` leaf (12 um: 2.2 fF, 3.6 ps), which the skew target of 80 ps takes. Hold on the paths into and out of the new flop must
+then be checked at FF.
+
+A spare flop on a gated leaf is clocked only while its region's enable is
+high. A new bit that must see an event outside the enable's terms needs that
+event ORed into the enable too. One group stands within 4 um of the five
+gates, whose worst enable keeps 68 ps of slack, so one gate fits there.
+
+A fix's reset comes from the unit's own synchronous reset net through a gate
+in the D path, as in the design's registers.
 
 Placement
 ~~~~~~~~~
 
 Spare groups are made after global placement, when the design cells' places
-are known, at points on a 30 um grid over every placement region, then on a
+are known, at points on a 25 um grid over every placement region, then on a
 12 um grid over the bounding box of each control unit's cells where a cell of
-that unit stands within 6 um, and then at any design cell still farther
-from a group than its distance less 3 um (``flow/spares.tcl``). After
-legalization, the same script adds a group wherever a moved cell has lost
-its group. A group's cells stand in two rows from its point; legalization
+that unit stands within 6 um, on the 5 um grid over the credit and grant
+logic, and then at any design cell still farther from a group than its
+distance less 4 um (``flow/spares.tcl``). Each group of the first two grids
+stands at the least crowded row point within 2 um of its grid point, so
+legalization moves few design cells for it. After legalization, and again
+after the repair that follows the clock trees, the same script adds a group
+wherever a moved or added cell is out of reach. The 4 um leave room for the
+cells that the repairs of routing and finishing move or add later. A group's cells stand in two rows from its point; legalization
 moves them with the design cells. Made earlier, unconnected cells would be
 pulled together by the placer. The cells and their tie nets are set
 don't-touch, so repair, the clock tree builder and the router leave them.
@@ -743,14 +768,18 @@ inputs are tied, and a used one joins a chain by the fix above.
 Cost
 ~~~~
 
-In the layout of release 1.2 (run r008) the grid, the control units and the
-cover gave 113 groups of 20 cells, 2,260 cells and 209 um\ :sup:`2`. That is
-2.4% of the standard-cell area of the final layout (8,811 um\ :sup:`2`, taps,
-fill and decaps left out), above the usual 1 to 2%, since 94 of the groups
-stand over the control units to keep the 12 um distance. The spares raise the
-utilization over the L by 0.6 points. Their leakage is about 10 nW a group at TT from Liberty's averages,
-1 uW in all. They have no load and no switching power, and the design's
-timing, IR drop and clock targets stay met (run r008).
+In the layout of release 1.2 (run r008) the grids and the cover passes gave
+190 groups of 20 cells, 3,800 cells and 352 um\ :sup:`2`. That is 3.9% of
+the standard-cell area of the final layout (8,996 um\ :sup:`2`, taps, fill
+and decaps left out), well above the usual 1 to 2%: 152 of the groups stand
+over the control units, 67 of them in the assembler's region with the 5 um
+grid over its credit and grant logic, to keep the 12 um distance and room
+for a change of release 1.1's size. Fewer spares would mean giving up one
+of these two aims. The spares raise the utilization over the L by 1.1 points, to 57.0%.
+Liberty gives a group 9.7 nW of leakage at TT with its inputs low and 92 nW
+at SS, about 1.8 uW and 17 uW for the whole block, under 2% of the block's
+leakage. They have no load and no switching power. What they cost in timing
+is given in run r008.
 
 Decoupling
 ----------
@@ -779,11 +808,20 @@ Where and how much
 
 The fixed outline at 52% starting utilization leaves about 14,000 um\ :sup:`2`
 of free sites once the tree, repair and spares have taken theirs (44% of the
-L). The passes above place about 730 um\ :sup:`2`, about 5% of that room,
+L). The passes above place about 700 um\ :sup:`2`, about 5% of that room,
 and leave the rest to filler cells and to a later base-layer ECO. Counted as
-cells, they would lift the utilization over the L by 2.3 points, still
-within the range of 50 to 65%. The utilization figure leaves them out, as it
-does filler and tap cells.
+cells, they would lift the utilization over the L by 2.2 points, still
+within the range of 50 to 65% that the project's floorplan check holds the
+placed design to. That figure leaves them out, as it does filler and tap
+cells.
+
+Pass 3 follows the drop map of the grid analysis in the flow, which takes
+the tools' default switching activity, since the workload's activity is
+known only after sign-off's own simulation. Its hot spots lie elsewhere than
+sign-off's (release 1.1's worst drop was at the crossing FIFOs' register
+files). Passes 1 and 2 place what the free sites near each driver and
+memory allow, so densely placed drivers get less than their share; run r008
+gives each pass's shortfall.
 
 Capacitance and leakage
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -800,11 +838,12 @@ extracted netlist of ``DECAPx10`` gives about a quarter more (5.4 fF against
 4.0 fF at TT). The leakage is gate tunnelling alone, since every transistor
 of these cells is on with no voltage across it.
 
-In the layout of release 1.2 (run r008) the three passes placed 4,680 cells:
-954 ``DECAPx10``, 764 ``DECAPx6``, 653 ``DECAPx4``, 1,236 ``DECAPx2`` and
-1,073 ``DECAPx1``, 728 um\ :sup:`2` with 8.1 pF and 46 nW of leakage at TT.
-The block switches about 139 pF a cycle (85 mW at 0.7 V and 1.25 GHz), so the
-decaps hold about 6% of one cycle's charge. They are a local reservoir at the
+In the layout of release 1.2 (run r008) the three passes placed 4,506 cells
+(2,301 beside 544 clock drivers, 203 along the memories and 2,002 over the
+highest drop): 880 ``DECAPx10``, 756 ``DECAPx6``, 677 ``DECAPx4``, 1,212
+``DECAPx2`` and 981 ``DECAPx1``, 699 um\ :sup:`2` with 7.8 pF and 44 nW of
+leakage at TT. The block switches about 139 pF a cycle (85 mW at 0.7 V and
+1.25 GHz), so the decaps hold about 6% of one cycle's charge. They are a local reservoir at the
 clock drivers and the memories; the block's main decoupling remains the
 capacitance of its idle logic and of the grid.
 
