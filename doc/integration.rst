@@ -6,14 +6,23 @@ a flat hard block in ASAP7 with 16 SRAM macros. The SerDes PCS sits in the
 notch of its L-shaped outline and meets the block on the notch's two inner
 edges. The fabric streams leave from the top edge, and the register ring and
 rclk from the right edge. You receive the block as GDS, a LEF abstract,
-Liberty for the slow, typical and fast corners, a netlist, SPEF and the SDC
-of both modes, all written by ``make views``. What the ports and registers do
+Liberty for the slow, typical and fast corners, netlists with and without
+supply connections, SPEF and the SDC of both modes, all written by
+``make views``. What the ports and registers do
 is specified in *Interface of srio_port*, and the clock trees are described
 in *Plan of srio_port*, section Clock trunks.
 
-Figures marked r006 were measured on the routed layout of the release run
-r006. Those marked r004 come from an earlier layout of the same floorplan
-and were not measured again.
+This page describes release 1.2. It has the function of release 1.1, which
+grants four fabric credits per priority where release 1.0 grants two, and is
+a new implementation on new base layers that carries spare cells and
+decoupling cells. Its ``ID`` register reads ``32'h5352_0004``. The outline,
+the pins and the places of the memories are those of release 1.0, and every
+coordinate on this page was checked against the DEF of release 1.2.
+
+Figures marked r008 were measured on the routed layout of the release run
+r008 of release 1.2. Those marked r006 come from the release run of release
+1.0 and were not measured again on release 1.2. The one marked r004 comes
+from an earlier layout of release 1.0.
 
 Outline
 -------
@@ -67,8 +76,8 @@ Every signal pin is 0.2 um long and lies on a routing track. The pins on the
 outer edges are on M4 (left and right edge, 0.024 um wide) and M5 (top edge,
 0.024 um wide). The PCS pins are on M3 (notch top edge) and M2 (notch right
 edge), 0.018 um wide. The positions below are pin centres along each edge,
-taken from the DEF of r004, and the DEF of r006 places every pin at the
-same point. ``flow/floorplan.tcl`` places them.
+read from the DEF of r008, which places every pin at the same point as
+release 1.0. ``flow/floorplan.tcl`` places them.
 
 .. list-table::
    :header-rows: 1
@@ -250,8 +259,9 @@ at 100 MHz.
 regional gates stand in a column beside that pin, where the trunks start.
 The insertion delay from each clock pin to the block's registers is given
 per branch in the trunk plan's table (*Plan of srio_port*, section Clock
-trunks).
-The mean arrivals of r006, which the port budgets below count from, are:
+trunks). That table holds the figures of release 1.0 (r006) and was not
+read again on release 1.2. The mean arrivals of r008, which the port budgets
+below count from, are:
 
 .. list-table::
    :header-rows: 1
@@ -259,15 +269,23 @@ The mean arrivals of r006, which the port budgets below count from, are:
    * - Clock
      - Mean arrival at SS (ps)
      - Mean arrival at FF (ps)
+     - Release 1.0 (r006), SS and FF (ps)
    * - ``lclk``
-     - 259.8
-     - 148.4
+     - 245.7
+     - 141.1
+     - 259.8, 148.4
    * - ``fclk``
-     - 137.2
-     - 79.5
+     - 135.6
+     - 78.6
+     - 137.2, 79.5
    * - ``rclk``
-     - 128.0
-     - 75.2
+     - 137.6
+     - 80.4
+     - 128.0, 75.2
+
+Each mean is taken over every flop of the clock, gated or not. If you
+balanced your clock tree to release 1.0, note that ``lclk`` now arrives
+14 ps earlier at SS (7 ps at FF) and ``rclk`` 10 ps later (5 ps at FF).
 
 Resets
 ------
@@ -374,9 +392,9 @@ Fabric streams
 
 Each priority has its own flow control on ``s_axis_credit``. A credit stands
 for one slot of the replay buffer, which holds a maximum packet, and its
-descriptor, both reserved by the block, and the block holds up to two
-credits per priority. Your fabric
-endpoint must follow three rules:
+descriptor, both reserved by the block, and the block holds up to four
+credits per priority (release 1.0: two). Your fabric endpoint must follow
+three rules:
 
 - Offer the first beat of a packet of priority p only if
   ``s_axis_credit[p]`` was high in the cycle before.
@@ -387,8 +405,8 @@ endpoint must follow three rules:
 A packet started without a credit, with a short beat before the last, or
 with an illegal length is taken, dropped and counted in ``TX_DROPS``.
 ``m_axis`` offers a packet only when all of it has arrived and then sends its
-beats without a gap. The full
-rules, with the flushes after a reset, are in *Interface of srio_port*,
+beats without a gap. The full rules, with the flushes after a reset and
+the packet rates that four credits give, are in *Interface of srio_port*,
 section Fabric streams.
 
 Register ring
@@ -401,13 +419,18 @@ claims a valid access that no node has acknowledged yet and whose
 registers and the rules for claimed accesses are in *Interface of srio_port*,
 section Register ring.
 
+A read of ``ID`` (address ``8'h00``) returns ``32'h5352_0004`` in release
+1.2, ``32'h5352_0003`` in release 1.1 and ``32'h5352_0002`` in release 1.0.
+Software tells the releases apart by this value alone (*Interface of
+srio_port*, section Telling releases apart).
+
 Scan
 ----
 
 The block has twelve scan chains, each on one clock, stitched by location
 after placement. Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. The
-lengths below are traced from the netlist of r006. A chain marked inverted
-returns the complement of the bits that you shift in.
+lengths below are traced from the final netlist of r008. A chain marked
+inverted returns the complement of the bits that you shift in.
 
 .. list-table::
    :header-rows: 1
@@ -416,13 +439,13 @@ returns the complement of the bits that you shift in.
      - Clock
      - Flops in each
      - Output
-   * - 0, 1, 3, 4, 5, 7
+   * - 0, 2, 4, 5, 7
      - ``lclk``
      - 1,235
      - inverted
-   * - 2, 6
+   * - 1, 3, 6
      - ``lclk``
-     - 1,234
+     - 1,236
      - not inverted
    * - 8
      - ``fclk``
@@ -437,19 +460,20 @@ returns the complement of the bits that you shift in.
      - 164
      - not inverted
 
-The chains hold 11,521 flops. The flops of the three reset synchronizers stay
-out of them. Shift with all three clocks at 100 MHz. A full load of the
-longest chain takes 1,235 cycles. ``scan_in`` and ``scan_out`` each have a
-fifth of the period (2 ns) outside the block, from the mean arrival of the
-chain's clock.
+The chains hold 11,526 flops. The flops of the three reset synchronizers and
+the 190 spare flops stay out of them. Shift with all three clocks at
+100 MHz. A full load of the longest chain takes 1,236 cycles. The chains of
+release 1.0 held 11,521 flops, so its test patterns do not fit release 1.2.
+``scan_in`` and ``scan_out`` each have a fifth of the period (2 ns) outside
+the block, from the mean arrival of the chain's clock.
 
 ``scan_en`` high holds every regional clock gate open and every memory
 disabled, and must be low in functional use. Neither mode times it, because
-each holds it constant. It reaches its last scan flop 1.2 ns after the pin
-at SS (r004), so change it only while the clocks are stopped, or early enough
+each holds it constant. It reaches its last scan flop 1.1 ns after the pin
+at SS (r008), so change it only while the clocks are stopped, or early enough
 before the next rising edge of any clock that it has settled. The project's
 scan shift simulation shifts a pattern through every chain of the final
-netlist with the resets released, and passed on r006.
+netlist with the resets released, and passed on the final netlist of r008.
 
 Power grid
 ----------
@@ -518,14 +542,16 @@ its M9 pins inward. Drops of the levels add, so the chip's grid must deliver
 the supply to those pins within the rest of the chip's budget, its total less
 the block's 3%. The block's figures are estimates, because they rest on
 typical-only models of the memories and on the assumed memory power of 2.0 mW
-per ``fakeram_256x64`` and 1.0 mW per ``fakeregfile_64x64``.
+per ``fakeram_256x64`` and 1.0 mW per ``fakeregfile_64x64``. The figures
+below are those of release 1.0 and were not measured again on release 1.2
+for this page.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - r006
+     - Release 1.0 (r006)
    * - static IR drop, VDD
      - 3%
      - 2.22% (estimate)
@@ -584,18 +610,95 @@ The memories are the kit's placeholder macros, which have no layout. The GDS
 holds a placeholder cell for each of them, and the chip's GDS is complete
 only once real memories take their place.
 
+Spare cells and decaps
+----------------------
+
+Release 1.2 carries 3,800 spare cells in 190 groups, so that a fix found
+after tape-out can change metal only. Each group holds 15 gates and one scan
+flop (``SDFHx1``) of the kit's LVT cells, and four ``TIELOx1`` tie cells.
+Every input of a spare, the flop's clock, scan input and scan enable
+included, is tied low by a tie cell of its own group, and every output is
+left unconnected. The groups are spread over the whole block and stand
+closest together over the control units. They take 352 um\ :sup:`2`, 3.9% of
+the standard-cell area (r008), and have no switching power.
+
+Release 1.2 also places 4,506 decoupling cells (``DECAPx1`` to ``DECAPx10``,
+LVT) in free sites of the rows, beside the clock drivers, along the memories
+and over the logic with the highest static drop. They take 699 um\ :sup:`2`
+(r008) and have supply pins only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Instance names
+     - Count (r008)
+   * - spare gates and flops
+     - ``spare_g<group>_<cell>_<index>`` (``spare_g042_ao21x1_3``)
+     - 3,040
+   * - spare tie cells
+     - ``spare_g<group>_tielo_<index>``
+     - 760
+   * - spare tie nets
+     - ``spare_g<group>_tielo_net_<index>``
+     - 760
+   * - decaps beside the clock drivers
+     - ``decap_clock_<index>``
+     - 2,301
+   * - decaps along the memories
+     - ``decap_macro_<index>``
+     - 203
+   * - decaps over the highest drop
+     - ``decap_logic_<index>``
+     - 2,002
+
+Keep every cell and net whose name starts with ``spare_`` as it is. A step of
+your flow that removes cells without a load or merges tie cells must leave
+them alone, because a fix can only use cells that are already in the base
+layers. Your checks may report spare outputs without a load, tie nets that
+reach spare inputs only, and 190 flops whose clock is tied low and which are
+in no scan chain. These are expected, and you can waive them by the prefix
+``spare_``.
+
+A fix after tape-out takes its logic from the groups nearest to the logic
+that it changes. It cuts the inputs that it needs off their tie cell and
+routes the design's nets to them, so it changes only metal and via layers
+inside the block. Every such revision raises the value of ``ID``. A spare
+flop that a fix uses is joined to the nearest scan chain in metal, which
+lengthens that chain, or else stays out of scan, so take the chain lengths
+of a revision from its own notes.
+
+The GDS holds the decaps, and so does the netlist with supply
+(``srio_port.pwr.v``). The netlist without supply (``srio_port.v``) leaves
+them out, and both netlists leave out the fill and tap cells. Use the
+netlist with supply for LVS and for any tool that must see the decaps. The
+kit's Liberty files hold no decap cells, so the decaps' capacitance (about
+7.8 pF at TT, from the kit's cell netlists) and leakage are in neither the
+block's Liberty models nor its power figure, and they draw no current in the
+static drop analysis.
+
 Open items
 ----------
 
-The release run r006 is the record (``runs/r006_release_1_0.rst``).
+The release run r008 is the record of release 1.2. Those of releases 1.0
+and 1.1 are r006 (``runs/r006_release_1_0.rst``) and r007
+(``runs/r007_release_1_1.rst``).
 
-- Sign-off's DRC ran on 85 of the die's 425 windows, its default draw.
-- IR drop and power are estimates, as above.
-- Two credits per priority limit a stream of short packets of one priority to
-  two packets per credit round trip. The interface page gives the measured
-  rates. Maximum packets run at the full rate.
+- Sign-off's DRC checks 85 of the die's 425 windows in its default draw. In
+  r006 only that draw ran. The draws of r008 were not known when this page
+  was written.
+- IR drop and power are estimates, as above, and this page gives release
+  1.0's figures.
+- Four credits per priority give one priority of 8-byte packets the
+  four-priority rate with no margin. With the acknowledgements held, one
+  priority can have 18 packets outstanding (release 1.0: 24), and a link
+  round trip longer than the testbench's lowers the rate of short packets of
+  one priority (*Plan of srio_port*, section Fabric credits). Maximum packets
+  run at the full rate.
 - Each packet holds a whole slot of the replay buffer, so at most 30 packets
   of any length are stored.
 - The memories are placeholders without layout, as above.
 - The Liberty models leave out the path exceptions of the internal
   crossings, so they can be tighter than the block.
+- No check of the project measures what the decaps do to dynamic supply
+  droop.
