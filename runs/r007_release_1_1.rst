@@ -318,7 +318,7 @@ What failed or was not run
   was stopped; the fix and the second attempt are above.
 - ``signoff run signoff/srio_port-credits.toml --release`` was started on the
   same build after the record run and was still running when this record
-  landed.
+  first landed. Its result is in the section Release bars below.
 - The hand-off views of release 1.1 were written and read back in the
   working build, whose layout is identical to the release run's; they were
   not written again in the release clone.
@@ -330,3 +330,38 @@ What failed or was not run
   documents, which CI does not run.
 - The DRC draws of the release review read an ECO layout one fix older than
   the release layout (above).
+
+Release bars
+------------
+
+The release run of release 1.1 ran again on 2026-12-21, in a new clone of the
+1.1 release commit ``fe2105b`` with a new, empty build folder, at four
+threads, with nothing else of the project's own on the build:
+
+1. ``make signoff`` rebuilt release 1.0 and gave SIGNOFF PASS, 29 checks,
+   with its record (18 of 18 figures within 2% of ``runs/signoff.csv``).
+2. ``make signoff-credits`` built the ECO and gave SIGNOFF PASS for
+   ``signoff/srio_port-credits.toml``, 30 checks with its record.
+3. On the same build, the release bars:
+
+.. code-block:: text
+
+   signoff run signoff/srio_port-credits.toml --release --out build/signoff/release_credits
+   PASS  lock, size, placement, structure, design, bench, grid, macros,
+         crossings, coverage, frozen, equiv, lvs, rtl, parasitics,
+         electrical, slack, corners, routing, gatesim, power, drc, mutants,
+         ir, exceptions, constrained, clocks, sdc, goals
+   PASS  record       23 of 23 items passed
+   SIGNOFF PASS srio_port-credits: 30 passed; not applicable: antenna,
+         rebuilt, levels, faults
+
+   figures: bench_tx_short8_one_priority_per_kcycle=250
+            bench_tx_short64_one_priority_per_kcycle=111 synth_cells=47514
+            cell_area_um2=8589.6 wire_length_um=3.8023e+05 power_mw=84.775
+            setup_slack_ns=0.032249 hold_slack_ns=0.009814
+
+The figures equal those recorded above to the last digit. The three runs
+took 51, 36 and 54 minutes on a machine shared with the implementation of
+release 1.2. Nothing failed, so no follow-up commit on release 1.1 was
+needed.
+
