@@ -88,15 +88,16 @@ proc setup_warnings {} {
 }
 
 # Keep the warnings that no rule explains: an input without a delay is explained where a maximum
-# delay from the port bounds it
+# delay from the port bounds it, and an unclocked register where it is a spare flop, whose clock
+# pin is tied low until a fix uses it
 proc unexplained {warnings} {
-  global bounded
+  global bounded spare_prefix
   set found {}
   dict for {section names} $warnings {
     foreach name $names {
-      if {!([string match "input port* missing set_input_delay" $section] && $name in $bounded)} {
-        lappend found "$section: $name"
-      }
+      if {[string match "input port* missing set_input_delay" $section] && $name in $bounded} continue
+      if {[string match "unclocked register*" $section] && [string first $spare_prefix $name] == 0} continue
+      lappend found "$section: $name"
     }
   }
   return $found
