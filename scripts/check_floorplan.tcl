@@ -392,7 +392,7 @@ proc loads_through_buffers {net} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|HB|INV)} $master]} {
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend nets [$out getNet]
