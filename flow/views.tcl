@@ -281,7 +281,9 @@ the port budgets refer to the flop whose clock arrival is nearest the mean, and 
 exceptions list their flops. The files source nothing. In shift mode scan_en is held at 1, which
 in OpenSTA makes a conditional arc of the kit's clock gate (ICGx5) disable its plain arc, so no
 rising edge passes the regional gates and the flops behind them show as unconstrained. Hold the
-value at the flops' SE pins instead of at the port to time shift mode in OpenSTA.
+value at the flops' SE pins instead of at the port to time shift mode in OpenSTA, leaving out
+the spare flops (spare_*), whose SE pins are tied low. Their clock pins are tied low too, so a
+timer reports them as unclocked registers in both modes.
 
 Timing models. Each corner's model is written in a session of its own, from the functional
 constraints without their driving cells. The memories have a typical view only, which every

@@ -130,7 +130,8 @@ foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
 }
 
 # Where that happens, hold the case values at the flops' scan enables alone, where the gates keep
-# both edges, and check again. The port itself and the gates' enables then lose their constant.
+# both edges, and check again. The port itself and the gates' enables then lose their constant, and
+# the spare flops keep their scan enables tied low.
 if {[llength $cut_gates]} {
   puts "read-back: [llength $cut_gates] clock gates pass no rising edge under the case values: $cut_gates"
   set case_ports {}
@@ -139,9 +140,10 @@ if {[llength $cut_gates]} {
     unset_case_analysis [get_ports $port]
     set flop_enables {}
     foreach pin [get_pins -quiet */SE] {
-      if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend flop_enables $pin
-      }
+      set cell [get_cells -of_objects $pin]
+      if {[string match ICG* [get_property $cell ref_name]]} continue
+      if {[string first $spare_prefix [get_full_name $cell]] == 0} continue
+      lappend flop_enables $pin
     }
     set_case_analysis $value $flop_enables
     puts "read-back: $port held at $value on [llength $flop_enables] scan enables of flops instead of at the port"
