@@ -472,10 +472,8 @@ assembler trunk runs north on M7 to the centre of its flops below the outbound
 FIFO. The transmit trunk climbs on M7 beside the notch's right edge and turns
 west on M6 into the transmit arm. The window trunk runs south on M7 and east
 on M6, and the ungated one east and south to its tap beside the column. The
-table below was read from the routed layout of release 1.1 (run r007) by
-``make trunk-table`` (``scripts/trunk_routes.py``); the ECO left the trunks as
-release 1.0 routed them. The taps no longer stand where the table read on
-r004 had them, for the receive, queue and window branches by 10 to 20 um.
+table below was read from the routed layout of release 1.2 (run r008) by
+``make trunk-table`` (``scripts/trunk_routes.py``).
 
 .. include:: trunk_routes.rst
 
@@ -484,15 +482,15 @@ delay cells ahead of its gate or root buffer until its mean arrival is within
 10 ps of that target. A delay cell ahead of a gate moves the gate's clock pin
 later too, so its enable gains back the time that the branch was delayed. The
 finishing stage balances the branches again on the extracted wires. In the
-release run r006 the transmit branch is the latest (mean 268.9 ps at SS) and
-the receive branch the earliest of the gated ones (254.1 ps), and the worst
-gate enable meets setup against its own gate's clock with 52.4 ps to spare
+release run r008 the queue branch is the latest (mean 256.9 ps at SS) and
+the window branch the earliest of the gated ones (236.3 ps), and the worst
+gate enable meets setup against its own gate's clock with 45.5 ps to spare
 (window gate).
 
 The ungated branch clocks the lane registers, the control-symbol merge, the
 link-maintenance controller, the counters, the status mirror, the
-configuration copy and the lclk side of the crossings, 1,398 flops in r006.
-With the 8,482 flops behind the five gates, 85.9% of the lclk flops are gated.
+configuration copy and the lclk side of the crossings, 1,398 flops in r008.
+With the 8,487 flops behind the five gates, 85.9% of the lclk flops are gated.
 
 The 20 memory clock pins are taken off the trees before they are built. Each
 branch that clocks memories (queue, assembler and transmit, and fclk) gets a
@@ -500,7 +498,8 @@ memory tap (``BUFx12f``) beside the branch's tap, fed from its trunk (fclk's
 from its pin), and each memory clock pin gets a leaf buffer of its own beside
 it. When the tree is built, delay cells set each memory's clock about 60 ps
 ahead of the mean of its registers, which pays for the memories' long hold
-times out of their setup slack. In r006 the lead is 35 to 64 ps at SS. The fclk
+times out of their setup slack. In r008 the clock tree stage reports leads of
+43 to 65 ps at SS. The fclk
 memory tap is meant to stand at the fclk pin, but no row is left between the
 two FIFO pairs there, so placement moves it to the first free site east of the
 inbound FIFO.
@@ -513,7 +512,7 @@ builder under the same skew bound.
 .. figure:: images/clock_trunks.png
    :width: 720
 
-   Routed layout of r006, drawn by ``make clock-image``. The flops of each
+   Routed layout of r008, drawn by ``make clock-image``. The flops of each
    branch are coloured (receive green, queue yellow, assembler blue, transmit
    magenta, window red, ungated dark green, fclk and rclk purple). The gates,
    taps and trunks are cyan, and each label stands at its branch's tap.
@@ -526,7 +525,7 @@ flop, which is judged against the limit of 350 ps. The limits of
 350 ps and 80 ps hold for lclk and fclk over all of their flops, gated or
 not. ``make clock-table`` writes the table with ``scripts/clock_report.tcl``,
 one corner in a session of its own, from the routed DEF that ``CLOCK_DEF``
-names. Its figures come from the release run r006, as its header says.
+names. Its figures come from the release run r008, as its header says.
 
 .. include:: clock_table.rst
 
@@ -704,7 +703,8 @@ wire and the margin needs 35 ps. In release 1.1, 42 control flops had less,
 39 of them in the receive parser at the end of the CRC-16 and ackID paths
 (the acknowledgement queue ``u_rx.u_response.entry_q``, ``expected_ackid_q``,
 ``input_state_q`` and the accept and not-accept events), and three of the
-assembler's credit counters. A change to these registers is a base-layer
+assembler's credit counters. In release 1.2 (run r008) 70 had less, 67 of
+them in the receive parser. A change to these registers is a base-layer
 change; ``make unit-slack`` lists them for the layout at hand.
 
 Every design cell of the assembler, the link-maintenance controller, the
