@@ -35,9 +35,10 @@ First review
      - ``latency`` (packet then idle, accept within nine cycles; a lone
        packet-accepted processed once)
    * - DR-2
-     - (a) frst_n flushes 64 committed one-line packets from the inbound FIFO.
-       (b) An lclk reset after 8 of 17 beats makes beat 9 a header. (c) An
-       lclk reset after 5 beats on m_axis runs the packet into the next.
+     - Case a: frst_n flushes 64 committed one-line packets from the inbound
+       FIFO. Case b: an lclk reset after 8 of 17 beats makes beat 9 a header.
+       Case c: an lclk reset after 5 beats on m_axis runs the packet into the
+       next.
      - serious
      - A queue read commits on the fabric's ``tlast``, m_axis starts only
        whole packets, s_axis drops through ``tlast`` after a flush, and both
@@ -400,7 +401,8 @@ requirements, the plan and the changed pages, which gave R5-4 to R5-16.
      - The drc check ran alone on the ECO layout with seeds 11, 12 and 13,
        side by side: no marker in any draw. The reports name no window, so
        the distinct windows covered are not known.
-     - r007 (drc with seeds)
+     - r007 (drc with seeds 11 to 13), r008 (seeds 21 and 22 on release
+       1.2, no marker)
    * - R5-2
      - The plan's table of trunk routes was read on r004 and never again.
      - minor
@@ -639,4 +641,4 @@ gave R6-4 to R6-13.
      - Not changed: the workload's activity exists only after sign-off's
        own simulation. The plan says what pass 3 follows, and r008 gives
        each pass's count.
-     - r008, section "Decaps"
+     - r008, section "Decaps as built"

@@ -73,3 +73,12 @@ uncertainties. The record of each run is the file named in its first column.
      - 0
      - 0
      - 8,590
+   * - ``r008_release_1_2``
+     - new implementation with spares and decaps, routed GDS, whole
+       sign-off from a clean checkout, recorded, release
+     - +23.4 ps
+     - 0
+     - +12.1 ps
+     - 0
+     - 0
+     - 8,996
