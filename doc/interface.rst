@@ -688,9 +688,9 @@ Releases 1.1 and 1.2 behave alike at every port and register. ``ID`` still
 changes with release 1.2, since a new base-layer revision can carry its own
 errata and test programs, and software or a production test that must tell
 the two layouts apart has no other way to do so. Every later release raises
-the number again, a metal-only revision included: the constant is built from
-tie cells and gates of the ring node, and a metal-only revision changes its
-bits with the spare cells near the ring node (see the plan, "Spare cells").
+the number again, a metal-only revision included, which changes the bits of
+the constant with the spare cells that stand near the ring node (see the
+plan, "Spare cells").
 Software that only needs the credit count reads four credits for any value
 from ``16'h0003`` up.
 
