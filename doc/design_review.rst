@@ -575,9 +575,13 @@ gave R6-4 to R6-13.
      - moderate
      - Cost redone from the Liberty tables (``AO21x1`` 28 + 2.1 d ps); the
        distance in all other logic cut from 30 to 25 um, where an
-       ``AO21x1`` with the margin fits 99% of the other flops. A routed
-       trial of a fix on a copy of the database was not run.
-     - ``make spare-report`` (distances against 12 and 25 um), r008
+       ``AO21x1`` with the margin fits 99% of the other flops. A trial put a
+       spare ``AO21x1`` in series with nine assembler flops of the release
+       layout, timed on global routes: 36 to 44 ps at 3 to 5 um, 50 to 52
+       ps at 11 to 12 um, 71 to 74 ps at 24 to 26 um, against 35 to 38, 52
+       to 54 and 79 to 82 by the formula.
+     - ``make spare-report`` (distances against 12 and 25 um), ``make
+       spare-trial`` (r008)
    * - R6-6
      - A change of release 1.1's size does not fit in its own place: only
        seven groups stood within 12 um of the 48 credit and grant

@@ -648,7 +648,11 @@ driver, the platform's signal wire (32.3 ohm and 0.173 fF per um), the spare
 in series, the slew that both legs lose and the flop's setup against it, an
 ``AO21x1``, the most common kind, costs about 28 + 2.1 d ps at a distance of d
 um. At 12 um the kinds cost 44 ps (``AND2x2``) to 60 ps (``XNOR2x2``), the
-``AO21x1`` 48 ps. The release keeps 15 ps of setup margin.
+``AO21x1`` 48 ps. ``make spare-trial`` puts spare ``AO21x1`` cells in series
+with assembler flops of the routed layout and times them on global routes;
+on release 1.2 (run r008) the cost was within 6 ps of the formula up to
+12 um and 7 to 9 ps below it at 25 um. The release keeps 15 ps of setup
+margin.
 
 The setup slack of the control units' flops on the routed layout of release
 1.1 (run r007's layout, read by ``scripts/unit_slack.tcl`` at SS with the

@@ -361,6 +361,85 @@ On the release build after the release run:
 - ``make clock-table``, ``make clock-image`` and ``make trunk-table`` wrote
   the plan's tables and picture from this layout.
 
+Trial of one-gate fixes
+-----------------------
+
+``make spare-trial`` (``scripts/spare_trial.tcl``) read the release layout,
+routed it globally, put a spare ``AO21x1`` (A1 and A2 on the data net, B
+still tied low) in series with the data input of nine assembler flops, three
+at each of about 4, 12 and 25 um, routed the changed nets globally again and
+timed them the same way. It writes nothing back. The formula is the plan's
+28 + 2.1 d ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop
+     - Spare
+     - Distance (um)
+     - Slack before, after (ps)
+     - Cost (ps)
+     - Formula (ps)
+   * - ``alloc_q[0]``
+     - ``spare_g086_ao21x1_0``
+     - 3.8
+     - 219.7, 181.8
+     - 37.8
+     - 36.0
+   * - ``alloc_q[2]``
+     - ``spare_g034_ao21x1_3``
+     - 4.9
+     - 219.7, 175.4
+     - 44.3
+     - 38.3
+   * - ``alloc_q[3]``
+     - ``spare_g093_ao21x1_0``
+     - 3.4
+     - 239.3, 203.3
+     - 36.0
+     - 35.2
+   * - ``alloc_q[1]``
+     - ``spare_g035_ao21x1_3``
+     - 11.3
+     - 237.0, 185.3
+     - 51.7
+     - 51.8
+   * - ``alloc_q[4]``
+     - ``spare_g020_ao21x1_0``
+     - 12.4
+     - 220.3, 167.8
+     - 52.4
+     - 54.0
+   * - ``alloc_q[5]``
+     - ``spare_g074_ao21x1_0``
+     - 11.7
+     - 240.2, 189.9
+     - 50.3
+     - 52.7
+   * - ``alloc_q[6]``
+     - ``spare_g036_ao21x1_0``
+     - 24.3
+     - 238.3, 167.2
+     - 71.1
+     - 79.1
+   * - ``alloc_q[7]``
+     - ``spare_g036_ao21x1_1``
+     - 25.1
+     - 219.3, 147.7
+     - 71.6
+     - 80.8
+   * - ``alloc_q[8]``
+     - ``spare_g036_ao21x1_2``
+     - 25.8
+     - 233.5, 159.5
+     - 74.1
+     - 82.3
+
+The formula holds within 6 ps up to 12 um and overstates the cost by 7 to
+9 ps at 25 um. The flops are all ``u_tx.u_assembler.alloc_q``, the first
+assembler flops in the database with 150 ps or more; the trial covers one
+gate kind and one unit.
+
 CI
 --
 
@@ -385,9 +464,9 @@ What failed or was not run
   scan trace already did.
 - ``make views`` failed its read-backs of both SDC files on the spare flops
   before the read-back script learned of them (above).
-- No metal-only fix was made with the spares: the plan's fix costs rest on
-  Liberty arithmetic, and no routed trial of a fix was run (design review
-  R6-5). Hold at FF after a spare flop joins a clock leaf was not checked.
+- No metal-only fix was routed in detail and signed off. The trial below
+  times one-gate fixes on global routes only, and hold at FF after a spare
+  flop joins a clock leaf was not checked.
 - No check measures dynamic droop, so what the decaps do for it is not
   known; their leakage is outside every power figure.
 - The two further drc draws read the working build, whose final DEF is the

@@ -1,6 +1,6 @@
 # Spare cells of the final layout
 
-.PHONY: spare-report test-spare-report spare-mapping unit-slack spare-image
+.PHONY: spare-report test-spare-report spare-mapping unit-slack spare-image spare-trial
 SPARE_TESTS_DIR = $(TESTS_DIR)/spares
 SPARE_PREFIX = $(shell echo 'source flow/settings.tcl; puts $$spare_prefix' | tclsh)
 
@@ -66,3 +66,7 @@ spare-image: $(LAYOUT_DIR)/final.odb scripts/spare_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(SPARE_IMAGE) openroad -no_splash -exit \
 	  scripts/spare_image.tcl 2>&1 | tee $(LAYOUT_DIR)/spare_image.log
 	test -s $(SPARE_IMAGE)
+
+# One-gate fixes with spare AO21x1 cells at 4, 12 and 25 um, timed on global routes against the plan's cost
+spare-trial: $(LAYOUT_DIR)/final.odb
+	$(call script_check,spare_trial,$(FINAL_DEF),$(LAYOUT_DIR)/spare_trial.log)
