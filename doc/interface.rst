@@ -236,10 +236,14 @@ Link initialization
 
 While ``pcs_link_up`` is low, the block sends idle only and is not initialized.
 Once it is high, the block sends a status symbol every 16 cycles. The link is
-initialized when the block has sent at least 15 status symbols and has received
-seven error-free status symbols in a row (an error symbol or a bad CRC-5
-restarts the count). It stays initialized until ``pcs_link_up`` falls or the
-lclk domain is reset. Once initialized, the block sends a status symbol whenever
+initialized when the block has received seven error-free status symbols in a
+row (an error symbol or a bad CRC-5 restarts the count) and has sent at least
+15 status symbols since the partner's first error-free one, as the RapidIO
+serial testbench with parallel symbols expects in test case TC2, step 3. A
+status symbol sent counts only while at least one error-free status has been
+received since ``pcs_link_up`` rose and since the last error symbol or bad
+CRC-5, so the block may send a few more than 15 after an error, never fewer.
+It stays initialized until ``pcs_link_up`` falls or the lclk domain is reset. Once initialized, the block sends a status symbol whenever
 256 cycles have passed without a control symbol sent.
 
 Until the link is initialized, an error symbol or a control symbol with a bad
@@ -250,8 +254,29 @@ test case TC2.
 
 Each time the link is initialized, the output side learns the partner's
 expected ackID by a link-request (input-status) before it sends any packet.
-The link-response's ackID becomes the next outbound ackID. Every packet still
-in the replay buffer is then numbered from that ackID and sent again.
+The link-response is taken as in error recovery. When its ackID lies in the
+window, from the oldest outstanding ackID up to the next outbound one, every
+packet before it is released, counted in ``TX_PACKETS`` and its slot freed,
+and the packets from it on are numbered from it and sent again. When it lies
+outside the window, no packet is released and every packet still in the
+replay buffer is numbered from that ackID and sent again. A link that drops
+while acknowledgements are on the line thus delivers each packet once to a
+partner that was not reset: the partner's expected ackID names the first
+packet that it has not accepted. The window and both ackIDs are kept while
+``pcs_link_up`` is low.
+
+A partner that was reset answers with the expected ackID that its software
+set. If that ackID lies in the window by chance, the packets before it are
+released although the partner never delivered them, and they are lost. So
+software that resets the partner, or learns that it was reset, sets the
+partner's inbound ackID to this block's oldest outstanding ackID before the
+link comes up: ``STATUS`` bits 20:16 (next outbound ackID) minus bits 29:24
+(outstanding packets), modulo 32, read while ``pcs_link_up`` is low, when
+neither changes. The link-response then names the oldest outstanding packet,
+none is released, and every outstanding packet is sent again; one that the
+partner had delivered before its reset reaches its fabric twice, which the
+fabric's end-to-end protocol must tolerate. Software that cannot do this
+resets this block's lclk domain as well, which empties the replay buffer.
 
 A link-request is answered as soon as the inbound expected ackID is known,
 even before the link is initialized, so that a partner that initializes first
@@ -282,7 +307,9 @@ Each queue keeps at most 16 packets, accepted or in reception, so a stream of
 short packets can be retried while most of the queue's 4 KB is free. The four
 packets above 12 cover those still being received when room is judged.
 
-The outcomes of the other cases are:
+The outcomes of the other cases are as follows, with the packet-not-accepted
+causes of RapidIO (bits 4:0 of the symbol's second parameter), as the RapidIO
+serial testbench with parallel symbols expects them in test case TC3:
 
 .. list-table::
    :header-rows: 1
@@ -297,22 +324,22 @@ The outcomes of the other cases are:
      - packet-retry (ackID)
      - retry-stopped
    * - wrong ackID
-     - packet-not-accepted (unexpected ackID)
+     - packet-not-accepted, cause ``0b00001`` (unexpected ackID)
      - error-stopped
    * - bad CRC-16
-     - packet-not-accepted (bad packet CRC)
+     - packet-not-accepted, cause ``0b00100`` (bad packet CRC)
      - error-stopped
    * - illegal length
-     - packet-not-accepted (general error)
+     - packet-not-accepted, cause ``0b11111`` (general error)
      - error-stopped
    * - error symbol, inside a packet or not
-     - packet-not-accepted (invalid character)
+     - packet-not-accepted, cause ``0b00101`` (invalid character)
      - error-stopped
    * - control symbol with a bad CRC-5
-     - packet-not-accepted (bad control CRC)
+     - packet-not-accepted, cause ``0b00010`` (bad control symbol CRC)
      - error-stopped
    * - restart-from-retry while the input is normal
-     - packet-not-accepted (unexpected control symbol)
+     - packet-not-accepted, cause ``0b11111`` (general error: unexpected control symbol)
      - error-stopped
    * - destination ID differs from ``DEVICE_ID`` while ``DEST_CHECK`` is set
      - packet-accepted, packet dropped and counted in ``DEST_DROPS``
@@ -366,7 +393,11 @@ The responses from the partner are handled as follows.
    * - packet-not-accepted, or the timeout of the oldest outstanding packet
      - a packet being sent is stomped; a link-request (input-status) is sent; on the link-response, every packet before its ackID is released and the rest are numbered from it and sent again
    * - no link-response within the timeout
-     - the link-request is sent again
+     - the link-request is sent again, and counted in ``TX_ERRORS``
+   * - link-response to the link-request of an initialization
+     - as in error recovery above, when its ackID lies in the window; otherwise
+       every packet is numbered from its ackID and sent again (see Link
+       initialization)
    * - link-response that was not requested
      - ignored
 
@@ -534,11 +565,12 @@ writes nothing, and is acknowledged.
    * - ``8'h00``
      - ``ID``
      - read
-     - ``32'h5352_0004``
+     - ``32'h5352_0005``
      - block identifier: bits 31:16 ``16'h5352``, bits 15:0 a release number
        that rises with each release, a new base-layer revision included
-       (``16'h0004`` for release 1.2, ``16'h0003`` for release 1.1,
-       ``16'h0002`` for release 1.0); see "Telling releases apart" below
+       (``16'h0005`` for release 1.3, ``16'h0004`` for release 1.2,
+       ``16'h0003`` for release 1.1, ``16'h0002`` for release 1.0); see
+       "Telling releases apart" below
    * - ``8'h04``
      - ``CONTROL``
      - read/write
@@ -598,7 +630,9 @@ writes nothing, and is acknowledged.
      - ``TX_ERRORS``
      - read
      - 0
-     - bits 15:0 packet-not-accepted received and timeouts
+     - bits 15:0 packet-not-accepted received, packet timeouts and link-request
+       timeouts (each link-request sent again because no link-response came
+       within the timeout)
    * - ``8'h38``
      - ``DEST_DROPS``
      - read
@@ -642,8 +676,9 @@ Where requests meet on one resource, the outcomes are:
      - the copy in flight lands, then a second copy brings the new value
    * - counter increment and ``CLEAR_COUNTERS`` in lclk
      - the counter reads zero afterwards
-   * - ``SET_INBOUND_ACKID`` during a received packet
+   * - ``SET_INBOUND_ACKID`` during a received packet, its end-of-packet cycle included
      - the value takes effect at once, and the packet is discarded without response
+       and not counted
    * - ``LINK_REQUEST`` while a recovery is under way
      - merged into it, one link-request exchange
    * - acknowledgement and timeout of one packet
@@ -683,6 +718,10 @@ from its low half, never from anything else it can observe:
      - 1.2
      - four
      - new base layers, with spare cells
+   * - ``16'h0005``
+     - 1.3
+     - four
+     - metal-only ECO on the base layers of 1.2, built from their spare cells
 
 Releases 1.1 and 1.2 behave alike at every port and register. ``ID`` still
 changes with release 1.2, since a new base-layer revision can carry its own
@@ -693,6 +732,26 @@ the constant with the spare cells that stand near the ring node (see the
 plan, "Spare cells").
 Software that only needs the credit count reads four credits for any value
 from ``16'h0003`` up.
+
+Release 1.3 corrects five faults of 1.2, which software or a partner may see:
+
+- At a link initialization 1.2 releases no packet: it numbers every packet in
+  the replay buffer from the link-response's ackID and sends it again, so
+  packets that the partner had accepted before the link dropped reach its
+  fabric twice. 1.3 releases the packets before that ackID when it lies in the
+  window (Link initialization).
+- 1.2 sends packet-not-accepted with cause ``0b00101`` for a control symbol
+  with a bad CRC-5, ``0b00110`` for an error symbol and ``0b00010`` for a
+  restart-from-retry in the normal state; 1.3 sends ``0b00010``, ``0b00101``
+  and ``0b11111`` (Receiving packets).
+- 1.2 counts the status symbols that it sends from ``pcs_link_up`` on, so it
+  may initialize after sending fewer than 15 since the partner's first; 1.3
+  counts them after an error-free status has been received.
+- 1.2 accepts, counts and acknowledges a packet whose end-of-packet falls in
+  the cycle in which ``SET_INBOUND_ACKID`` takes effect; 1.3 discards it
+  without response.
+- 1.2 counts packet timeouts but not link-request timeouts in ``TX_ERRORS``;
+  1.3 counts both.
 
 Resets
 ------
