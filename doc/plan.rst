@@ -866,6 +866,97 @@ draw no current in the drop analysis. The drop analysis is static, so the
 decaps' effect on dynamic droop is not measured by any check of this
 project.
 
+Release 1.3: a metal-only ECO
+-----------------------------
+
+Release 1.3 corrects the faults of release 1.2 that the design review's
+seventh table lists (R7-1 to R7-5) on release 1.2's routed database, with
+every base layer kept: the change is built from the spare groups, each gate
+of it a spare whose inputs leave their tie-low net for the design's nets, and
+each changed input of a released cell moved onto a spare's output by metal.
+No cell is added, removed, moved or resized. ``eco/errata/rtl.patch`` is the
+change in RTL and ``eco/errata/spares.tcl`` the same change in spare kinds,
+written by hand against release 1.2's netlist; the equivalence checker proves
+the patched netlist equal to the patched RTL before the layout is touched and
+sign-off proves it again on the layout.
+
+Each change is written for the spares: the least logic, of the kinds that a
+group holds, where its value is used or sent rather than where it is made, so
+that no gate goes in series with the 70 receive-parser and control flops that
+have less than 35 ps (``make unit-slack``). The flops have an inverted output
+only, so a gate that reads a register reads its complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Change in the netlist
+     - Spares
+     - Slack of the path on release 1.2 (ps)
+     - Distance (um) and cost (ps)
+   * - R7-1, link-response at initialization
+     - the data input of ``u_tx.u_link_ctrl.event_response_q`` takes
+       take_response OR take_initial, so that the window takes the
+       initialization's link-response as a recovery's; the window and its
+       compare are untouched
+     - 1 ``OR2x2``
+     - 389 at the flop's data input
+     - 4, 36
+   * - R7-2, causes
+     - the five outputs of ``u_rx.u_response.ack_req_param1`` are translated
+       on their way into the merge, which queues or sends them: a function of
+       five bits that maps 00101, 00110 and 00010 to 00010, 00101 and 11111
+       and passes the other codes that arrive (00001, 00100, 11111, 10000).
+       At the receive parser, where the codes are made, the responses' flops
+       have 14 to 38 ps and the merge side 243 to 275 ps
+     - 2 ``INVx1``, 1 ``OR2x2``, 3 ``AND2x2``, 3 ``AO21x1``, 1 ``NAND2x1``,
+       1 ``NOR2x1``: one group's worth, three gates deep
+     - 243 from the flops
+     - up to 12, 3 x 28 + 2.1 x 12 = 109
+   * - R7-3, status sent
+     - the status-sent term that the counter's bits read (one net of the
+       merge's placement decode, read by the counter's hold and carry gates)
+       becomes that term OR (error-free status received = 0): one
+       ``AO32x1`` with the three count bits on its first term and the net on
+       both pins of its second; the merge's own load of the net stays
+     - 1 ``AO32x1``
+     - 281 at the counter
+     - 7, 43
+   * - R7-4, command at end-of-packet
+     - the loads of ``u_rx.u_packet.discard_q`` read discard OR (command AND
+       in packet), so a packet that ends in the command's cycle is discarded
+       like one that goes on; one ``AO32x1`` with the register on three pins
+     - 1 ``AO32x1``
+     - 81 from ``discard_q``, 53 from ``in_packet_q`` by other loads
+     - 13, 55: the one change near the margin
+   * - R7-5, link-request timeouts
+     - the data input of ``u_tx.u_link_ctrl.error_count_q`` takes its old
+       value OR (link-request expired AND link up AND NOT reset AND NOT a
+       link-response taken in that cycle); the expired term is a net of the
+       release (the timer compare) and the link-response term is R7-1's
+       ``OR2x2``
+     - 1 ``NOR2x1``, 1 ``AO32x1``
+     - 235 at the flop's data input
+     - up to 53 (the reset and link-up nets are far from the counter),
+       2 x 28 + 2.1 x 53 = 167
+   * - ``ID`` 1.3
+     - bit 0 of the read value gains a term for address word 0: the
+       ring node's read multiplexer folded the constant away, so there is no
+       tie net to invert; one ``NOR2x1`` of two address decodes of the
+       release gives word 0, one ``OR2x2`` adds it to the bit
+     - 1 ``NOR2x1``, 1 ``OR2x2``
+     - about 2,000 (rclk)
+     - up to 39, 2 x 28 + 2.1 x 39 = 138
+
+Slack is the worst setup slack at SS of the paths through the changed pins,
+read on release 1.2's routed layout with its extraction (run r008's
+database). Distance is to the pin farthest from the nearest free spare of the
+kind, from that layout's placement; cost is the formula of "Distance" above
+for each gate in series. Every change leaves at least 25 ps by this estimate;
+the estimate is checked on placement parasitics before routing and by
+sign-off after it. In all, 18 gates of 190 groups are used; no spare flop is
+needed, so no clock leaf or scan chain changes.
+
 RTL freeze
 ----------
 

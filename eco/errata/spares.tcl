@@ -21,7 +21,7 @@ set spare_gates {
   {r7_2_o0 NOR2x1 {A r7_2_p1 B r7_2_q24}}
 
   {r7_3_count AO32x1 {A1 u_tx.u_link_ctrl._0058_ A2 u_tx.u_link_ctrl._0059_ A3 u_tx.u_link_ctrl._0060_
-                      B1 u_tx.u_link_ctrl._0686_ B2 u_tx.u_link_ctrl._0686_}}
+                      B1 u_tx._1415_ B2 u_tx._1415_}}
 
   {r7_4_discard AO32x1 {A1 u_rx._0263_ A2 _0518_ A3 u_rx._0263_ B1 u_rx._0263_ B2 u_rx._0262_}}
 
@@ -47,8 +47,8 @@ set spare_moves {
   {u_tx.u_merge._1966_ B1 r7_2_o4}
   {u_tx.u_merge._2112_ A r7_2_o4}
 
-  {u_tx.u_link_ctrl._1272_ A r7_3_count}
-  {u_tx.u_link_ctrl._1273_ B r7_3_count}
+  {u_tx.u_link_ctrl._1271_ A r7_3_count}
+  {u_tx.u_link_ctrl._1275_ B r7_3_count}
 
   {u_rx._1284_ C r7_4_discard}
   {u_rx._1352_ A1 r7_4_discard}
