@@ -73,3 +73,8 @@ xcheck_step = poppy sim --top xcheck_tb $(1) tests/xcheck/xcheck_tb.sv -nospecif
 
 # The ECO: laypnr runs the ECO script on the start database $(1) with the patch $(2), into the folder $(3)
 eco_step = mkdir -p $(3) && LAYOUT_DIR=$(3) ECO_START=$(1) ECO_PATCH=$(2) laypnr -exit flow/eco.tcl 2>&1 | tee $(3)/eco.log
+
+# The metal-only ECO: laypnr runs the spares script on the start database $(1) with the spares patch $(2), into
+# the folder $(3); $(4) = 1 chooses and times the spares on placement estimates without routing
+eco_spares_step = mkdir -p $(3) && LAYOUT_DIR=$(3) ECO_START=$(1) ECO_PATCH=$(2) ECO_SPARES_ESTIMATE=$(4) \
+  laypnr -exit flow/eco_spares.tcl 2>&1 | tee $(3)/eco_spares.log
