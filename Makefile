@@ -385,6 +385,7 @@ ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(DESIGN).synth.v
+ECO_SPARES = $(wildcard eco/$(ECO)/spares.tcl)
 TB_FILES = $(sort $(wildcard tb/*.sv tb/*.svh))
 
 # Copy the frozen sources and apply the patches in name order
@@ -456,20 +457,34 @@ $(ECO_PATCH): $(ECO_PATCH_DIR)/patch.sha
 	  --report $(ECO_PATCH_DIR)/eco_patch.rpt 2>&1 | tee $(ECO_PATCH_DIR)/eco_patch.log
 	mv $@.new $@
 
-# The ECO on the released routed database, which make rebuilds first when its sources changed
+# The ECO on the released routed database, which make rebuilds first when its sources changed. A patch
+# of spare cells, eco/$(ECO)/spares.tcl, makes it metal-only: no netlist patch, no cell added or moved.
 eco: $(ECO_LAYOUT_DIR)/final.gds
 
+ifeq ($(ECO_SPARES),)
 $(ECO_LAYOUT_DIR)/eco.sha: $(LAYOUT_DIR)/final.odb $(ECO_PATCH) flow/eco.tcl flow/clock_tree.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
+$(ECO_LAYOUT_DIR)/final.odb: $(ECO_LAYOUT_DIR)/eco.sha
+	$(call eco_step,$(LAYOUT_DIR)/final.odb,$(ECO_PATCH),$(ECO_LAYOUT_DIR))
+else
+$(ECO_LAYOUT_DIR)/eco.sha: $(LAYOUT_DIR)/final.odb $(ECO_SPARES) flow/eco_spares.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(stamp)
+$(ECO_LAYOUT_DIR)/final.odb: $(ECO_LAYOUT_DIR)/eco.sha
+	$(call eco_spares_step,$(LAYOUT_DIR)/final.odb,$(ECO_SPARES),$(ECO_LAYOUT_DIR))
+endif
 $(ECO_LAYOUT_DIR)/gds.sha: $(ECO_LAYOUT_DIR)/final.odb flow/stream_gds.py flow/settings.tcl FORCE
 	$(stamp)
 
-$(ECO_LAYOUT_DIR)/final.odb: $(ECO_LAYOUT_DIR)/eco.sha
-	$(call eco_step,$(LAYOUT_DIR)/final.odb,$(ECO_PATCH),$(ECO_LAYOUT_DIR))
 $(ECO_DEF) $(ECO_LAYOUT_DIR)/final.v: $(ECO_LAYOUT_DIR)/final.odb ;
 
 $(ECO_LAYOUT_DIR)/final.gds: $(ECO_LAYOUT_DIR)/gds.sha
 	$(PYTHON_EXE) flow/stream_gds.py $(ECO_DEF) $@ 2>&1 | tee $(ECO_LAYOUT_DIR)/stream_gds.log
+
+# The spares patch on placement estimates, unrouted, to judge its cost before the ECO
+.PHONY: eco-estimate
+eco-estimate: $(LAYOUT_DIR)/final.odb
+	@test -n "$(ECO_SPARES)" || { echo "eco-estimate: set ECO to a folder of eco/ with spares.tcl"; exit 1; }
+	$(call eco_spares_step,$(LAYOUT_DIR)/final.odb,$(ECO_SPARES),$(ECO_DIR)/estimate,1)
 
 # Targets that sign-off does not measure, on the ECO's DEF
 eco-check-final: $(ECO_LAYOUT_DIR)/final.odb
@@ -478,18 +493,19 @@ eco-check-final: $(ECO_LAYOUT_DIR)/final.odb
 	$(call script_check,vt_share,$(ECO_DEF),$(ECO_LAYOUT_DIR)/vt_share.log)
 	$(call floorplan_check,$(ECO_DEF),$(ECO_LAYOUT_DIR)/check_floorplan.final.log)
 
-# Draw the ECO's layout with the cells that it added marked
+# Draw the ECO's layout with the cells that it added, or the spares that it used, marked
 eco-image: $(ECO_LAYOUT_DIR)/final.odb scripts/eco_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_DEF) IMAGE_PNG=$(ECO_LAYOUT_DIR)/final.png \
-	  IMAGE_MARK=$(ECO_LAYOUT_DIR)/eco_added.txt openroad -no_splash -exit scripts/eco_image.tcl 2>&1 \
-	  | tee $(ECO_LAYOUT_DIR)/image.log
+	  IMAGE_MARK=$(ECO_LAYOUT_DIR)/$(if $(ECO_SPARES),spares_used.txt,eco_added.txt) \
+	  openroad -no_splash -exit scripts/eco_image.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/image.log
 	test -s $(ECO_LAYOUT_DIR)/final.png
 
-# Sign-off of the ECO: its layout, its scan chains and unknown outputs, then the command
+# Sign-off of the ECO: its layout, its spares or frozen exceptions, its scan chains and unknown outputs,
+# then the command
 .PHONY: signoff-eco
 SIGNOFF_ECO_CONFIG = signoff/$(DESIGN)-$(ECO).toml
 
-signoff-eco: eco eco-check-final eco-frozen-check
+signoff-eco: eco eco-check-final $(if $(ECO_SPARES),eco-spare-report test-eco-spare-report,eco-frozen-check)
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_SIM_DIR=$(ECO_DIR)/scan_sim
 	$(MAKE) xcheck RTL_FILES="$(ECO_RTL_FILES)" XCHECK_DIR=$(ECO_DIR)/xcheck
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN)-$(ECO)
@@ -506,7 +522,7 @@ eco-test-views:
 	$(MAKE) $(ECO_VIEWS) test-views
 
 # The cells that the ECO removes, as exceptions of its frozen placement; the file is committed, and
-# eco-frozen-check fails when it no longer matches the patch
+# eco-frozen-check fails when it no longer matches the patch. A spares patch removes none.
 .PHONY: eco-frozen eco-frozen-check
 ECO_FROZEN = signoff/$(DESIGN)-$(ECO).frozen.toml
 

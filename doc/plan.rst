@@ -923,12 +923,14 @@ only, so a gate that reads a register reads its complement.
      - 281 at the counter
      - 7, 43
    * - R7-4, command at end-of-packet
-     - the loads of ``u_rx.u_packet.discard_q`` read discard OR (command AND
-       in packet), so a packet that ends in the command's cycle is discarded
-       like one that goes on; one ``AO32x1`` with the register on three pins
-     - 1 ``AO32x1``
-     - 81 from ``discard_q``, 53 from ``in_packet_q`` by other loads
-     - 13, 55: the one change near the margin
+     - the loads of ``u_rx.u_packet.discard_q`` read discard OR command, so a
+       packet that ends in the command's cycle is discarded like one that
+       goes on (outside a packet the flag is unused until a start sets it);
+       the command's flop stands 19 um from the parser's gate, and a term
+       with ``in_packet_q`` as well put that register's late path in series
+     - 1 ``AND2x2``
+     - 81 from ``discard_q``
+     - 11, 51: the one change near the margin
    * - R7-5, link-request timeouts
      - the data input of ``u_tx.u_link_ctrl.error_count_q`` takes its old
        value OR (link-request expired AND link up AND NOT reset AND NOT a
@@ -952,10 +954,18 @@ Slack is the worst setup slack at SS of the paths through the changed pins,
 read on release 1.2's routed layout with its extraction (run r008's
 database). Distance is to the pin farthest from the nearest free spare of the
 kind, from that layout's placement; cost is the formula of "Distance" above
-for each gate in series. Every change leaves at least 25 ps by this estimate;
-the estimate is checked on placement parasitics before routing and by
-sign-off after it. In all, 18 gates of 190 groups are used; no spare flop is
-needed, so no clock leaf or scan chain changes.
+for each gate in series. In all, 18 gates of 190 groups are used; no spare
+flop is needed, so no clock leaf or scan chain changes.
+
+``make eco-estimate`` connects the spares that the ECO's script chooses and
+times the changed pins on placement estimates, before any route. On release
+1.2's database it gave, worst setup slack at SS before and after the change:
+R7-1 382 and 339 ps, R7-2 240 and 166 ps, R7-3 458 and 404 ps, R7-4 86 and
+38 ps, R7-5 238 and 188 ps, ``ID`` 1,933 and 1,928 ps; no hold slack fell
+below 50 ps at FF. R7-4 took three mappings: one ``AO32x1`` for discard OR
+(command AND in packet) gave 28 ps, an ``OR2x2`` and an ``AND2x2`` gave 3 ps
+wherever the ``OR2x2`` stood, since the command and ``in_packet_q`` then both
+passed two gates, and the ``AND2x2`` of discard and command alone gave 38 ps.
 
 RTL freeze
 ----------

@@ -50,7 +50,10 @@ proc draw_eco {} {
   set dbu [$block getDbUnitsPerMicron]
   set groups {}
   foreach name $marked {
-    regexp {^(u_[^.]+(\.u_[^.]+)?)} $name -> module
+    # Label a used spare by its group
+    if {![regexp {^(u_[^.]+(\.u_[^.]+)?)} $name -> module]} {
+      regexp {^([^.]+?_g\d+)_} $name -> module
+    }
     lassign [[$block findInst $name] getLocation] x y
     dict lappend groups $module [list $x $y]
   }

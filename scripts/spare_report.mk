@@ -1,15 +1,17 @@
 # Spare cells of the final layout
 
-.PHONY: spare-report test-spare-report spare-mapping unit-slack spare-image spare-trial
+.PHONY: spare-report test-spare-report eco-spare-report test-eco-spare-report spare-mapping unit-slack spare-image \
+  spare-trial
 SPARE_TESTS_DIR = $(TESTS_DIR)/spares
 SPARE_PREFIX = $(shell echo 'source flow/settings.tcl; puts $$spare_prefix' | tclsh)
 
 spare-report: $(LAYOUT_DIR)/final.odb
 	$(call script_check,spare_report,$(FINAL_DEF),$(LAYOUT_DIR)/spare_report.log)
 
-# Expect the report to fail on the bad copy $(1) and print the line $(2), which the shell expands
+# Expect the report to fail on the bad copy $(1) and print the line $(2), which the shell expands; $(3) may
+# name the list of used spares
 define expect_spare_failure
-	@if $(call script_check,spare_report,$(1),$(1:.def=.log)) > /dev/null; then \
+	@if $(3) $(call script_check,spare_report,$(1),$(1:.def=.log)) > /dev/null; then \
 	  echo "test-spare-report: spare_report passed the bad input $(1)"; exit 1; fi
 	@grep -q '^FAIL spare report' $(1:.def=.log) || { echo "test-spare-report: spare_report stopped without a verdict"; exit 1; }
 	@grep -qF -- "$(2)" $(1:.def=.log) || { echo "test-spare-report: $(1:.def=.log) does not name the fault"; exit 1; }
@@ -70,3 +72,50 @@ spare-image: $(LAYOUT_DIR)/final.odb scripts/spare_image.tcl
 # One-gate fixes with spare AO21x1 cells at 4, 12 and 25 um, timed on global routes against the plan's cost
 spare-trial: $(LAYOUT_DIR)/final.odb
 	$(call script_check,spare_trial,$(FINAL_DEF),$(LAYOUT_DIR)/spare_trial.log)
+
+# Spare cells of the ECO's layout, the spares that it used named from its list
+ECO_SPARE_DIR = $(BUILD_DIR)/eco_$(ECO)/layout
+ECO_SPARE_TESTS_DIR = $(BUILD_DIR)/eco_$(ECO)/tests/spares
+eco_spares_used = SPARE_USED=$(ECO_SPARE_DIR)/spares_used.txt
+
+eco-spare-report: $(BUILD_DIR)/eco_$(ECO)/layout/final.odb
+	$(eco_spares_used) $(call script_check,spare_report,$(ECO_SPARE_DIR)/final.def,$(ECO_SPARE_DIR)/spare_report.log)
+
+# Make two bad copies of the ECO's DEF, one with an input of an unused group's spare taken off its tie net and
+# one with the loads of the first used spare's output taken off. Each notes the pin that it changed beside it.
+test-eco-spare-report: $(BUILD_DIR)/eco_$(ECO)/layout/final.odb
+	@mkdir -p $(ECO_SPARE_TESTS_DIR)
+	test -s $(ECO_SPARE_DIR)/spares_used.txt
+	awk -v prefix=$(SPARE_PREFIX) -v changed=$(ECO_SPARE_TESTS_DIR)/input_cut.txt ' \
+	  FILENAME == ARGV[1] { used[$$2] = 1; next } \
+	  $$1 == "-" { statement = $$2; split(statement, parts, "_tielo_net_") } \
+	  !done && index(statement, prefix) == 1 && statement ~ /_tielo_net_[0-9]+$$/ && !(parts[1] in used) { \
+	    for (i = 1; i + 3 <= NF; i++) \
+	      if ($$i == "(" && $$(i + 3) == ")" && index($$(i + 1), prefix) == 1 && $$(i + 1) !~ /_tie(lo|hi)_[0-9]+$$/) { \
+	        print $$(i + 1) "/" $$(i + 2) > changed; \
+	        $$i = $$(i + 1) = $$(i + 2) = $$(i + 3) = ""; \
+	        done = 1; \
+	        break \
+	      } \
+	  } \
+	  { print } \
+	  END { exit !done }' $(ECO_SPARE_DIR)/spares_used.txt $(ECO_SPARE_DIR)/final.def > $(ECO_SPARE_TESTS_DIR)/input_cut.def
+	awk -v spare=$$(awk 'NR == 1 { print $$1 }' $(ECO_SPARE_DIR)/spares_used.txt) \
+	  -v changed=$(ECO_SPARE_TESTS_DIR)/output_unloaded.txt ' \
+	  /^NETS / { section = 1 } \
+	  /^END NETS/ { section = 0 } \
+	  section && $$1 == "-" { statement = $$2; wired = 0 } \
+	  FNR == NR { if (section && index($$0, "( " spare " Y )")) output = statement; next } \
+	  section && statement == output && !wired { \
+	    for (i = 1; i + 3 <= NF && !wired; i++) \
+	      if ($$i == "+") wired = 1; \
+	      else if ($$i == "(" && $$(i + 3) == ")" && $$(i + 1) != spare) { \
+	        $$i = $$(i + 1) = $$(i + 2) = $$(i + 3) = ""; \
+	        done = 1 \
+	      } \
+	  } \
+	  { print } \
+	  END { print spare "/Y" > changed; exit !done }' $(ECO_SPARE_DIR)/final.def $(ECO_SPARE_DIR)/final.def \
+	  > $(ECO_SPARE_TESTS_DIR)/output_unloaded.def
+	$(call expect_spare_failure,$(ECO_SPARE_TESTS_DIR)/input_cut.def,$$(cat $(ECO_SPARE_TESTS_DIR)/input_cut.txt) is on no net,$(eco_spares_used))
+	$(call expect_spare_failure,$(ECO_SPARE_TESTS_DIR)/output_unloaded.def,$$(cat $(ECO_SPARE_TESTS_DIR)/output_unloaded.txt) drives no load,$(eco_spares_used))

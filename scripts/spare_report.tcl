@@ -417,12 +417,69 @@ proc tie_net_faults {net} {
   return $faults
 }
 
+# Read the spares that an ECO used from its list, the instance first on each line, where one is given
+set listed [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {![file isfile $::env(SPARE_USED)] || ![file readable $::env(SPARE_USED)]} {
+    stop "cannot read the list of used spares $::env(SPARE_USED)"
+  }
+  set file [open $::env(SPARE_USED)]
+  foreach line [split [read $file] \n] {
+    if {[llength $line]} {
+      dict set listed [lindex $line 0] [lrange $line 1 end]
+    }
+  }
+  close $file
+  progress "[dict size $listed] used spares listed in [file tail $::env(SPARE_USED)]"
+}
+
+# A spare is used when the list names it or its output drives a load
+proc output_loads {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {$other ne $iterm} {
+        lappend loads [pin_name $other]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend loads [$bterm getName]
+    }
+  }
+  return $loads
+}
+set list_faults {}
+dict for {name fields} $listed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![is_spare_logic $inst]} {
+    lappend list_faults "$name is not a spare gate or flop of the layout"
+  }
+}
+set used [dict create]
+foreach inst [$block getInsts] {
+  if {![is_spare_logic $inst]} continue
+  set name [$inst getName]
+  if {[dict exists $listed $name]} {
+    dict set used $name $inst
+  } elseif {[llength [output_loads $inst]]} {
+    dict set used $name $inst
+    if {[dict size $listed]} {
+      lappend list_faults "$name drives [join [output_loads $inst] {, }] but is not in the list"
+    }
+  }
+}
+
 set input_faults {}
 set net_faults {}
 set output_faults {}
+set used_input_faults {}
+set used_output_faults {}
 set tie_nets {}
 set inputs 0
 set outputs 0
+set used_inputs 0
 foreach inst [$block getInsts] {
   if {[string first $spare_prefix [$inst getName]] != 0} continue
   if {[is_spare_tie $inst]} {
@@ -433,6 +490,34 @@ foreach inst [$block getInsts] {
     }
     continue
   }
+
+  # A used spare needs a driven net on every input, a tie net or the design's, and a load on its output
+  if {[dict exists $used [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        if {![llength [output_loads $inst]]} {
+          lappend used_output_faults "[pin_name $iterm] drives no load"
+        }
+        continue
+      }
+      incr used_inputs
+      if {$net eq "NULL"} {
+        lappend used_input_faults "[pin_name $iterm] is on no net"
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" && ![llength [$net getBTerms]]} {
+        lappend used_input_faults "[pin_name $iterm] is on [$net getName], which has no driver"
+      } elseif {$driver ne "NULL" && [is_spare_tie [$driver getInst]]} {
+        dict set tie_nets [$net getName] $net
+      }
+    }
+    continue
+  }
+
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -468,18 +553,53 @@ dict for {net_name net} $tie_nets {
   lappend net_faults {*}[tie_net_faults $net]
 }
 verdict [expr {$inputs && ![llength $input_faults]}] ties/inputs \
-  "$inputs spare inputs, [llength $input_faults] not on a spare tie net"
+  "$inputs inputs of unused spares, [llength $input_faults] not on a spare tie net"
 show ties/inputs $input_faults
 verdict [expr {[dict size $tie_nets] && ![llength $net_faults]}] ties/nets \
   "[dict size $tie_nets] tie nets, [llength $net_faults] breaches (at most $spare_inputs_per_tie spare inputs each, nothing else)"
 show ties/nets $net_faults
 verdict [expr {$outputs && ![llength $output_faults]}] loads/outputs \
-  "$outputs spare outputs, [llength $output_faults] with a load"
+  "$outputs outputs of unused spares, [llength $output_faults] with a load"
 show loads/outputs $output_faults
+
+# Name the used spares by group, and check them
+if {[dict size $listed]} {
+  verdict [expr {![llength $list_faults]}] used/list "[dict size $listed] spares listed as used, [llength $list_faults] breaches"
+  show used/list $list_faults
+}
+verdict [expr {![llength $used_output_faults]}] used/outputs \
+  "[dict size $used] used spares, [llength $used_output_faults] with no load"
+show used/outputs $used_output_faults
+verdict [expr {![llength $used_input_faults]}] used/inputs \
+  "$used_inputs inputs of used spares, [llength $used_input_faults] floating"
+show used/inputs $used_input_faults
+set used_groups [dict create]
+dict for {name inst} $used {
+  regexp "^(${spare_prefix}g\\d+)_(.*)\$" $name -> group cell
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  set output [expr {[llength $nets] ? "drives [join $nets], [llength [output_loads $inst]] loads" : "drives no net"}]
+  dict lappend used_groups $group "$cell [[$inst getMaster] getName] $output"
+}
+if {[dict size $used_groups]} {
+  puts ""
+  puts "Used spares by group"
+  foreach group [lsort [dict keys $used_groups]] {
+    foreach line [dict get $used_groups $group] {
+      puts [format "  %-12s %s" $group $line]
+    }
+  }
+  puts ""
+}
 
 progress "done"
 if {$failures} {
   puts "FAIL spare report: $failures checks failed on [file tail $def]"
   exit 1
 }
-puts "PASS spare report: [dict size $groups] complete groups, every design cell within reach, every spare input tied"
+puts "PASS spare report: [dict size $groups] complete groups, every design cell within reach, every unused spare input tied,\
+  [dict size $used] spares used[expr {[dict size $used_groups] ? " in [join [lsort [dict keys $used_groups]] {, }]" : ""}]"

@@ -23,7 +23,7 @@ set spare_gates {
   {r7_3_count AO32x1 {A1 u_tx.u_link_ctrl._0058_ A2 u_tx.u_link_ctrl._0059_ A3 u_tx.u_link_ctrl._0060_
                       B1 u_tx._1415_ B2 u_tx._1415_}}
 
-  {r7_4_discard AO32x1 {A1 u_rx._0263_ A2 _0518_ A3 u_rx._0263_ B1 u_rx._0263_ B2 u_rx._0262_}}
+  {r7_4_discard AND2x2 {A u_rx._0263_ B _0518_}}
 
   {r7_5_quiet NOR2x1 {A net3072 B r7_1_response}}
   {r7_5_error AO32x1 {A1 net1276 A2 u_tx.u_link_ctrl._0571_ A3 r7_5_quiet
