@@ -498,7 +498,10 @@ eco-image: $(ECO_LAYOUT_DIR)/final.odb scripts/eco_image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_DEF) IMAGE_PNG=$(ECO_LAYOUT_DIR)/final.png \
 	  IMAGE_MARK=$(ECO_LAYOUT_DIR)/$(if $(ECO_SPARES),spares_used.txt,eco_added.txt) \
 	  openroad -no_splash -exit scripts/eco_image.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/image.log
-	test -s $(ECO_LAYOUT_DIR)/final.png
+	QT_QPA_PLATFORM=offscreen IMAGE_ZOOM=1 IMAGE_DEF=$(ECO_DEF) IMAGE_PNG=$(ECO_LAYOUT_DIR)/final_zoom.png \
+	  IMAGE_MARK=$(ECO_LAYOUT_DIR)/$(if $(ECO_SPARES),spares_used.txt,eco_added.txt) \
+	  openroad -no_splash -exit scripts/eco_image.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/image_zoom.log
+	test -s $(ECO_LAYOUT_DIR)/final.png -a -s $(ECO_LAYOUT_DIR)/final_zoom.png
 
 # Sign-off of the ECO: its layout, its spares or frozen exceptions, its scan chains and unknown outputs,
 # then the command
