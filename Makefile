@@ -486,6 +486,15 @@ eco-estimate: $(LAYOUT_DIR)/final.odb
 	@test -n "$(ECO_SPARES)" || { echo "eco-estimate: set ECO to a folder of eco/ with spares.tcl"; exit 1; }
 	$(call eco_spares_step,$(LAYOUT_DIR)/final.odb,$(ECO_SPARES),$(ECO_DIR)/estimate,1)
 
+# The spares patch written into the released netlist and proved equal to the patched RTL, before the layout
+.PHONY: eco-spare-proof
+eco-spare-proof: $(LAYOUT_DIR)/final.odb $(ECO_SYNTH_NETLIST)
+	@test -n "$(ECO_SPARES)" || { echo "eco-spare-proof: set ECO to a folder of eco/ with spares.tcl"; exit 1; }
+	mkdir -p $(ECO_DIR)/spare_proof
+	python3 scripts/eco_spare_netlist.py $(LAYOUT_DIR)/final.v $(ECO_SPARES) $(ECO_DIR)/spare_proof/patched.v
+	$(MAKE) SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" EQUIV_NETLIST=$(ECO_DIR)/spare_proof/patched.v \
+	  PLACED_EQUIV_DIR=$(shell readlink -f $(BUILD_DIR))/eco_$(ECO)/spare_proof/equiv equiv-placed-run
+
 # Targets that sign-off does not measure, on the ECO's DEF
 eco-check-final: $(ECO_LAYOUT_DIR)/final.odb
 	$(call script_check,clock_report,$(ECO_DEF),$(ECO_LAYOUT_DIR)/clock_report.log)
