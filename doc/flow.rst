@@ -351,9 +351,68 @@ table and its own goals. Every target takes ``ECO=NAME``:
      - ``build/signoff/srio_port-NAME/``
 
 The ECO script adds cells, so it changes the base layers. A fix after
-tape-out must change metal only: it takes its cells from the spare groups of
-release 1.2 (plan, "Spare cells") and reconnects them, which this script does
-not yet do.
+tape-out changes metal only: it takes its gates from the spare groups of
+release 1.2 (plan, "Spare cells") and reconnects them. An ECO whose folder
+holds ``spares.tcl`` is such a fix, and ``make eco`` then runs the metal-only
+stage below in place of the patch generator and the ECO script. Release 1.3
+(``eco/errata/``) is the first. Its extra targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Step
+     - Result
+   * - ``eco-spare-proof``
+     - the spares patch written into the released netlist
+       (``scripts/eco_spare_netlist.py``) and proved equal to the patched RTL
+     - ``build/eco_NAME/spare_proof/``
+   * - ``eco-estimate``
+     - the spares chosen and connected, and the changed pins timed on
+       placement estimates, without routing (about 25 s)
+     - ``build/eco_NAME/estimate/``
+   * - ``eco-spare-report``, ``test-eco-spare-report``
+     - the spare report on the ECO layout, naming the used spares by group,
+       and its failure on bad copies
+     - ``build/eco_NAME/layout/spare_report.log``
+
+For a spares patch, ``signoff-eco`` runs the spare report and its test in
+place of ``eco-frozen-check``: the configuration's ``[frozen]`` table keeps
+every base layer, and there are no exceptions to write.
+
+The metal-only stage
+~~~~~~~~~~~~~~~~~~~~
+
+A spares patch is written by hand against the released netlist, in the spare
+kinds: each gate names its kind and the nets on its inputs, and each moved pin
+names a released cell's input and the net that it takes instead
+(``eco/NAME/spares.tcl``). Inputs that a gate does not name stay on their
+tie-low net. The released flops have an inverted output only, so a gate that
+reads a register reads its complement, and the patch's logic is mapped on that
+polarity. ``make eco-spare-proof`` proves the patched netlist equal to the
+patched RTL before the layout is touched.
+
+``flow/eco_spares.tcl`` then works on ``build/layout/final.odb``:
+
+#. Check the patch: every kind is one of the group's, every net has a driver
+   or is a gate of the patch, every moved pin is an input of a design cell,
+   the gates form no loop and each has a load. A spare flop is refused: it
+   needs a clock leaf and a scan connection, which no patch so far has needed.
+#. Choose the spares: for each gate, feeders first, the free spare of its kind
+   with the least sum of Manhattan distances to the drivers of its inputs, the
+   spares of the gates that feed it and the pins that move onto it. A gate may
+   name its group instead.
+#. Reconnect: the used inputs leave their tie nets for the design's nets,
+   each output gets a net of its own, and the moved pins join it.
+#. Route the changed nets, tie nets included, incrementally, globally and in
+   detail; check antennas and design rules.
+#. Prove that every cell kept its master, place and orientation, write
+   ``final.odb``, ``final.def``, ``final.v`` and ``spares_used.txt``, and
+   report setup at SS and hold at FF through each changed pin on extracted
+   wires.
+
+No repair runs: setup and hold are met by the choice of spare and the route.
+Gates that lose their loads stay where they are.
 
 Finding the changed logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
