@@ -8,12 +8,14 @@ layer (ackIDs, acknowledgement, replay, recovery) itself, and takes its
 configuration from a register ring. This page gives everything that is seen at
 the ports and registers, so that you can verify the block from it.
 
-The page describes releases 1.1 and 1.2, which behave alike and differ only
-in the value of the ``ID`` register (release 1.2 is a new base-layer revision
-of the same function; see "Telling releases apart"). Both differ from release
-1.0 only in the number of fabric credits per priority (four, where 1.0 has
-two) and in the value of ``ID``. Each rule that the credit count moves is
-given below with the value of release 1.0 beside it.
+The page describes release 1.3, a metal-only revision of release 1.2 that
+corrects five faults of its link layer; "Telling releases apart" lists them,
+with what 1.2 does. Releases 1.1 and 1.2 behave alike and differ only in the
+value of the ``ID`` register (release 1.2 is a new base-layer revision of the
+same function). Both differ from release 1.0 only in the number of fabric
+credits per priority (four, where 1.0 has two) and in the value of ``ID``.
+Each rule that the credit count moves is given below with the value of
+release 1.0 beside it.
 
 Ports
 -----
@@ -156,8 +158,11 @@ with parallel symbols:
 
 The CRC-5 is computed over bits 31:13, most significant bit first, with the
 polynomial x^5 + x^4 + x^2 + 1 and the register preset to ``5'b11111``. No final
-inversion is applied. The encodings of stype0, stype1, cmd, port status and the
-not-accepted causes are the RapidIO ones and stand in ``rtl/srio_pkg.sv``.
+inversion is applied. The encodings of stype0, stype1, cmd and port status are the
+RapidIO ones and stand in ``rtl/srio_pkg.sv``. The packet-not-accepted causes
+are RapidIO's too (Receiving packets gives each); the receive side codes
+three of them its own way, and the transmit side translates them as it builds
+the symbol.
 
 The block sends only these control symbols:
 
