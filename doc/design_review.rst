@@ -646,3 +646,88 @@ gave R6-4 to R6-13.
        own simulation. The plan says what pass 3 follows, and r008 gives
        each pass's count.
      - r008, section "Decaps as built"
+
+Seventh review: release 1.2's function
+--------------------------------------
+
+A functional review of release 1.2, made by reading the interface page, the
+link-protocol page, the RTL, the bench and the RapidIO serial testbench with
+parallel symbols, gave R7-1 to R7-6. Release 1.3 fixes R7-1 to R7-5 by a
+metal-only ECO on release 1.2's routed database (plan, "Release 1.3: a
+metal-only ECO"). Each test below was run once on release 1.2's RTL with the
+bench of 1.3 and failed there (run r009 keeps the failing lines), and passes
+on the patched copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R7-1
+     - Packets 5, 6 and 7 outstanding, the partner has accepted 5 and 6 and
+       its packet-accepted(6) is on the line when ``pcs_link_up`` falls for
+       100 cycles. At the next initialization the link-response names 7;
+       the window numbers every packet from 7 and sends it again, so 5 and
+       6 reach the partner's fabric twice. The interface page prescribed
+       it, the bench allowed duplicates, and the link-protocol model had no
+       re-initialization.
+     - major
+     - The link-response of an initialization is taken as in recovery: the
+       packets before its ackID are released when it lies in the window,
+       and everything is renumbered only when it does not. The interface
+       page states what happens when the partner was reset and what
+       software does about it. One ``OR2x2`` spare.
+     - ``lreset`` (link drops with acknowledgements lost: no duplicate, no
+       loss, figures ``link_drop_delivered_twice`` and
+       ``link_drop_lost``, goals of at most 0; the model's counterexample
+       step by step; a reset partner set from ``STATUS``); ``make model``
+   * - R7-2
+     - A control symbol with a bad CRC-5 was answered with cause
+       ``00101``, an error symbol with ``00110`` (lack of resources) and a
+       restart-from-retry in the normal state with ``00010``. The bench took
+       its expected causes from the design's own package and could not see
+       it.
+     - moderate
+     - RapidIO's codes, translated where the symbol is built: ``00010``,
+       ``00101`` and ``11111``. The bench types its causes from the
+       reference (TC3, steps 12 and 13) and the interface page. Eleven
+       spares of one group's kinds.
+     - ``errors``
+   * - R7-3
+     - After 240 quiet cycles the count of status symbols sent had
+       saturated, so the link initialized as soon as seven arrived, having
+       sent a few since the partner's first.
+     - minor
+     - A status sent counts only while an error-free status has been
+       received since the last error (TC2, step 3). One ``AO32x1``.
+     - ``lreset`` (a partner quiet for 300 cycles)
+   * - R7-4
+     - With ``SET_INBOUND_ACKID`` and an end-of-packet in the same lclk
+       cycle, in either slot, the packet was accepted with the old ackID,
+       counted and committed.
+     - minor
+     - The command discards the packet in progress from the start of its
+       cycle. One ``AND2x2``; the path keeps 38 ps by the ECO's own
+       extraction.
+     - ``ring`` (the end-of-packet stepped over five cycles, both slots)
+   * - R7-5
+     - ``TX_ERRORS`` counted packet timeouts but not link-request timeouts,
+       and the register table said only "timeouts".
+     - minor
+     - Decided: link-request timeouts count, each link-request sent again
+       for want of a link-response; the register table says so. One
+       ``NOR2x1`` and one ``AO32x1``.
+     - ``timeout``
+   * - R7-6
+     - The spares had never carried a fix: the ECO script adds cells, so no
+       metal-only change had been routed and signed off.
+     - moderate
+     - The metal-only stage (``flow/eco_spares.tcl``), the proof of a
+       spares patch before layout, the estimate, and the spare report on
+       the ECO layout; release 1.3 is built with it.
+     - ``make eco ECO=errata``, ``make eco-spare-proof``; sign-off's
+       ``frozen`` keeping ``base_layers``; run r009
