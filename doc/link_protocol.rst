@@ -207,6 +207,37 @@ packets are sent, and if the output stops again the second link-response is
 taken as the answer to the new link-request. Packets that the partner has
 already accepted are then sent again.
 
+Link drop and initialization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When ``pcs_link_up`` falls, neither side is reset. The input side keeps its
+inbound expected ackID and its state, and the output side keeps its window
+with every packet in the replay buffer. The symbols on the line are lost, and
+so are the control symbols received and not yet taken, because each side
+clears its queue of them while the link is down. A packet-accepted for a
+packet that the partner has accepted can therefore be lost.
+
+Once the link is initialized again, the output side sends a link-request
+(input-status) before any packet. Until the link-response arrives it takes no
+other symbol from the partner. The link-response's ackID n is then taken as
+follows:
+
+- When n lies in the window, that is, its offset from the oldest outstanding
+  ackID is no more than the number of packets outstanding, every outstanding
+  packet before n is released, and the rest become unsent and are numbered
+  from n, as at the end of a recovery.
+- Otherwise every packet becomes unsent and is numbered from n, and none is
+  released. A partner that was not reset never names such an ackID.
+
+If no link-response arrives within the timeout, the link-request is sent
+again. A partner that is reset while the link is down is outside these rules,
+because its expected ackID says nothing about the packets that it accepted
+before the reset.
+
+Release 1.2 numbered every packet from n in both cases, so a packet whose
+packet-accepted was lost in the drop reached the partner's fabric twice (see
+Renumbering at initialization).
+
 Transmit window
 ---------------
 
@@ -338,6 +369,44 @@ Collisions
        in retry-stopped as well
    * - link-response after the recovery has ended
      - ignored
+   * - link drop while a packet-accepted is on the line
+     - the link-response at initialization names the next ackID that the
+       partner expects, and the accepted packets are released, not sent again
+   * - link drop during a retry or a recovery
+     - the retry or recovery is abandoned for the link-request of
+       initialization, and the partner leaves retry-stopped or error-stopped
+       when it answers the link-request
+
+Renumbering at initialization
+-----------------------------
+
+Release 1.2 numbered every packet again from the ackID of the link-response at
+initialization. The message-level model, run with that rule, delivers a
+packet twice in the following sequence:
+
+#. The output side sends request 0 at ackID 0. The partner accepts it, files
+   it in its priority-0 queue, expects ackID 1 next and sends
+   packet-accepted(0).
+#. The link drops while packet-accepted(0) is on the line, and it is lost.
+   Request 0 stays outstanding at ackID 0, and the partner still expects 1.
+#. The output side sends a link-request once the link is up. The partner
+   answers it, before its own side is initialized, with link-response(1).
+#. The output side makes request 0 unsent and numbers from ackID 1. Nothing
+   is released.
+#. Request 0 is sent again at ackID 1. The partner initializes, its processor
+   takes the first copy of request 0 from the queue, and the partner accepts
+   the second copy at ackID 1 as a new packet. Its fabric gets request 0
+   twice.
+
+With the rule above, ackID 1 lies in the window (offset 1 with one packet
+outstanding), so request 0 is released and nothing is sent again. The
+cycle-level model shows the same fault on the table. A priority-1 packet is
+sent at ackID 0 and accepted in cycle 7, the link drops before its
+packet-accepted leaves the partner, the link-request leaves in cycle 8, the
+link-response names ackID 1 in cycle 9, and in cycle 10 the initialization
+event makes the accepted packet's descriptor unsent. The case with packets
+5, 6 and 7 outstanding and packet-accepted(6) lost is the same sequence with
+more packets, and it is test case LP-17.
 
 Test cases
 ----------
@@ -430,6 +499,19 @@ testbench's link model.
        before the send.
      - the moved packet is sent with the next ackID and its own data, and
        sends go on while a release of many packets is compacted
+   * - LP-17
+     - Packets at ackIDs 5, 6 and 7 are outstanding. The partner accepts 5
+       and 6, and ``pcs_link_up`` falls for 100 cycles while its
+       packet-accepted(6) is on the line. The partner is not reset and
+       expects 7.
+     - a link-request after the link is initialized again, link-response(7),
+       5 and 6 released, 7 sent again at ackID 7, and each packet delivered
+       once (release 1.2 delivers 5 and 6 twice)
+   * - LP-18
+     - The link drops again after the link-request of initialization has
+       been sent and before its link-response arrives.
+     - a second link-request once the link is initialized, the first
+       link-response never taken, and every packet delivered once
 
 Model checking
 --------------
@@ -439,3 +521,49 @@ written, one of the messages between two ports and one of the window, cycle by
 cycle. ``make model`` runs them and shows each counterexample again.
 ``model/README.rst`` gives their sizes, what they leave out and the decisions
 taken where this page was silent.
+
+For release 1.3 both models were given the link drop and the initialization
+rule above. In the message-level model the link drops up to twice while
+packets and acknowledgements are in flight, and the receiver must accept
+every packet exactly once and in order. The cycle-level model drops the link
+once and checks the initialization event on the window's tables. Each model
+ran with both rules in one ``make model`` from an empty build, which took 243 s
+for all 32 runs on four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rule at initialization
+     - Outcome
+     - States
+     - Time (s)
+   * - ``link_protocol``
+     - release 1.3, two drops
+     - pass
+     - 149,084
+     - 5
+   * - ``link_protocol_wide``
+     - release 1.3, one drop, ackIDs modulo 4, window of three
+     - pass
+     - 855,240
+     - 41
+   * - ``link_initial_renumbers``
+     - release 1.2
+     - request 0 delivered twice
+     - 28,433
+     - 1
+   * - ``window_pipeline_progress``
+     - release 1.3, one drop
+     - pass, with progress
+     - 182,712
+     - 22
+   * - ``window_initial_renumbers``
+     - release 1.2
+     - accepted packet made unsent
+     - 5,010
+     - 0
+
+Neither model resets the partner, times the drop or counts the status symbols
+that initialize the link, and the cycle-level model checks the rule only on
+its tables, not at the partner's fabric.

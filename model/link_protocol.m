@@ -24,6 +24,14 @@ const
   LINK_REQUEST_IN_RETRY_STOPPED : true;
   FREE_IN_STORAGE_ORDER : false;
 
+  -- Times that pcs_link_up may fall. Neither port is reset by it.
+  LINK_DROPS : 2;
+
+  -- The link-response at initialization releases the packets before its
+  -- ackID when that ackID lies in the window (release 1.3). Set to false
+  -- for release 1.2, which numbers every packet again from the ackID.
+  INITIAL_RESPONSE_RELEASES : true;
+
 type
   ackid_t : 0..ACKID_MODULUS-1;
   packet_t : 0..PACKETS-1;
@@ -35,6 +43,7 @@ type
   seq_t : 0..PACKETS;
   need_t : 0..RESPONSES_NEEDED;
   credit_t : 0..CREDITS;
+  drop_t : 0..LINK_DROPS;
 
   kind_t : enum {
     PACKET, STOMP, RESTART_FROM_RETRY, LINK_REQUEST, ERROR_SYMBOL,
@@ -59,7 +68,8 @@ type
 
   output_t : enum {
     OUT_NORMAL, OUT_RETRY_STOMP, OUT_RETRY_RESTART,
-    OUT_ERROR_STOMP, OUT_ERROR_SEND, OUT_ERROR_WAIT
+    OUT_ERROR_STOMP, OUT_ERROR_SEND, OUT_ERROR_WAIT,
+    OUT_INITIAL_SEND, OUT_INITIAL_WAIT
   };
 
   input_t : enum { IN_NORMAL, IN_RETRY_STOPPED, IN_ERROR_STOPPED };
@@ -81,6 +91,7 @@ var
   stored_count : count_t;
 
   -- port B, receiver
+  receiver_initialized : boolean;
   input_state : input_t;
   expected_ackid : ackid_t;
   queue_count : array [prio_t] of 0..1;
@@ -91,6 +102,7 @@ var
   a_to_b : channel_t;
   b_to_a : channel_t;
   link_faulty : boolean;
+  drops_left : drop_t;
 
 -- Order the packet set: priority-0 requests, then priority-1 responses
 function priority_of(data : packet_t) : prio_t;
@@ -153,6 +165,14 @@ end;
 function holds(channel : channel_t; kind : kind_t) : boolean;
 begin
   return exists i : place_t do i < channel.count & channel.slot[i].kind = kind end;
+end;
+
+function error_symbol() : message_t;
+var message : message_t;
+begin
+  undefine message;
+  message.kind := ERROR_SYMBOL;
+  return message;
 end;
 
 procedure send_a(kind : kind_t; ackid : ackid_t; data : packet_t);
@@ -363,6 +383,21 @@ begin
   output_state := OUT_NORMAL;
 end;
 
+-- An ackID outside the window renumbers every packet from it. A partner
+-- that is not reset never names one.
+procedure take_initial_response(ackid : ackid_t);
+var offset : ackid_t;
+begin
+  offset := ackid_offset(oldest_ackid, ackid);
+  if INITIAL_RESPONSE_RELEASES & offset <= outstanding_count then
+    release_front(offset);
+  else
+    oldest_ackid := ackid;
+  end;
+  rewind_from(0);
+  output_state := OUT_NORMAL;
+end;
+
 procedure a_receive(message : message_t);
 begin
   switch output_state
@@ -415,6 +450,28 @@ begin
     else
       error "sender awaiting link-response got an unexpected message";
     end;
+
+  -- No packet has been sent since the link came up, so only the answers to
+  -- a link-request and status can arrive.
+  case OUT_INITIAL_SEND:
+    switch message.kind
+    case PACKET_NOT_ACCEPTED, STATUS:
+      -- ignored until initialized
+    case LINK_RESPONSE:
+      -- link-request not yet sent, so this answers an older one
+    else
+      error "sender initializing got an unexpected message";
+    end;
+
+  case OUT_INITIAL_WAIT:
+    switch message.kind
+    case PACKET_NOT_ACCEPTED, STATUS:
+      -- ignored until initialized
+    case LINK_RESPONSE:
+      take_initial_response(message.ackid);
+    else
+      error "sender initializing got an unexpected message";
+    end;
   end;
 end;
 
@@ -443,6 +500,14 @@ end;
 procedure b_receive(message : message_t);
 var prio : prio_t;
 begin
+  -- Before initialization only a link-request is answered
+  if !receiver_initialized then
+    if message.kind = LINK_REQUEST then
+      answer_link_request();
+    end;
+    return;
+  end;
+
   switch input_state
   case IN_NORMAL:
     switch message.kind
@@ -501,6 +566,9 @@ end;
 
 function b_replies(message : message_t) : boolean;
 begin
+  if !receiver_initialized then
+    return message.kind = LINK_REQUEST;
+  end;
   switch input_state
   case IN_NORMAL:
     return message.kind != RESTART_FROM_RETRY;
@@ -527,6 +595,7 @@ begin
     credits[p] := 0;
   end;
 
+  receiver_initialized := true;
   input_state := IN_NORMAL;
   expected_ackid := 0;
   for p : prio_t do
@@ -540,6 +609,7 @@ begin
   b_to_a.count := 0;
   undefine b_to_a.slot;
   link_faulty := true;
+  drops_left := LINK_DROPS;
 end;
 
 -- The partner's priority-0 queue holds an earlier request, and its processor
@@ -561,6 +631,7 @@ begin
     credits[p] := 0;
   end;
 
+  receiver_initialized := true;
   input_state := IN_NORMAL;
   expected_ackid := 0;
   for p : prio_t do
@@ -575,6 +646,7 @@ begin
   b_to_a.count := 0;
   undefine b_to_a.slot;
   link_faulty := true;
+  drops_left := LINK_DROPS;
 end;
 
 -- Run the sender. A packet enters on a credit of its priority, which
@@ -661,14 +733,26 @@ begin
   output_state := OUT_ERROR_WAIT;
 end;
 
+rule "link-request at initialization"
+  output_state = OUT_INITIAL_SEND & has_room(a_to_b)
+==>
+begin
+  send_a(LINK_REQUEST, 0, 0);
+  output_state := OUT_INITIAL_WAIT;
+end;
+
 -- With a timer longer than the round trip, the timeout fires only once the
 -- link-request or its response has been lost.
 rule "link-request timeout"
-  output_state = OUT_ERROR_WAIT
+  (output_state = OUT_ERROR_WAIT | output_state = OUT_INITIAL_WAIT)
   & (!LINK_TIMEOUT_EXCEEDS_ROUND_TRIP | (!holds(a_to_b, LINK_REQUEST) & !holds(b_to_a, LINK_RESPONSE)))
 ==>
 begin
-  output_state := OUT_ERROR_SEND;
+  if output_state = OUT_ERROR_WAIT then
+    output_state := OUT_ERROR_SEND;
+  else
+    output_state := OUT_INITIAL_SEND;
+  end;
 end;
 
 rule "sender takes a symbol"
@@ -702,14 +786,11 @@ begin
 end;
 
 rule "symbol to receiver corrupted"
-  link_faulty & a_to_b.count > 0 & (has_room(b_to_a) | input_state = IN_ERROR_STOPPED)
+  link_faulty & a_to_b.count > 0 & (has_room(b_to_a) | !b_replies(error_symbol()))
 ==>
-var message : message_t;
 begin
   pop(a_to_b);
-  undefine message;
-  message.kind := ERROR_SYMBOL;
-  b_receive(message);
+  b_receive(error_symbol());
 end;
 
 rule "symbol to receiver lost"
@@ -726,6 +807,32 @@ rule "link becomes clean"
 ==>
 begin
   link_faulty := false;
+end;
+
+-- Drop the link. Every symbol on the lines or waiting at either end is lost,
+-- a packet being sent is cut, and neither port is reset. The sender keeps
+-- its window and the receiver its expected ackID and input state.
+rule "link drops"
+  drops_left > 0
+==>
+begin
+  drops_left := drops_left - 1;
+  a_to_b.count := 0;
+  undefine a_to_b.slot;
+  b_to_a.count := 0;
+  undefine b_to_a.slot;
+  sending := false;
+  output_state := OUT_INITIAL_SEND;
+  receiver_initialized := false;
+end;
+
+-- The receiver initializes on its own count of status symbols, so it can
+-- come up before or after the sender's link-request arrives.
+rule "receiver initialized"
+  !receiver_initialized
+==>
+begin
+  receiver_initialized := true;
 end;
 
 rule "status"

@@ -4,10 +4,15 @@ MODEL_DIR ?= model
 MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 4
 MODEL_TIME_LIMIT ?= 300
+MODEL_TOTAL_LIMIT ?= 300
 MODEL_CC ?= cc
 MODEL_CFLAGS ?= -O2 -mcx16
 
-RUMUR_FLAGS = --threads $(MODEL_THREADS) --deadlock-detection stuck
+# Each verifier runs on one thread, and MODEL_THREADS runs go side by side.
+# One thread also makes the search breadth first and repeatable, so a run
+# that must fail shows the same shortest counterexample every time. Unpacked
+# states take a little more memory and save about a tenth of the time.
+RUMUR_FLAGS = --threads 1 --deadlock-detection stuck --pack-state off
 
 # set a model constant: $(call model_set,NAME,VALUE)
 model_set = -e 's/^\( *$(1) :\).*;/\1 $(2);/'
@@ -19,31 +24,40 @@ link_protocol.edits :=
 link_protocol.expect := pass
 
 link_protocol_wide.source := link_protocol
-link_protocol_wide.edits := $(call model_set,ACKID_MODULUS,4) $(call model_set,WINDOW,3) $(call model_set,PACKETS,4)
+link_protocol_wide.edits := $(call model_set,ACKID_MODULUS,4) $(call model_set,WINDOW,3) $(call model_set,PACKETS,4) \
+  $(call model_set,LINK_DROPS,1)
 link_protocol_wide.expect := pass
 
+link_initial_renumbers.source := link_protocol
+link_initial_renumbers.edits := $(call model_set,INITIAL_RESPONSE_RELEASES,false)
+link_initial_renumbers.expect := packet delivered out of order, twice or after a loss
+
+# These runs show counterexamples that need no link drop, and leave it out
+# so that their traces stay as the findings describe them.
+no_drops := $(call model_set,LINK_DROPS,0)
+
 link_fifo_replay.source := link_protocol
-link_fifo_replay.edits := $(call model_set,REPLAY_BY_PRIORITY,false)
+link_fifo_replay.edits := $(no_drops) $(call model_set,REPLAY_BY_PRIORITY,false)
 link_fifo_replay.expect := every packet is delivered and released
 
 link_no_reservation.source := link_protocol
-link_no_reservation.edits := $(call model_set,RESERVATION,false)
+link_no_reservation.edits := $(no_drops) $(call model_set,RESERVATION,false)
 link_no_reservation.expect := every packet is delivered and released
 
 link_ordered_fabric.source := link_protocol
-link_ordered_fabric.edits := $(call model_set,FABRIC_PER_PRIORITY,false)
+link_ordered_fabric.edits := $(no_drops) $(call model_set,FABRIC_PER_PRIORITY,false)
 link_ordered_fabric.expect := every packet is delivered and released
 
 link_short_link_timeout.source := link_protocol
-link_short_link_timeout.edits := $(call model_set,LINK_TIMEOUT_EXCEEDS_ROUND_TRIP,false)
+link_short_link_timeout.edits := $(no_drops) $(call model_set,LINK_TIMEOUT_EXCEEDS_ROUND_TRIP,false)
 link_short_link_timeout.expect := receiver never ahead of the sender
 
 link_retry_stopped_deaf.source := link_protocol
-link_retry_stopped_deaf.edits := $(call model_set,LINK_REQUEST_IN_RETRY_STOPPED,false)
+link_retry_stopped_deaf.edits := $(no_drops) $(call model_set,LINK_REQUEST_IN_RETRY_STOPPED,false)
 link_retry_stopped_deaf.expect := every packet is delivered and released
 
 link_window_equals_modulus.source := link_protocol
-link_window_equals_modulus.edits := $(call model_set,ACKID_MODULUS,2)
+link_window_equals_modulus.edits := $(no_drops) $(call model_set,ACKID_MODULUS,2)
 link_window_equals_modulus.expect := packet delivered out of order, twice or after a loss
 
 link_waits_for_responses.source := link_protocol
@@ -51,12 +65,14 @@ link_waits_for_responses.edits := $(call model_set,REQUESTS,1) $(call model_set,
 link_waits_for_responses.expect := pass
 
 link_storage_order.source := link_protocol
-link_storage_order.edits := $(call model_set,REQUESTS,1) $(call model_set,RESPONSES_NEEDED,2) $(call model_set,FREE_IN_STORAGE_ORDER,true)
+link_storage_order.edits := $(no_drops) $(call model_set,REQUESTS,1) $(call model_set,RESPONSES_NEEDED,2) $(call model_set,FREE_IN_STORAGE_ORDER,true)
 link_storage_order.expect := every packet is delivered and released
 
 # Five slots are the fewest in which priority 1 can hold four credits and
-# still leave one slot to priority 0. Both credit counts run at that size.
-link_five_slots := $(call model_set,ACKID_MODULUS,6) $(call model_set,WINDOW,5) $(call model_set,PACKETS,4) $(call model_set,RESPONSES_NEEDED,2)
+# still leave one slot to priority 0. Both credit counts run at that size,
+# without link drops to stay within the time limit.
+link_five_slots := $(call model_set,ACKID_MODULUS,6) $(call model_set,WINDOW,5) $(call model_set,PACKETS,4) $(call model_set,RESPONSES_NEEDED,2) \
+  $(no_drops)
 
 link_credits_2.source := link_protocol
 link_credits_2.edits := $(link_five_slots) $(call model_set,CREDITS,2)
@@ -70,13 +86,19 @@ window_pipeline.source := window_pipeline
 window_pipeline.edits :=
 window_pipeline.expect := pass
 
+# The progress run adds one link drop. The initialization event leaves no
+# packet outstanding, so the stamp checks would gain little from a drop.
 window_pipeline_progress.source := window_pipeline
-window_pipeline_progress.edits := $(call model_set,STAMP_CLOCK,false) $(call model_set,CHECK_PROGRESS,true)
+window_pipeline_progress.edits := $(call model_set,LINK_DROPS,1) $(call model_set,STAMP_CLOCK,false) $(call model_set,CHECK_PROGRESS,true)
 window_pipeline_progress.expect := pass
 
 window_pipeline_modulus_8.source := window_pipeline
 window_pipeline_modulus_8.edits := $(call model_set,ACKID_MODULUS,8)
 window_pipeline_modulus_8.expect := pass
+
+window_initial_renumbers.source := window_pipeline
+window_initial_renumbers.edits := $(call model_set,LINK_DROPS,1) $(call model_set,INITIAL_RESPONSE_RELEASES,false)
+window_initial_renumbers.expect := packet made unsent after the partner accepted it
 
 window_responses := $(call model_set,STAMP_CLOCK,false) $(call model_set,CHECK_PROGRESS,true) $(call model_set,RESPONSES_NEEDED,3)
 
@@ -86,7 +108,7 @@ window_pipeline_responses.expect := pass
 
 window_cancel_on_rewind.source := window_pipeline
 window_cancel_on_rewind.edits := $(call model_set,CANCEL_ON_STOP,false)
-window_cancel_on_rewind.expect := partner never ahead of the window
+window_cancel_on_rewind.expect := packet made unsent after the partner accepted it
 
 window_timeout_beats_ack.source := window_pipeline
 window_timeout_beats_ack.edits := $(call model_set,ACK_HOLDS_TIMEOUT,false)
@@ -147,25 +169,41 @@ window_unreserved_lowest_first.edits := $(window_responses) $(call model_set,RES
 window_unreserved_lowest_first.expect := window drains
 
 MODEL_RUNS := \
-  link_protocol link_protocol_wide link_fifo_replay link_no_reservation \
-  link_ordered_fabric link_short_link_timeout link_retry_stopped_deaf \
-  link_window_equals_modulus link_waits_for_responses link_storage_order \
-  link_credits_2 link_credits_4 \
+  link_protocol link_protocol_wide link_initial_renumbers link_fifo_replay \
+  link_no_reservation link_ordered_fabric link_short_link_timeout \
+  link_retry_stopped_deaf link_window_equals_modulus link_waits_for_responses \
+  link_storage_order link_credits_2 link_credits_4 \
   window_pipeline window_pipeline_progress window_pipeline_modulus_8 \
+  window_initial_renumbers \
   window_pipeline_responses window_cancel_on_rewind window_timeout_beats_ack \
   window_stale_timer window_stale_ack window_silent_partner \
   window_selection_over_compaction window_compaction_drops_selection \
   window_credits_2 window_credits_4 window_credits_fill_slots window_credit_kept \
   window_no_reservation window_grant_lowest_first window_unreserved_lowest_first
 
-.PHONY: model model-tools
+# Start the longest runs first, so that the short ones fill the other threads
+MODEL_LONG_RUNS := \
+  window_credits_2 link_credits_4 link_credits_2 window_pipeline \
+  window_pipeline_modulus_8 window_credits_4 link_protocol_wide \
+  window_compaction_drops_selection window_pipeline_progress
 
-# Runs go one at a time, because each verifier already takes MODEL_THREADS cores
-.NOTPARALLEL: model
+MODEL_RESULTS = $(addprefix $(MODEL_BUILD)/,$(addsuffix .result,$(MODEL_RUNS)))
 
-model: $(addprefix $(MODEL_BUILD)/,$(addsuffix .result,$(MODEL_RUNS)))
-	@sed 's/^/model: /' $^
-	@echo "model: $(words $(MODEL_RUNS)) runs as expected"
+.PHONY: model model-runs model-tools
+
+# Run side by side in a make of its own, whatever -j the caller gave, and
+# judge the whole time as well as each run's.
+model: model-tools
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(MODEL_DIR)/model.mk -j$(MODEL_THREADS) -Oline model-runs || exit 1; \
+	seconds=$$(( $$(date +%s) - start )); \
+	sed 's/^/model: /' $(MODEL_RESULTS); \
+	echo "model: $(words $(MODEL_RUNS)) runs as expected in $$seconds s on $(MODEL_THREADS) threads"; \
+	if [ $$seconds -gt $(MODEL_TOTAL_LIMIT) ]; then \
+	  echo "model: FAIL, the runs took more than $(MODEL_TOTAL_LIMIT) s in all"; exit 1; \
+	fi
+
+model-runs: $(addprefix $(MODEL_BUILD)/,$(addsuffix .result,$(MODEL_LONG_RUNS) $(filter-out $(MODEL_LONG_RUNS),$(MODEL_RUNS))))
 
 # Install the model checker when it is missing
 model-tools:
@@ -175,19 +213,31 @@ model-tools:
 	fi
 	@command -v rumur >/dev/null 2>&1 || { echo "model: rumur is not available"; exit 1; }
 	@command -v timeout >/dev/null 2>&1 || { echo "model: timeout is not available"; exit 1; }
+	@command -v sha256sum >/dev/null 2>&1 || { echo "model: sha256sum is not available"; exit 1; }
 
-# The recipe shell stops at the first failing command, so the verifier's
-# status is caught with || before it is judged.
+# A verifier is kept under a key of its model text, its name and the
+# checker, compiler and flags, and is compiled again only when one of them
+# changes. The recipe shell stops at the first failing command, so the
+# verifier's status is caught with || before it is judged.
 $(MODEL_BUILD)/%.result: $(MODEL_DIR)/link_protocol.m $(MODEL_DIR)/window_pipeline.m $(MODEL_DIR)/model.mk | model-tools
-	@mkdir -p $(MODEL_BUILD)
+	@mkdir -p $(MODEL_BUILD)/cache
 	@rm -f $@
 	@echo "model: $* (expect $($*.expect))"
 	@sed -e '' $($*.edits) $(MODEL_DIR)/$($*.source).m > $(MODEL_BUILD)/$*.m
 	@if [ -n "$(strip $($*.edits))" ] && cmp -s $(MODEL_DIR)/$($*.source).m $(MODEL_BUILD)/$*.m; then \
 	  echo "model: $* FAIL, its edits changed nothing"; exit 1; \
 	fi
-	@rumur $(RUMUR_FLAGS) --output $(MODEL_BUILD)/$*.c $(MODEL_BUILD)/$*.m > $(MODEL_BUILD)/$*.rumur.log
-	@$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
+	@key=$$( { echo $*; cat $(MODEL_BUILD)/$*.m; rumur --version; $(MODEL_CC) --version | head -1; \
+	  echo '$(RUMUR_FLAGS) $(MODEL_CFLAGS)'; } | sha256sum | cut -c1-16 ); \
+	binary=$(MODEL_BUILD)/cache/$*-$$key; \
+	if [ ! -x $$binary ]; then \
+	  rumur $(RUMUR_FLAGS) --output $(MODEL_BUILD)/$*.c $(MODEL_BUILD)/$*.m > $(MODEL_BUILD)/$*.rumur.log && \
+	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$binary.partial $(MODEL_BUILD)/$*.c -lpthread && \
+	  mv $$binary.partial $$binary || { echo "model: $* FAIL, the verifier did not build"; exit 1; }; \
+	else \
+	  echo "model: $* reuses its verifier $$key"; \
+	fi; \
+	cp $$binary $(MODEL_BUILD)/$*
 	@start=$$(date +%s); \
 	status=0; \
 	timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \

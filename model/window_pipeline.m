@@ -23,6 +23,15 @@ const
   -- that follows them
   LINK_ERRORS : true;
 
+  -- Times that pcs_link_up may fall, with the link-request and link-response
+  -- that initialize the link again. Neither port is reset by it.
+  LINK_DROPS : 0;
+
+  -- The link-response at initialization releases the packets before its
+  -- ackID when that ackID lies in the window (release 1.3). Set to false
+  -- for release 1.2, which numbers every packet again from the ackID.
+  INITIAL_RESPONSE_RELEASES : true;
+
   -- Rule switches. The shipped values are the specification, and make model
   -- flips each one to show the counterexample it guards against.
   CANCEL_ON_STOP : true;
@@ -51,6 +60,7 @@ type
   need_t : 0..RESPONSES_NEEDED;
   credit_t : 0..CREDITS;
   wait_t : 0..GRANT_INTERVAL-1;
+  drop_t : 0..LINK_DROPS;
 
   -- Slot numbers are only compared, so the checker folds states that differ
   -- only in them.
@@ -88,7 +98,10 @@ type
     slot : slot_t;
   end;
 
-  output_t : enum { OUT_NORMAL, OUT_RETRY_STOPPED, OUT_ERROR_STOPPED, OUT_ERROR_WAIT };
+  output_t : enum {
+    OUT_NORMAL, OUT_RETRY_STOPPED, OUT_ERROR_STOPPED, OUT_ERROR_WAIT,
+    OUT_INITIAL, OUT_INITIAL_WAIT
+  };
   partner_t : enum { PARTNER_NORMAL, PARTNER_RETRY_STOPPED, PARTNER_ERROR_STOPPED };
 
   -- Partner symbols: slot 0 may carry an acknowledgement, slot 1 the rest
@@ -97,7 +110,7 @@ type
   verdict_t : enum { ACCEPT, REFUSE_RETRY, REFUSE_ERROR };
 
   event_t : enum {
-    EVENT_NONE, EVENT_LINK_RESPONSE, EVENT_RETRY, EVENT_ACK,
+    EVENT_NONE, EVENT_LINK_RESPONSE, EVENT_INITIAL, EVENT_RETRY, EVENT_ACK,
     EVENT_SEND, EVENT_ASSEMBLY, EVENT_RESTAMP, EVENT_COMPACTION
   };
 
@@ -123,6 +136,7 @@ var
   ack_pending : pending_t;
   retry_pending : pending_t;
   link_response_pending : pending_t;
+  initial_pending : pending_t;
   assembly_pending : boolean;
   assembly_prio : prio_t;
   assembly_slot : slot_t;
@@ -135,6 +149,7 @@ var
 
   -- link-maintenance controller
   output_state : output_t;
+  drops_left : drop_t;
 
   -- transmitter: selected, first symbol, last symbol
   selected : stage_t;
@@ -357,6 +372,14 @@ begin
   end;
 end;
 
+-- A packet that the partner accepted must never be sent again
+procedure make_unsent(e : entry_t);
+begin
+  assert offset(oldest_ackid, desc[e].ackid) >= offset(oldest_ackid, partner_expected)
+    "packet made unsent after the partner accepted it";
+  desc[e].state := UNSENT;
+end;
+
 procedure rewind_to(ackid : ackid_t);
 var keep : count_t;
 begin
@@ -364,7 +387,7 @@ begin
   for e : entry_t do
     if desc[e].state = SENT then
       if offset(oldest_ackid, desc[e].ackid) >= keep then
-        desc[e].state := UNSENT;
+        make_unsent(e);
         undefine desc[e].ackid;
         undefine desc[e].stamp;
       end;
@@ -379,16 +402,36 @@ begin
   end;
 end;
 
+-- Number every packet again from an ackID outside the window
+procedure renumber_all(ackid : ackid_t);
+begin
+  for e : entry_t do
+    if desc[e].state = SENT then
+      make_unsent(e);
+      undefine desc[e].ackid;
+      undefine desc[e].stamp;
+    end;
+  end;
+  oldest_ackid := ackid;
+  next_ackid := ackid;
+  outstanding := 0;
+  timer_valid := false;
+  undefine timer_stamp;
+  restamp_pending := false;
+end;
+
 function send_ready() : boolean;
 begin
   return output_state = OUT_NORMAL & !retry_pending.valid & !link_response_pending.valid
-         & choice_valid & !selected.valid;
+         & !initial_pending.valid & choice_valid & !selected.valid;
 end;
 
 function choose_event() : event_t;
 begin
   if link_response_pending.valid then
     return EVENT_LINK_RESPONSE;
+  elsif initial_pending.valid then
+    return EVENT_INITIAL;
   elsif retry_pending.valid then
     return EVENT_RETRY;
   elsif ack_pending.valid then
@@ -538,6 +581,18 @@ begin
     link_response_pending.valid := false;
     undefine link_response_pending.ackid;
     next_output := OUT_NORMAL;
+  case EVENT_INITIAL:
+    if INITIAL_RESPONSE_RELEASES & offset(oldest_ackid, initial_pending.ackid) <= outstanding then
+      if initial_pending.ackid != oldest_ackid then
+        release_through((initial_pending.ackid + ACKID_MODULUS - 1) % ACKID_MODULUS);
+      end;
+      rewind_to(initial_pending.ackid);
+    else
+      renumber_all(initial_pending.ackid);
+    end;
+    initial_pending.valid := false;
+    undefine initial_pending.ackid;
+    next_output := OUT_NORMAL;
   case EVENT_RETRY:
     rewind_to(retry_pending.ackid);
     retry_pending.valid := false;
@@ -613,9 +668,14 @@ begin
     not_accepted_due := false;
     partner_acked := partner_expected;
   case LINK_RESPONSE:
-    assert next_output = OUT_ERROR_WAIT "link-response without a link-request";
-    link_response_pending.valid := true;
-    link_response_pending.ackid := partner_expected;
+    if next_output = OUT_INITIAL_WAIT then
+      initial_pending.valid := true;
+      initial_pending.ackid := partner_expected;
+    else
+      assert next_output = OUT_ERROR_WAIT "link-response without a link-request";
+      link_response_pending.valid := true;
+      link_response_pending.ackid := partner_expected;
+    end;
     link_response_due := false;
     partner_state := PARTNER_NORMAL;
     partner_acked := partner_expected;
@@ -637,6 +697,10 @@ begin
   if output_state = OUT_ERROR_STOPPED & next_output = OUT_ERROR_STOPPED
      & !first.valid & !last.valid then
     next_output := OUT_ERROR_WAIT;
+    link_response_due := true;
+  end;
+  if output_state = OUT_INITIAL & next_output = OUT_INITIAL then
+    next_output := OUT_INITIAL_WAIT;
     link_response_due := true;
   end;
 
@@ -726,6 +790,8 @@ begin
   retry_pending.valid := false;
   undefine link_response_pending;
   link_response_pending.valid := false;
+  undefine initial_pending;
+  initial_pending.valid := false;
   assembly_pending := false;
   undefine assembly_prio;
   undefine assembly_slot;
@@ -740,6 +806,7 @@ begin
   grant_wait := 0;
 
   output_state := OUT_NORMAL;
+  drops_left := LINK_DROPS;
   clear_stage(selected);
   clear_stage(first);
   clear_stage(last);
@@ -791,6 +858,35 @@ begin
   timer_expired := true;
 end;
 
+-- Drop the link between two cycles. The transmitter is cut, the symbols on
+-- the lines and those waiting in the event registers are lost, and neither
+-- port is reset: the window keeps its table and the partner its expected
+-- ackID and input state. The link-request goes out in the next cycle.
+rule "link drops"
+  drops_left > 0
+==>
+begin
+  drops_left := drops_left - 1;
+  undefine ack_pending;
+  ack_pending.valid := false;
+  undefine retry_pending;
+  retry_pending.valid := false;
+  undefine link_response_pending;
+  link_response_pending.valid := false;
+  undefine initial_pending;
+  initial_pending.valid := false;
+  clear_stage(selected);
+  clear_stage(first);
+  clear_stage(last);
+  timer_expired := false;
+  output_state := OUT_INITIAL;
+
+  partner_acked := partner_expected;
+  retry_due := false;
+  not_accepted_due := false;
+  link_response_due := false;
+end;
+
 ruleset ack_choice : ack_choice_t; symbol : symbol_t; verdict : verdict_t do
   rule "cycle"
     verdict_possible(verdict) & ack_possible(ack_choice) & symbol_possible(symbol)
@@ -802,10 +898,15 @@ ruleset ack_choice : ack_choice_t; symbol : symbol_t; verdict : verdict_t do
 end;
 
 -- Check ownership, data, order and progress
+-- The pair checks test the first entry before they loop over the second,
+-- because the verifier checks every invariant on every successor it makes.
 invariant "no ackID held by two descriptors"
-  forall e : entry_t do forall f : entry_t do
-    (e != f & desc[e].state = SENT & desc[f].state = SENT) -> desc[e].ackid != desc[f].ackid
-  end end;
+  forall e : entry_t do
+    desc[e].state = SENT
+    -> forall f : entry_t do
+         (e < f & desc[f].state = SENT) -> desc[e].ackid != desc[f].ackid
+       end
+  end;
 
 invariant "every sent descriptor holds one outstanding ackID"
   count_in(SENT) = outstanding
@@ -828,18 +929,21 @@ invariant "only sent descriptors are in the transmitter"
 invariant "entries stand in arrival order"
   forall e : entry_t do
     (e >= entries -> desc[e].state = FREE)
-    & forall f : entry_t do
-        (e < f & desc[e].state != FREE & desc[f].state != FREE)
-        -> desc[e].arrival < desc[f].arrival
-      end
+    & (desc[e].state != FREE
+       -> forall f : entry_t do
+            (e < f & desc[f].state != FREE) -> desc[e].arrival < desc[f].arrival
+          end)
   end;
 
 invariant "each priority sent in arrival order"
-  forall e : entry_t do forall f : entry_t do
-    (desc[e].state = SENT & desc[f].state != FREE & desc[e].prio = desc[f].prio
-     & (desc[f].state = UNSENT | offset(oldest_ackid, desc[e].ackid) < offset(oldest_ackid, desc[f].ackid)))
-    -> desc[e].arrival < desc[f].arrival
-  end end;
+  forall e : entry_t do
+    desc[e].state = SENT
+    -> forall f : entry_t do
+         (desc[f].state != FREE & desc[e].prio = desc[f].prio
+          & (desc[f].state = UNSENT | offset(oldest_ackid, desc[e].ackid) < offset(oldest_ackid, desc[f].ackid)))
+         -> desc[e].arrival < desc[f].arrival
+       end
+  end;
 
 invariant "slot of a live descriptor is held by nothing else"
   forall e : entry_t do
