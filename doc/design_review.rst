@@ -731,3 +731,116 @@ on the patched copy.
        the ECO layout; release 1.3 is built with it.
      - ``make eco ECO=errata``, ``make eco-spare-proof``; sign-off's
        ``frozen`` keeping ``base_layers``; run r009
+
+Before the layout of release 1.3 was signed off, a reviewer with no part in
+the fixes was given the requirements, the changed interface and
+link-protocol pages, the models and the plan's section on the ECO, and worked
+the re-initialization, partner-reset and cause cases through them (LP-17 and
+LP-18, all or none accepted, the last acknowledgement lost, a retry or a
+recovery under way at the drop, a full window, ackIDs wrapping through 0,
+stale symbols before the link-response, and each cause against the
+reference; these came out right). The reviewer also ran ``make model`` (32
+runs as expected, 238 s). That gave R7-7 to R7-16. Running the bench at
+further seeds gave R7-17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R7-7
+     - Partner reset: with a full window a reset value lies in the window 31
+       times in 32, and the packets before it are released and lost
+       silently. The page's procedure named ``pcs_link_up``, which no
+       register shows, and "before the link comes up", which the block
+       cannot wait for; its fallback, an lclk reset, loses packets too.
+     - major
+     - Page: output state 3 as the observable, the partner's port held
+       until both ackIDs are set, what is lost when that is missed, and
+       what an lclk reset loses. Not in 1.3: a control bit that holds the
+       initialization's link-request needs a register and logic, a
+       base-layer change carried to the next revision.
+     - page text; a bench case of a reset partner with no software action
+       is listed in run r009
+   * - R7-8
+     - Partner reset: the receive direction was left out; the block keeps
+       expecting its old inbound ackID and refuses the partner's packets,
+       and a partner that restarts on an unexpected link-response (TC4,
+       step 8) loops.
+     - moderate
+     - Page: software also sets this block's inbound ackID (or the
+       partner's outbound one).
+     - page text
+   * - R7-9
+     - A link-response outside the window in an ordinary recovery had no
+       stated outcome.
+     - moderate
+     - Page: a row (nothing released, every packet renumbered from it; the
+       reference restarts the link instead). No design change.
+     - page text
+   * - R7-10
+     - A packet in reception when the link drops: a start-of-packet after
+       the next initialization ends it, and the remnant's CRC-16 fails.
+     - minor
+     - Page: the outcome (one error and one recovery, nothing lost). Ending
+       the packet at the drop is a base-layer change.
+     - page text
+   * - R7-11
+     - Control symbols that the partner queued before the drop: a late
+       packet-accepted can release packets against the new window.
+     - minor
+     - Page: stated as a requirement on the partner.
+     - page text
+   * - R7-12
+     - The page credited TC3 with more causes than it checks, and gave no
+       order when a packet fails several checks.
+     - minor
+     - Page: TC3 steps 12 and 13 named for their two codes, RapidIO for the
+       rest; length, CRC-16, ackID in that order.
+     - page text; ``errors``
+   * - R7-13
+     - The status count's wording contradicted itself, the slower rate
+       before the first status that TC2 expects was not mentioned, and the
+       restart of both counts when ``pcs_link_up`` falls was not stated.
+     - minor
+     - Page text.
+     - page text
+   * - R7-14
+     - ``SET_INBOUND_ACKID`` with a start-of-packet or a link-request in its
+       cycle had no stated outcome; the second is answered with the old
+       ackID and costs a second recovery.
+     - minor
+     - Page: both rows. Answering with the command's value is a base-layer
+       change.
+     - page text; ``ring`` covers the start in the command's cycle
+   * - R7-15
+     - ``TX_ERRORS``: no row for a link-response in the cycle of the
+       link-request's timeout; a partner that ignores the first link-request
+       adds a count per drop; the block retries for ever where the
+       reference gives up after three (TC4, step 7).
+     - minor
+     - Page: a row and a note under ``TX_ERRORS``.
+     - page text
+   * - R7-16
+     - The plan timed only the changed pins, read R7-3 with its logic
+       inverted, bounded no mask layer, gave no rule for a constant one, and
+       did not say that 1.2's test program no longer fits.
+     - minor
+     - Plan text. Sign-off's timing of the whole ECO layout covers the
+       tapped nets (run r009).
+     - run r009
+   * - R7-17
+     - The bench's credit check (``lreset``, seed 4) counted a fifth start
+       in a burst of one priority: the fabric source still skipped offers at
+       random, the burst outlasted a credit round trip, and the fifth start
+       used a returned credit, which the interface page allows. A bench
+       fault, in release 1.2's bench too.
+     - minor
+     - Release 1.3's bench holds the source's gaps at zero while a burst is
+       offered and measured; with five or three credits in a copy of the
+       RTL the check still fails.
+     - ``lreset`` at seeds 1 to 12

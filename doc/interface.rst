@@ -252,10 +252,15 @@ It stays initialized until ``pcs_link_up`` falls or the lclk domain is reset. On
 256 cycles have passed without a control symbol sent.
 
 Until the link is initialized, an error symbol or a control symbol with a bad
-CRC-5 only restarts the count of error-free status symbols. The block sends no
-packet-not-accepted for it and discards any received packet without a
-response, as the RapidIO serial testbench with parallel symbols expects in its
-test case TC2.
+CRC-5 restarts the count of error-free status symbols, and so stops the count
+of status symbols sent until the next error-free status arrives. The block
+sends no packet-not-accepted for it and discards any received packet without
+a response, as the RapidIO serial testbench with parallel symbols expects in
+its test case TC2. Both counts restart when ``pcs_link_up`` falls. The block
+sends its status symbols every 16 cycles from ``pcs_link_up`` on; test case
+TC2 (steps 1 to 3) expects a slower rate before the partner's first
+error-free status and a faster one after it, and this difference is intended:
+the faster rate only shortens initialization.
 
 Each time the link is initialized, the output side learns the partner's
 expected ackID by a link-request (input-status) before it sends any packet.
@@ -271,17 +276,54 @@ packet that it has not accepted. The window and both ackIDs are kept while
 ``pcs_link_up`` is low.
 
 A partner that was reset answers with the expected ackID that its software
-set. If that ackID lies in the window by chance, the packets before it are
-released although the partner never delivered them, and they are lost. So
-software that resets the partner, or learns that it was reset, sets the
-partner's inbound ackID to this block's oldest outstanding ackID before the
-link comes up: ``STATUS`` bits 20:16 (next outbound ackID) minus bits 29:24
-(outstanding packets), modulo 32, read while ``pcs_link_up`` is low, when
-neither changes. The link-response then names the oldest outstanding packet,
-none is released, and every outstanding packet is sent again; one that the
-partner had delivered before its reset reaches its fabric twice, which the
-fabric's end-to-end protocol must tolerate. Software that cannot do this
-resets this block's lclk domain as well, which empties the replay buffer.
+set. With n packets outstanding, n + 1 of the 32 ackIDs lie in the window, so
+with a full window a reset value lands in it 31 times in 32: the packets
+before it are then released, counted in ``TX_PACKETS`` as accepted although
+the partner never delivered them, and lost, and no register shows it. For
+example, with 30 packets outstanding from ackID 5 and a partner that comes
+back expecting 0, packets 5 to 31 are released and 0 to 2 are sent again.
+The block cannot hold its own initialization back, and once the partner's
+lanes are aligned it takes the link-response within a few hundred lclk
+cycles, less than a ring access takes. Software that resets the partner
+therefore keeps the partner's port from initializing (its port disabled or
+held in reset) until it has set two values, while this block's ``STATUS``
+shows output state 3 (bits 5:4), in which the window takes no event and the
+word is copied as one:
+
+- the partner's inbound ackID, to this block's oldest outstanding ackID,
+  ``STATUS`` bits 20:16 (next outbound ackID) minus bits 29:24 (outstanding
+  packets), modulo 32. The link-response then names the oldest outstanding
+  packet, none is released, and every outstanding packet is sent again; one
+  that the partner had delivered before its reset reaches its fabric twice,
+  which the fabric's end-to-end protocol must tolerate;
+- this block's inbound ackID, by ``SET_INBOUND_ACKID``, to the partner's next
+  outbound ackID (zero after a plain reset), or the partner's outbound ackID
+  to ``STATUS`` bits 12:8. Otherwise the partner's first packet is refused
+  (unexpected ackID), and a partner that restarts its link on a
+  link-response it does not expect, as the RapidIO serial testbench with
+  parallel symbols does in test case TC4 (step 8), restarts it again and
+  again.
+
+A reset of this block's lclk domain also brings the two sides together, but
+it empties the replay buffer and the inbound queues (see Resets), so the
+packets in them are lost too. A later base-layer revision may add a control
+bit that holds the initialization's link-request until software clears it.
+
+A packet in reception when ``pcs_link_up`` falls is not ended at the drop.
+If the partner's first delimiter after the next initialization is a
+start-of-packet rather than a link-request, that ends it, the remnant fails
+its CRC-16, and the block sends packet-not-accepted (bad packet CRC), counts
+it in ``RX_ERRORS`` and discards the new packet; the partner's recovery then
+sends it again. Nothing is lost, but the drop costs one error and one
+recovery. A partner that sends a link-request first, as this block does,
+cancels the remnant without an error.
+
+The partner must clear the control symbols that it had queued when the link
+dropped, as this block does. A packet-accepted that it sends after the
+link-response of the next initialization is taken against the new window:
+soon after, it finds no outstanding ackID and starts a needless recovery; but
+after the block has sent the window full again, it can release packets that
+the partner never accepted.
 
 A link-request is answered as soon as the inbound expected ackID is known,
 even before the link is initialized, so that a partner that initializes first
@@ -312,9 +354,13 @@ Each queue keeps at most 16 packets, accepted or in reception, so a stream of
 short packets can be retried while most of the queue's 4 KB is free. The four
 packets above 12 cover those still being received when room is judged.
 
-The outcomes of the other cases are as follows, with the packet-not-accepted
-causes of RapidIO (bits 4:0 of the symbol's second parameter), as the RapidIO
-serial testbench with parallel symbols expects them in test case TC3:
+The outcomes of the other cases are as follows, with RapidIO's
+packet-not-accepted causes (bits 4:0 of the symbol's second parameter). The
+RapidIO serial testbench with parallel symbols checks two of them in test
+case TC3: ``0b00010`` for a corrupted control symbol (step 12) and
+``0b00100`` for a corrupted packet (step 13). When a packet fails more than
+one check, the first of length, CRC-16 and ackID gives the cause: a packet
+with a wrong ackID and a bad CRC-16 gets ``0b00100``.
 
 .. list-table::
    :header-rows: 1
@@ -403,6 +449,10 @@ The responses from the partner are handled as follows.
      - as in error recovery above, when its ackID lies in the window; otherwise
        every packet is numbered from its ackID and sent again (see Link
        initialization)
+   * - link-response of an error recovery whose ackID lies outside the window
+     - no packet is released, and every outstanding packet is numbered from
+       its ackID and sent again; the RapidIO serial testbench with parallel
+       symbols restarts the link instead (test case TC4, step 8)
    * - link-response that was not requested
      - ignored
 
@@ -637,7 +687,12 @@ writes nothing, and is acknowledged.
      - 0
      - bits 15:0 packet-not-accepted received, packet timeouts and link-request
        timeouts (each link-request sent again because no link-response came
-       within the timeout)
+       within the timeout). A partner that takes no symbol but status until it
+       has initialized loses the block's first link-request, which adds one
+       count and one timeout's wait after a link drop; the block sends a
+       link-request again for as long as no link-response comes, where the
+       RapidIO serial testbench with parallel symbols gives up after three
+       (test case TC4, step 7)
    * - ``8'h38``
      - ``DEST_DROPS``
      - read
@@ -684,6 +739,16 @@ Where requests meet on one resource, the outcomes are:
    * - ``SET_INBOUND_ACKID`` during a received packet, its end-of-packet cycle included
      - the value takes effect at once, and the packet is discarded without response
        and not counted
+   * - ``SET_INBOUND_ACKID`` and a start-of-packet
+     - the new packet is discarded without response, as one in progress
+   * - ``SET_INBOUND_ACKID`` and a link-request
+     - the link-request is answered with the expected ackID from before the
+       command, and the input then expects the command's value; the partner's
+       next packet is refused and a second recovery follows. Software writes
+       the command while the link is down or the partner idle
+   * - link-response and the link-request's timeout
+     - the link-response wins: the link-request is not sent again and no
+       timeout is counted
    * - ``LINK_REQUEST`` while a recovery is under way
      - merged into it, one link-request exchange
    * - acknowledgement and timeout of one packet

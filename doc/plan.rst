@@ -914,11 +914,13 @@ only, so a gate that reads a register reads its complement.
      - 243 from the flops
      - up to 12, 3 x 28 + 2.1 x 12 = 109
    * - R7-3, status sent
-     - the status-sent term that the counter's bits read (one net of the
-       merge's placement decode, read by the counter's hold and carry gates)
-       becomes that term OR (error-free status received = 0): one
-       ``AO32x1`` with the three count bits on its first term and the net on
-       both pins of its second; the merge's own load of the net stays
+     - the no-status-sent term that the counter's bits read (one net of the
+       merge's placement decode, high when no status is sent, read by the
+       counter's hold and carry gates) becomes that term OR (error-free
+       status received = 0), so the counter holds until a status has been
+       received: one ``AO32x1`` with the three inverted count bits on its
+       first term and the net on both pins of its second; the merge's own
+       load of the net stays
      - 1 ``AO32x1``
      - 281 at the counter
      - 7, 43
@@ -956,6 +958,18 @@ database). Distance is to the pin farthest from the nearest free spare of the
 kind, from that layout's placement; cost is the formula of "Distance" above
 for each gate in series. In all, 18 gates of 190 groups are used; no spare
 flop is needed, so no clock leaf or scan chain changes.
+
+Rules of the mapping. The group holds ``TIELOx1`` only, so an input that
+needs a constant one takes the term's net on both pins (as R7-3 and R7-5 do)
+or an ``INVx1`` from a tie. Each change also adds a pin and wire to the nets
+that it taps (R7-5 reaches the reset and link-up nets up to 53 um away), which
+slows their other endpoints; the changed pins are timed first, and sign-off's
+timing of the whole ECO layout covers the rest. The router may use M1 to M7
+for the changed nets, so every signal metal and via mask of those layers may
+change, and M8 and M9 (the supply) do not; the base layers, the cells and
+their places, do not change. Capture through the new gates and the ``ID``
+read change what a production scan or ``ID`` test of release 1.2 expects, so
+the test program of 1.2 needs new patterns for 1.3.
 
 ``make eco-estimate`` connects the spares that the ECO's script chooses and
 times the changed pins on placement estimates, before any route. On release
