@@ -375,7 +375,39 @@ diff -ruN a/tb/srio_tb_tests.svh b/tb/srio_tb_tests.svh
      partner.inject_delimiter(STYPE1_RESTART_FROM_RETRY, 3'd0);
      partner.inject_delimiter(STYPE1_RESTART_FROM_RETRY, 3'd0);
      for (int i = 0; i < 200 && partner.got_not_accepted == earlier; i++) begin
-@@ -2040,9 +2058,8 @@
+@@ -1569,9 +1587,13 @@
+   // beat of the first packet to the fclk edge at which its returned credit is shown again, the
+   // first one shown after the credits ran out. The restart runs from that first beat to the first
+   // beat of the packet started on the returned credit. With align set, the burst is queued in the
+-  // fclk cycle whose number modulo eight is align.
++  // fclk cycle whose number modulo eight is align. The fabric source offers the burst without
++  // random gaps, so that the burst ends within one credit round trip: with gaps, a fifth packet
++  // can start on a credit already returned, which the interface page allows. The test's gap
++  // setting is restored afterwards.
+   task automatic credit_burst(int prio, int length, int align, output int count, output real round_trip,
+                               output real restart, output int phase);
++    int saved_gap_percent;
+     bit in_packet;
+     bit low_before;
+     bit exhausted;
+@@ -1593,6 +1615,8 @@
+         return;
+       end
+     end
++    saved_gap_percent = source_gap_percent;
++    source_gap_percent = 0;
+     while (align >= 0 && fclk_cycle % 8 != align) begin
+       @(posedge fclk);
+     end
+@@ -1639,6 +1663,7 @@
+       fail($sformatf("credit burst: priority %0d, %0d-byte packets, no packet started on a credit shown again after %0d started",
+                      prio, length, count));
+     end
++    source_gap_percent = saved_gap_percent;
+     wait_quiet(2000, "credit burst");
+   endtask
+ 
+@@ -2040,9 +2065,8 @@
      send_fabric(make_packet(40, 1));
      wait_link_requests(first + 2, 5 * timeout_cycles);
      wait_quiet(5 * timeout_cycles, "link-response lost");
@@ -386,7 +418,7 @@ diff -ruN a/tb/srio_tb_tests.svh b/tb/srio_tb_tests.svh
      if (partner.link_request_cycles.size() != first + 2) begin
        fail($sformatf("link-response lost: %0d link-requests", partner.link_request_cycles.size() - first));
      end else begin
-@@ -2055,6 +2072,8 @@
+@@ -2055,6 +2079,8 @@
        end
      end
  
@@ -395,7 +427,7 @@ diff -ruN a/tb/srio_tb_tests.svh b/tb/srio_tb_tests.svh
      // a lost acknowledgement inside a stream is covered by the next one
      for (int i = 0; i < 6; i++) begin
        send_fabric(make_packet(64, 2));
-@@ -2082,7 +2101,7 @@
+@@ -2082,7 +2108,7 @@
      partner.response_delay = 60;
      partner.inject_control(STYPE0_PACKET_ACCEPTED, partner.in_expected + 5'd5, BUF_STATUS_DEFAULT);
      wait_link_requests(first + 1, 200);
@@ -404,7 +436,7 @@ diff -ruN a/tb/srio_tb_tests.svh b/tb/srio_tb_tests.svh
      partner.inject_control_now(STYPE0_PACKET_ACCEPTED, partner.in_expected + 5'd6, BUF_STATUS_DEFAULT);
      partner.sent_not_accepted++;
      repeat (200) @(posedge lclk);
-@@ -2252,6 +2271,40 @@
+@@ -2252,6 +2278,40 @@
      check_registers();
    endtask
  
@@ -445,7 +477,7 @@ diff -ruN a/tb/srio_tb_tests.svh b/tb/srio_tb_tests.svh
    // R4-7: the partner loses the acknowledgements of a group of packets, so the oldest one times
    // out, and it holds the link-response while four new packets enter the replay buffer and wait
    // there. The link-response releases the group, or a cumulative packet-accepted does so two cycles
-@@ -2862,30 +2915,84 @@
+@@ -2862,30 +2922,86 @@
      credits_low_through_flush();
      check_registers();
  
@@ -469,6 +501,8 @@ diff -ruN a/tb/srio_tb_tests.svh b/tb/srio_tb_tests.svh
 +    tally_link_drop("link down with acknowledgements held");
 +    check_registers();
 +    link_drop_lost_acknowledgements();
+     check_registers();
++    link_drop_during_initialization();
 +    check_registers();
 +    $display("FIGURE link_drop_delivered_twice %0d", drop_delivered_twice);
 +    $display("FIGURE link_drop_lost %0d", drop_lost);
@@ -479,11 +513,9 @@ diff -ruN a/tb/srio_tb_tests.svh b/tb/srio_tb_tests.svh
 +
 +    // a partner that stays quiet after pcs_link_up rises
 +    quiet_partner_initialization();
-     check_registers();
-   endtask
- 
--  // pcs_link_up falls without a reset and rises again: the link initializes again, a link-request
--  // gives the next ackID, and every packet in the replay buffer is sent again from it
++    check_registers();
++  endtask
++
 +  // Packets of the fabric that a link drop can touch: those that the partner has not accepted yet and
 +  // the last ones that it accepted, whose acknowledgements may still be on the line. Each must reach
 +  // the partner's fabric exactly once.
@@ -524,8 +556,10 @@ diff -ruN a/tb/srio_tb_tests.svh b/tb/srio_tb_tests.svh
 +    drop_delivered_twice += twice;
 +    drop_lost += lost;
 +    drop_watch.delete();
-+  endtask
-+
+   endtask
+ 
+-  // pcs_link_up falls without a reset and rises again: the link initializes again, a link-request
+-  // gives the next ackID, and every packet in the replay buffer is sent again from it
 +  // pcs_link_up falls for 100 cycles without a reset and rises again. The partner keeps its link layer,
 +  // so at the next initialization its link-response names the first packet that it has not accepted.
 +  // The packets before it are released and counted in TX_PACKETS, and those from it on are sent again
@@ -537,7 +571,7 @@ diff -ruN a/tb/srio_tb_tests.svh b/tb/srio_tb_tests.svh
      int requests;
      $display("%s: %s at cycle %0d", test_name, what, lclk_cycle);
      if (hold_acknowledgements) begin
-@@ -2894,14 +3001,11 @@
+@@ -2894,14 +3010,11 @@
        partner.response_delay = 0;
      end
  
@@ -555,7 +589,7 @@ diff -ruN a/tb/srio_tb_tests.svh b/tb/srio_tb_tests.svh
      pcs_link_up = 1'b0;
      partner.link_down(hold_acknowledgements);
      partner.response_check = 1'b0;
-@@ -2929,6 +3033,238 @@
+@@ -2929,6 +3042,322 @@
      partner.response_check = 1'b1;
    endtask
  
@@ -691,6 +725,90 @@ diff -ruN a/tb/srio_tb_tests.svh b/tb/srio_tb_tests.svh
 +    end
 +  endtask
 +
++  // Test case LP-18 of the link-protocol page: pcs_link_up falls again after the block's link-request
++  // of initialization has reached the partner and before the partner's link-response is on the line.
++  // The partner is not reset; its link-response is lost with the lanes. At the next initialization the
++  // block sends a second link-request, the first link-response is never sent, the two packets that the
++  // partner accepted before the first drop are released, and the third is sent again, so each packet
++  // reaches the partner's fabric once and TX_PACKETS rises by three.
++  task automatic link_drop_during_initialization();
++    string what;
++    tb_packet packets[3];
++    logic [31:0] value;
++    logic [31:0] count_before;
++    logic [31:0] count_after;
++    logic [4:0] first;
++    int down_cycle;
++    int requests;
++    int responses_on_line;
++    int waited;
++    what = "LP-18 link down again before the link-response of initialization";
++    first = partner.in_expected + 5'd3;
++    outbound_ackid_to(first, what, count_before);
++    three_packets_then_link_down(first, what, packets);
++    watch_link_drop();
++    down_cycle = lclk_cycle;
++    check_status_while_down(1'b1, down_cycle, 3, first + 5'd3, what, value);
++
++    // the link comes back, and the partner holds its link-response to the block's link-request
++    requests = partner.got_link_requests;
++    responses_on_line = partner.link_response_sent_cycles.size();
++    while (lclk_cycle < down_cycle + 100) begin
++      @(posedge lclk);
++    end
++    #0.13;
++    partner.response_delay = 100000;
++    pcs_link_up = 1'b1;
++    partner.bring_up();
++    waited = 0;
++    while (partner.got_link_requests == requests && waited < 6000) begin
++      @(posedge lclk);
++      waited++;
++    end
++    if (waited >= 6000) begin
++      fail($sformatf("%s: no link-request within 6000 cycles of the link coming back", what));
++    end
++
++    // the lanes are lost again with the link-response held
++    @(posedge lclk);
++    #0.13;
++    pcs_link_up = 1'b0;
++    partner.link_down(1'b0);
++    partner.response_delay = 0;
++    partner.response_check = 1'b0;
++    down_cycle = lclk_cycle;
++    $display("%s: %s, link-request received at cycle %0d, pcs_link_up fell again at cycle %0d", test_name, what,
++             partner.link_request_cycles[partner.link_request_cycles.size() - 1], down_cycle);
++
++    // the second initialization
++    link_up_again(down_cycle, what);
++    wait_quiet(4000, what);
++    tally_link_drop(what);
++    repeat (20) @(posedge rclk);
++    ring_read(REG_TX_PACKETS, count_after);
++    $display("%s: %s, %0d link-requests and %0d link-responses on the line since the first drop, ackIDs %0d %0d %0d at the partner's fabric, TX_PACKETS up by %0d",
++             test_name, what, partner.got_link_requests - requests,
++             partner.link_response_sent_cycles.size() - responses_on_line, packets[0].accepted_ackid,
++             packets[1].accepted_ackid, packets[2].accepted_ackid, 16'(count_after[15:0] - count_before[15:0]));
++    if (partner.got_link_requests - requests != 2) begin
++      fail($sformatf("%s: %0d link-requests over the two initializations, expected 2", what,
++                     partner.got_link_requests - requests));
++    end
++    if (partner.link_response_sent_cycles.size() - responses_on_line != 1) begin
++      fail($sformatf("%s: %0d link-responses on the line over the two initializations, expected 1", what,
++                     partner.link_response_sent_cycles.size() - responses_on_line));
++    end
++    foreach (packets[i]) begin
++      if (packets[i].accepted_times != 1 || packets[i].accepted_ackid != 5'(first + i)) begin
++        fail($sformatf("%s: packet with ackID %0d reached the partner's fabric %0d times, last with ackID %0d",
++                       what, 5'(first + i), packets[i].accepted_times, packets[i].accepted_ackid));
++      end
++    end
++    if (16'(count_after[15:0] - count_before[15:0]) != 16'd3) begin
++      fail($sformatf("%s: TX_PACKETS up by %0d, expected 3", what, 16'(count_after[15:0] - count_before[15:0])));
++    end
++  endtask
++
 +  // The partner is reset while the lanes are down. Its software reads STATUS and sets the partner's
 +  // inbound ackID to the block's oldest outstanding one, next outbound less outstanding modulo 32. The
 +  // link-response then names the oldest packet, none is released, and every outstanding packet is sent
@@ -794,7 +912,7 @@ diff -ruN a/tb/srio_tb_tests.svh b/tb/srio_tb_tests.svh
    // an fclk reset, after which a fresh packet waits for the first credit and the sink takes the first
    // m_axis beat at once
    task automatic fclk_reset(int low_cycles, bit stop_lclk, string what, bit fresh = 1'b1, bit at_once = 1'b0);
-@@ -3767,6 +4103,9 @@
+@@ -3767,6 +4196,9 @@
      partner.timeout_cycles = 4096;
      partner.expect_timeouts = 1'b0;
  
@@ -804,7 +922,7 @@ diff -ruN a/tb/srio_tb_tests.svh b/tb/srio_tb_tests.svh
      // the clock-compensation interval clamped at 64 cycles, under traffic
      configure(REG_CLOCK_COMP, 32'h0000_0000);
      saturated_gaps(20, "clock compensation every 64 cycles");
-@@ -3789,6 +4128,159 @@
+@@ -3789,6 +4221,159 @@
      check_registers(1'b0);
    endtask
  
