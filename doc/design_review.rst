@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it,
-working from the requirements and the plan alone. Each row is a fault they
-showed with a concrete case, the fix now in the plan or the reason for none,
+The plan was reviewed before design work in review passes kept apart from
+the design work, working from the requirements and the plan alone. Each row is
+a fault that a pass showed with a concrete case, the fix now in the plan or the reason for none,
 and the test or run that covers it. Test names are the testbench runs
 (``+test=NAME``). The second table holds the cases of a later review of the
 plan, with their state in the design as it stands. The third holds the review
@@ -382,7 +382,7 @@ Fifth review: release 1.0 and four fabric credits
 -------------------------------------------------
 
 The release review of 1.0 gave R5-1 to R5-3. The change to four credits per
-priority was then reviewed by a reviewer with no part in it, given the
+priority was then reviewed in a separate pass that read only the
 requirements, the plan and the changed pages, which gave R5-4 to R5-16.
 
 .. list-table::
@@ -519,9 +519,9 @@ Sixth review: release 1.1 and spare cells
 -----------------------------------------
 
 The release review of 1.1 gave R6-1 to R6-3. The plan's new sections on
-spare cells and decoupling were then reviewed by a reviewer with no part in
-them, given the requirements and the plan, who worked each class of fix on
-the placed and routed layout of release 1.2 before its last changes. That
+spare cells and decoupling were then reviewed in a separate pass that read
+only the requirements and the plan and worked each class of fix on the placed
+and routed layout of release 1.2 before its last changes. That
 gave R6-4 to R6-13.
 
 .. list-table::
@@ -684,7 +684,9 @@ on the patched copy.
      - ``lreset`` (link drops with acknowledgements lost: no duplicate, no
        loss, figures ``link_drop_delivered_twice`` and
        ``link_drop_lost``, goals of at most 0; the model's counterexample
-       step by step; a reset partner set from ``STATUS``); ``make model``
+       step by step (LP-17); a second drop before the link-response of
+       initialization (LP-18); a reset partner set from ``STATUS``);
+       ``make model``
    * - R7-2
      - A control symbol with a bad CRC-5 was answered with cause
        ``00101``, an error symbol with ``00110`` (lack of resources) and a
@@ -732,16 +734,17 @@ on the patched copy.
      - ``make eco ECO=errata``, ``make eco-spare-proof``; sign-off's
        ``frozen`` keeping ``base_layers``; run r009
 
-Before the layout of release 1.3 was signed off, a reviewer with no part in
-the fixes was given the requirements, the changed interface and
+Before the layout of release 1.3 was signed off, a separate review pass,
+kept apart from the fixes, read the requirements, the changed interface and
 link-protocol pages, the models and the plan's section on the ECO, and worked
 the re-initialization, partner-reset and cause cases through them (LP-17 and
 LP-18, all or none accepted, the last acknowledgement lost, a retry or a
 recovery under way at the drop, a full window, ackIDs wrapping through 0,
 stale symbols before the link-response, and each cause against the
-reference; these came out right). The reviewer also ran ``make model`` (32
+reference; these came out right). The pass also ran ``make model`` (32
 runs as expected, 238 s). That gave R7-7 to R7-16. Running the bench at
-further seeds gave R7-17.
+further seeds gave R7-17, and sign-off's mutation run on the patched copy
+gave R7-18.
 
 .. list-table::
    :header-rows: 1
@@ -841,6 +844,22 @@ further seeds gave R7-17.
        fault, in release 1.2's bench too.
      - minor
      - Release 1.3's bench holds the source's gaps at zero while a burst is
-       offered and measured; with five or three credits in a copy of the
-       RTL the check still fails.
-     - ``lreset`` at seeds 1 to 12
+       offered and measured, and restores them after it; with five or three
+       credits in a copy of the RTL the check still fails (seeds 1 to 4).
+       Release 1.2's bench is not changed.
+     - ``lreset`` at seeds 1 to 12 on the patched copy (run r009)
+   * - R7-18
+     - Control mutant 93 survived the bench on the patched copy: the choice
+       between the two write slots' data for an odd bank of the replay
+       buffer (``srio_tx_replay``, ``bank_wdata_q``) held at slot 1. In
+       release 1.2's run it had been set aside by the mutation rule.
+     - minor
+     - No design change: the mutant is equivalent under the port's write
+       rule. A beat carries an even word in slot 0 and the odd word after
+       it in slot 1, and only a packet's last beat holds one even word, so
+       slot 0 never writes an odd address and an odd bank is written from
+       slot 1 whenever it is written. An immediate assertion of that rule
+       in a copy of the RTL held over the bench's twelve runs built with
+       assertions, and its reverse fired (run r009). Sign-off's bench build
+       has no assertions, so the rule is not checked there.
+     - run r009 (the assertion experiment)

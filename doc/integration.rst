@@ -8,21 +8,32 @@ edges. The fabric streams leave from the top edge, and the register ring and
 rclk from the right edge. You receive the block as GDS, a LEF abstract,
 Liberty for the slow, typical and fast corners, netlists with and without
 supply connections, SPEF and the SDC of both modes, all written by
-``make views``. What the ports and registers do
+``make eco-views ECO=errata`` for release 1.3 (``make views`` writes those
+of release 1.2). What the ports and registers do
 is specified in *Interface of srio_port*, and the clock trees are described
 in *Plan of srio_port*, section Clock trunks.
 
-This page describes release 1.2. It has the function of release 1.1, which
-grants four fabric credits per priority where release 1.0 grants two, and is
-a new implementation on new base layers that carries spare cells and
-decoupling cells. Its ``ID`` register reads ``32'h5352_0004``. The outline,
-the pins and the places of the memories are those of release 1.0, and every
-coordinate on this page was checked against the DEF of release 1.2.
+This page describes release 1.3, a metal-only revision of release 1.2. It
+keeps every base layer of release 1.2: the same cells in the same places,
+the outline, the pins and their order, the places of the memories and the
+clock trees. It changes only metal and via layers, which connect 18 of
+release 1.2's spare gates into the logic (see Spare cells and decaps). Its
+function differs from release 1.2 in five corrections of the link layer,
+listed in *Interface of srio_port*, section Telling releases apart, and its
+``ID`` register reads ``32'h5352_0005``. Release 1.2 has the function of
+release 1.1, which grants four fabric credits per priority where release 1.0
+grants two, on new base layers that carry spare cells and decoupling cells.
+The outline, the pins and the places of the memories are those of release
+1.0. Every coordinate on this page was checked against the DEF of release
+1.2, and the sign-off of release 1.3 checks that its outline, pins, pin
+order and placement are those of release 1.2.
 
-Figures marked r008 were measured on the routed layout of the release run
-r008 of release 1.2. Those marked r006 come from the release run of release
-1.0 and were not measured again on release 1.2. The one marked r004 comes
-from an earlier layout of release 1.0.
+Figures marked r009 were measured on the routed layout of the release run
+r009 of release 1.3. Those marked r008 were measured on release 1.2's layout
+and were not measured again on release 1.3; the two share their cells, their
+places and their clock trees. Those marked r006 come from the release run of
+release 1.0 and were not measured again on release 1.2. The one marked r004
+comes from an earlier layout of release 1.0.
 
 Outline
 -------
@@ -409,6 +420,27 @@ beats without a gap. The full rules, with the flushes after a reset and
 the packet rates that four credits give, are in *Interface of srio_port*,
 section Fabric streams.
 
+Link partner
+------------
+
+Release 1.3 asks two things of the port at the other end of the link
+(*Interface of srio_port*, section Link operation):
+
+- When its lanes are lost, it clears the control symbols that it had
+  queued, as this block does. A packet-accepted sent after the link-response
+  of the next initialization is taken against the new window and can release
+  packets that were never accepted.
+- When it is reset while this block is not, its software keeps its port from
+  initializing until it has set the partner's inbound ackID from this
+  block's ``STATUS`` and this block's inbound ackID by
+  ``SET_INBOUND_ACKID``, while ``STATUS`` shows output state 3. Otherwise
+  packets are released without being delivered, and no register shows it.
+  This block cannot hold its own initialization back; a control bit for that
+  is left to a later base-layer revision.
+
+A partner that was not reset needs no action: after a link drop each packet
+reaches its fabric once.
+
 Register ring
 -------------
 
@@ -419,8 +451,9 @@ claims a valid access that no node has acknowledged yet and whose
 registers and the rules for claimed accesses are in *Interface of srio_port*,
 section Register ring.
 
-A read of ``ID`` (address ``8'h00``) returns ``32'h5352_0004`` in release
-1.2, ``32'h5352_0003`` in release 1.1 and ``32'h5352_0002`` in release 1.0.
+A read of ``ID`` (address ``8'h00``) returns ``32'h5352_0005`` in release
+1.3, ``32'h5352_0004`` in release 1.2, ``32'h5352_0003`` in release 1.1 and
+``32'h5352_0002`` in release 1.0.
 Software tells the releases apart by this value alone (*Interface of
 srio_port*, section Telling releases apart).
 
@@ -464,6 +497,10 @@ The chains hold 11,526 flops. The flops of the three reset synchronizers and
 the 190 spare flops stay out of them. Shift with all three clocks at
 100 MHz. A full load of the longest chain takes 1,236 cycles. The chains of
 release 1.0 held 11,521 flops, so its test patterns do not fit release 1.2.
+Release 1.3 uses no spare flop, so its chains are those of release 1.2, but
+the 18 spare gates that it connects change the logic between the flops, so
+the expected responses of release 1.2's test patterns do not fit release 1.3
+and are written again from its final netlist.
 ``scan_in`` and ``scan_out`` each have a fifth of the period (2 ns) outside
 the block, from the mean arrival of the chain's clock.
 
@@ -473,7 +510,8 @@ each holds it constant. It reaches its last scan flop 1.1 ns after the pin
 at SS (r008), so change it only while the clocks are stopped, or early enough
 before the next rising edge of any clock that it has settled. The project's
 scan shift simulation shifts a pattern through every chain of the final
-netlist with the resets released, and passed on the final netlist of r008.
+netlist with the resets released, and passed on the final netlist of r008
+and on that of r009.
 
 Power grid
 ----------
@@ -668,6 +706,15 @@ flop that a fix uses is joined to the nearest scan chain in metal, which
 lengthens that chain, or else stays out of scan, so take the chain lengths
 of a revision from its own notes.
 
+Release 1.3 is such a revision. It connects 18 spare gates (two
+``INVx1``, three ``OR2x2``, four ``AND2x2``, one ``NAND2x1``, three
+``AO21x1``, three ``NOR2x1`` and two ``AO32x1``) and no spare flop; the spare
+report of r009 names each by its group. Their unused inputs and every other
+spare stay on their tie cells, and no cell was added, removed, moved or
+resized, fill and decaps included. The names of the used spares are
+unchanged, so a check that waives the prefix ``spare_`` must not waive a
+load or a driver on their nets: in release 1.3 those nets carry logic.
+
 The GDS holds the decaps, and so does the netlist with supply
 (``srio_port.pwr.v``). The netlist without supply (``srio_port.v``) leaves
 them out, and both netlists leave out the fill and tap cells. Use the
@@ -680,9 +727,18 @@ static drop analysis.
 Open items
 ----------
 
-The release run r008 is the record of release 1.2. Those of releases 1.0
-and 1.1 are r006 (``runs/r006_release_1_0.rst``) and r007
-(``runs/r007_release_1_1.rst``).
+The release run r009 (``runs/r009_release_1_3.rst``) is the record of
+release 1.3, and r008 that of release 1.2. Those of releases 1.0 and 1.1 are
+r006 (``runs/r006_release_1_0.rst``) and r007 (``runs/r007_release_1_1.rst``).
+
+- Release 1.3 cannot hold its own initialization back when the partner was
+  reset, so software must hold the partner's port (Link partner). A control
+  bit for this needs a base-layer revision.
+- A packet in reception when the link drops is ended by the next
+  start-of-packet and costs one error and one recovery; a
+  ``SET_INBOUND_ACKID`` in the cycle of a link-request is answered with the
+  old ackID. Both need a base-layer revision (*Interface of srio_port*,
+  section Link operation).
 
 - Sign-off's DRC checks 85 of the die's 425 windows in its default draw. In
   r006 only that draw ran. The draws of r008 were not known when this page
