@@ -512,12 +512,14 @@ eco-image: $(ECO_LAYOUT_DIR)/final.odb scripts/eco_image.tcl
 	  openroad -no_splash -exit scripts/eco_image.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/image_zoom.log
 	test -s $(ECO_LAYOUT_DIR)/final.png -a -s $(ECO_LAYOUT_DIR)/final_zoom.png
 
-# Sign-off of the ECO: its layout, its spares or frozen exceptions, its scan chains and unknown outputs,
-# then the command
+# Sign-off of the ECO: the patched sources and their synthesis (the configuration's design and netlist,
+# which a spares patch does not otherwise need), its layout, its spares or frozen exceptions, its scan
+# chains and unknown outputs, then the command
 .PHONY: signoff-eco
 SIGNOFF_ECO_CONFIG = signoff/$(DESIGN)-$(ECO).toml
 
-signoff-eco: eco eco-check-final $(if $(ECO_SPARES),eco-spare-report test-eco-spare-report,eco-frozen-check)
+signoff-eco: eco-sources $(ECO_SYNTH_NETLIST) eco eco-check-final \
+  $(if $(ECO_SPARES),eco-spare-report test-eco-spare-report,eco-frozen-check)
 	$(MAKE) scan-sim SCAN_NETLIST=$(ECO_LAYOUT_DIR)/final.v SCAN_SIM_DIR=$(ECO_DIR)/scan_sim
 	$(MAKE) xcheck RTL_FILES="$(ECO_RTL_FILES)" XCHECK_DIR=$(ECO_DIR)/xcheck
 	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN)-$(ECO)
