@@ -347,7 +347,8 @@ table and its own goals. Every target takes ``ECO=NAME``:
        committed table still matches it
      - ``signoff/srio_port-NAME.frozen.toml``
    * - ``signoff-eco``
-     - scan shift simulation, unknown outputs, and the sign-off command
+     - the patched sources and their synthesis, the ECO and its checks, scan
+       shift simulation, unknown outputs, and the sign-off command
      - ``build/signoff/srio_port-NAME/``
 
 The ECO script adds cells, so it changes the base layers. A fix after

@@ -1027,3 +1027,10 @@ patched copies before the ``ID`` change.
      - ``ID`` value ``32'h5352_0004``
      - a new base-layer revision gets a release number of its own (interface
        page, "Telling releases apart")
+
+Release 1.3 leaves ``rtl/`` and ``tb/`` as released, since they rebuild
+release 1.2's database, and changes the RTL by ``eco/errata/rtl.patch`` and
+the bench by ``eco/errata/tb.patch``, applied to a copy by ``make
+eco-sources ECO=errata``. The reasons are the design review's R7-1 to R7-5
+(the RTL) and R7-1 to R7-5, R7-17 and test case LP-18 (the bench); the
+``ID`` value is ``32'h5352_0005``.
