@@ -82,3 +82,13 @@ uncertainties. The record of each run is the file named in its first column.
      - 0
      - 0
      - 8,996
+   * - ``r009_release_1_3``
+     - metal-only ECO of release 1.3 from 18 spares on the release 1.2
+       layout, rebuilt from a clean checkout, whole sign-off of both
+       configurations, recorded, release
+     - +23.5 ps
+     - 0
+     - +10.5 ps
+     - not reported (incremental route of 50 nets)
+     - 0
+     - 8,996
