@@ -767,8 +767,9 @@ gave R7-18.
        what an lclk reset loses. Not in 1.3: a control bit that holds the
        initialization's link-request needs a register and logic, a
        base-layer change carried to the next revision.
-     - page text; a bench case of a reset partner with no software action
-       is listed in run r009
+     - page text; ``lreset`` (a partner reset with its inbound ackID left
+       at 0: the packet on the line at the drop is released, counted and
+       lost, as the page states)
    * - R7-8
      - Partner reset: the receive direction was left out; the block keeps
        expecting its old inbound ackID and refuses the partner's packets,

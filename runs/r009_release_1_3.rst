@@ -37,6 +37,12 @@ How it ran
    ``make eco-views ECO=errata`` and ``make eco-test-views ECO=errata``
    (alongside step 3), then ``make eco-spare-proof ECO=errata`` and the drc
    check alone with two more seeds, side by side.
+5. Commit ``2c1ec2e`` then added R7-7's bench case to the bench patch (below).
+   The clone was brought to it, ``make eco-sources ECO=errata`` applied the
+   patches again (make rebuilt neither the ECO synthesis nor any layout,
+   whose inputs had not changed), and
+   ``signoff run signoff/srio_port-errata.toml --release`` ran again, with
+   its own output folder. This is the release run of release 1.3.
 
 The final DEF of release 1.2 in the clean build has the SHA-256 of r008's
 (``ff55335b...``), and its sign-off figures equal r008's, so release 1.3
@@ -227,7 +233,23 @@ The release bars on the same build (step 3):
    SIGNOFF PASS srio_port-errata: 30 passed; not applicable: antenna,
          rebuilt, levels, faults
 
-Its figures equal those of the record run.
+Its figures equal those of the record run. The release run of step 5, on
+commit ``2c1ec2e`` with R7-7's bench case, on the same build:
+
+.. code-block:: text
+
+   signoff run signoff/srio_port-errata.toml --release --out build/signoff/errata_release2
+   PASS  lock, size, placement, structure, design, grid, bench, macros,
+         coverage, crossings, frozen, equiv, lvs, electrical, parasitics,
+         slack, corners, routing, rtl, power, gatesim, ir, drc, mutants,
+         exceptions, constrained, clocks, sdc, goals
+   PASS  record       25 of 25 items passed
+   SIGNOFF PASS srio_port-errata: 30 passed; not applicable: antenna,
+         rebuilt, levels, faults
+
+Its figures, coverage (99.6% of lines, 99.0% of branches) and mutant
+survivors (7, 15, 25 and 28 of all, 93 of control) equal those of the
+record run.
 
 The ``frozen`` check compared the ECO layout with release 1.2's final DEF:
 
@@ -376,6 +398,16 @@ Besides sign-off's twelve runs, the patched copy's bench ran with Verilator
   link-responses on the line since the first drop, ackIDs 11 12 13 at the
   partner's fabric, TX_PACKETS up by 3``) and fails on release 1.2's RTL
   (packets 13 and 14 delivered twice).
+- R7-7's case (commit ``2c1ec2e``, inside ``lreset``): the partner is reset
+  during a link drop with packets 29, 30 and 31 outstanding, 29 and 30
+  accepted and 31 on the line, and its inbound ackID is left at 0. On the
+  patched copy, at seeds 1 to 12 and the bench's own seed, it passed with
+  the outcome that the interface page states: ``0 packets sent after the
+  link came back, ackIDs 29 30 -1 reached the partner's fabric 1 1 0
+  times, TX_PACKETS up by 3, TX_ERRORS up by 0``. On release 1.2's RTL it
+  fails at seeds 1 to 4: every packet is numbered again from 0 and sent, so
+  29 and 30 reach the fabric twice (``packet with ackID 29 reached the
+  partner's fabric 2 times, last with ackID 0, expected once``).
 - Control mutant 93 (``srio_tx_replay.sv``, line 58, the choice of slot 1's
   write data for a bank held at 1) survived sign-off's mutation run. It
   changes the data of an odd bank only when slot 0 writes an odd address.
@@ -397,8 +429,9 @@ CI ran alone on the machine, between steps 2 and 3, in a fresh clone of
 ``.ci/run`` passed in 870 s (14.5 minutes), against 583 s in r008, within
 the 20 minutes that CI is allowed. It now also runs the ECO's ``lock``,
 ``design`` and ``bench`` on the patched copy (``ci-signoff-eco``; the
-sign-off command reported 132 s for them). Later commits change only
-documents and the record, which CI does not run.
+sign-off command reported 132 s for them). After step 5 it ran alone again
+in a fresh clone of ``2c1ec2e``, the same way, and passed in 884 s (14.7
+minutes). Later commits change only documents, which CI does not run.
 
 Views, proof and further drc draws
 ----------------------------------
@@ -450,11 +483,9 @@ What failed or was not run
 - Step 1's sign-off ran with its ``lock`` not applicable, since the clone had
   no lock folder beside it; the lock then passed alone on the same build.
   Step 1 was not run again whole.
-- No bench case runs a partner reset without the software action that the
-  interface page prescribes (R7-7), or sends a stale packet-accepted after a
-  re-initialization (R7-11), or an out-of-window link-response in a recovery
-  (R7-9), or a packet cut by a link drop (R7-10). These findings are page
-  text only.
+- No bench case sends a stale packet-accepted after a re-initialization
+  (R7-11), an out-of-window link-response in a recovery (R7-9), or a packet
+  cut by a link drop (R7-10). These findings are page text only.
 - The replay buffer's write rule behind survivor 93 is checked by the
   assertion run above only, not by sign-off.
 - The bench runs outside sign-off (seeds, mutated credit counts, LP-18 on
