@@ -109,7 +109,8 @@ module srio_link_ctrl
     end
   end
 
-  // count status symbols for link initialization
+  // Count status symbols for link initialization. A status sent counts only while an
+  // error-free status has been received since the last error.
   logic [1:0] status_arrivals;
   logic [3:0] status_seen_sum;
 
@@ -133,7 +134,7 @@ module srio_link_ctrl
       status_seen_count_q <= '0;
       initialized_q <= 1'b0;
     end else begin
-      if (status_sent && status_sent_count_q != 4'd15) begin
+      if (status_sent && status_seen_count_q != 3'd0 && status_sent_count_q != 4'd15) begin
         status_sent_count_q <= status_sent_count_q + 4'd1;
       end
       if (rx_sym_error) begin
@@ -365,10 +366,18 @@ module srio_link_ctrl
     end
   end
 
-  // register window events, cut and special symbol requests
+  // Register window events, cut and special symbol requests. The window takes an
+  // initialization's link-response as a recovery's, releasing the packets before its
+  // ackID when that lies in the window.
   logic request_expired;
+  logic request_timeout;
 
   assign request_expired = request_sent_q && request_timer_q == 22'd1;
+
+  // A link-request sent again for want of a link-response counts as an error. While one
+  // is outstanding the output is in first-request or error-stopped, where nothing starts a
+  // recovery, so only a link drop or a link-response in the same cycle stops the resend.
+  assign request_timeout = request_expired & link_up & ~take_response & ~take_initial;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -391,13 +400,13 @@ module srio_link_ctrl
       state_q <= state_d;
       event_ack_q <= take_ack;
       event_retry_q <= take_retry;
-      event_response_q <= take_response;
+      event_response_q <= take_response | take_initial;
       event_initial_q <= take_initial;
       event_ackid_q <= head_ackid;
       cut_q <= start_retry || start_recovery || (!link_up && state_q != STATE_DOWN);
       send_enable_q <= state_d == STATE_NORMAL && !start_retry && !start_recovery;
       retry_count_q <= count_retry;
-      error_count_q <= count_error;
+      error_count_q <= count_error | request_timeout;
 
       if (cmd_link_request) begin
         command_pending_q <= 1'b1;

@@ -35,7 +35,8 @@ package srio_pkg;
   // port status in link-response
   parameter logic [4:0] PORT_STATUS_OK = 5'b10000;
 
-  // packet-not-accepted causes
+  // packet-not-accepted causes as the receive side codes them; the transmit side sends
+  // RapidIO's codes (srio_tx_merge)
   parameter logic [4:0] CAUSE_UNEXPECTED_ACKID = 5'b00001;
   parameter logic [4:0] CAUSE_UNEXPECTED_CONTROL = 5'b00010;
   parameter logic [4:0] CAUSE_BAD_PACKET_CRC = 5'b00100;

@@ -168,7 +168,7 @@ module srio_rx_packet
     state = input_state_q;
     expected = expected_ackid_q;
     in_packet = in_packet_q;
-    discard = discard_q;
+    discard = discard_q | cmd_set_inbound_ackid;
     writing = writing_q;
     count = count_q;
     ackid_ok = ackid_ok_q;
@@ -307,7 +307,9 @@ module srio_rx_packet
       end
     end
 
-    // a new inbound ackID discards the packet in progress
+    // A new inbound ackID discards the packet in progress, one that ends in this cycle
+    // (above; outside a packet the flag is unused until a start sets it) and one that
+    // starts in it
     if (cmd_set_inbound_ackid) begin
       discard = discard | in_packet;
     end

@@ -81,9 +81,21 @@ module srio_tx_merge
   logic [12:0] ack_head;
   logic        ack_take;
 
+  // RapidIO's packet-not-accepted cause from the receive side's code: 00101 gives 00010
+  // (bad control CRC), 00110 gives 00101 (invalid character), 00010 gives 11111 (general
+  // error), and 00001, 00100, 11111 and the link-response's 10000 pass unchanged.
+  // Other codes never arrive.
+  logic [4:0] ack_req_cause;
+
+  assign ack_req_cause = {ack_req_param1[4] | (ack_req_param1[1] & ~ack_req_param1[2]),
+                         ack_req_param1[3] | (ack_req_param1[1] & ~ack_req_param1[2]),
+                         ack_req_param1[1] | (ack_req_param1[2] & ~ack_req_param1[0]),
+                         (ack_req_param1[2] & ack_req_param1[0]) | (ack_req_param1[1] & ~ack_req_param1[2]),
+                         ack_req_param1[1] | ~(ack_req_param1[2] | ack_req_param1[4])};
+
   assign ack_pending = ack_count_q != 4'd0 || ack_req_valid;
   assign ack_head = (ack_count_q != 4'd0) ? ack_q[ack_read_q]
-                                          : {ack_req_stype0, ack_req_param0, ack_req_param1};
+                                          : {ack_req_stype0, ack_req_param0, ack_req_cause};
 
   always_ff @(posedge clk) begin
     if (rst || !link_up) begin
@@ -100,7 +112,7 @@ module srio_tx_merge
       ack_count_q <= ack_count_q + {3'b000, ack_req_valid} - {3'b000, ack_take};
     end
     if (ack_req_valid) begin
-      ack_q[ack_write_q] <= {ack_req_stype0, ack_req_param0, ack_req_param1};
+      ack_q[ack_write_q] <= {ack_req_stype0, ack_req_param0, ack_req_cause};
     end
   end
 

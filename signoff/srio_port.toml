@@ -18,3 +18,13 @@ min = 237
 [[goal]]
 figure = "bench_tx_short64_one_priority_per_kcycle"
 min = 105
+
+# release 1.3's goal, kept since: a link drop with acknowledgements in flight delivers each packet
+# once (design review R7-1)
+[[goal]]
+figure = "bench_link_drop_delivered_twice"
+max = 0
+
+[[goal]]
+figure = "bench_link_drop_lost"
+max = 0
