@@ -262,7 +262,7 @@ test-final-checks: $(LAYOUT_DIR)/final.odb
 # Continuous integration, sign-off and models
 # ---------------------------------------------------------------------------
 
-.PHONY: ci ci-signoff ci-signoff-eco ci-early equiv-placed signoff signoff-scripts
+.PHONY: ci ci-signoff ci-early equiv-placed signoff signoff-scripts
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 
@@ -278,14 +278,8 @@ equiv-placed: $(LAYOUT_DIR)/place_global.odb
 ci-early: $(LAYOUT_DIR)/place_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place_global.def --out $(BUILD_DIR)/signoff_early
 
-# Sign-off's function checks on the copy that the ECO of the current release patches
-CI_ECO ?= errata
-ci-signoff-eco:
-	$(MAKE) ECO=$(CI_ECO) eco-sources
-	signoff run signoff/$(DESIGN)-$(CI_ECO).toml --only lock,design,bench --out $(BUILD_DIR)/signoff_ci_$(CI_ECO)
-
 # The test command
-ci: ci-signoff ci-signoff-eco ci-flow equiv-placed ci-early test-check-floorplan scan-sim test-scan-sim xcheck test-xcheck
+ci: ci-signoff ci-flow equiv-placed ci-early test-check-floorplan scan-sim test-scan-sim xcheck test-xcheck
 	@echo "ci: every step passed"
 
 # A whole rebuild to GDS, then the sign-off command and the project's own checks

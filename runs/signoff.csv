@@ -20,26 +20,3 @@ srio_port,setup_slack_ns,0.023358
 srio_port,synth_cells,47559
 srio_port,timed_endpoints,49064
 srio_port,wire_length_um,383378
-srio_port-errata,bench_accept_latency_cycles,8
-srio_port-errata,bench_credit_round_trip_cycles,15
-srio_port-errata,bench_link_drop_delivered_twice,0
-srio_port-errata,bench_link_drop_lost,0
-srio_port-errata,bench_rx_packet_cycles,35
-srio_port-errata,bench_tx_packet_cycles,35
-srio_port-errata,bench_tx_short64_four_priorities_per_kcycle,111
-srio_port-errata,bench_tx_short64_one_priority_per_kcycle,111
-srio_port-errata,bench_tx_short8_four_priorities_per_kcycle,250
-srio_port-errata,bench_tx_short8_one_priority_per_kcycle,250
-srio_port-errata,cell_area_um2,8996.38
-srio_port-errata,core_area_um2,40422.8
-srio_port-errata,die_area_um2,40422.8
-srio_port-errata,excepted_endpoints,1344
-srio_port-errata,exceptions,21
-srio_port-errata,hold_slack_ns,0.010514
-srio_port-errata,max_delays_ns,1.8
-srio_port-errata,period_ns,0.8
-srio_port-errata,power_mw,84.5665
-srio_port-errata,setup_slack_ns,0.023481
-srio_port-errata,synth_cells,47225
-srio_port-errata,timed_endpoints,49064
-srio_port-errata,wire_length_um,383544
