@@ -792,6 +792,10 @@ from its low half, never from anything else it can observe:
      - 1.3
      - four
      - metal-only ECO on the base layers of 1.2, built from their spare cells
+   * - ``16'h0005``
+     - 1.4
+     - four
+     - new base layers with the function of 1.3, at lower power
 
 Releases 1.1 and 1.2 behave alike at every port and register. ``ID`` still
 changes with release 1.2, since a new base-layer revision can carry its own
@@ -802,6 +806,11 @@ the constant with the spare cells that stand near the ring node (see the
 plan, "Spare cells").
 Software that only needs the credit count reads four credits for any value
 from ``16'h0003`` up.
+
+Release 1.4 is the one exception to that rule. It behaves and reads exactly
+as release 1.3, ``ID`` included, and differs from it in power and layout
+only, so software has nothing to tell apart and cannot do so. The
+integration notes say how a chip identifies which of the two it carries.
 
 Release 1.3 corrects five faults of 1.2, which software or a partner may see:
 
