@@ -1,4 +1,4 @@
-// Regional clock gate
+// Clock gate
 
 module srio_clock_gate (
   input  logic clk,

@@ -18,9 +18,27 @@ module srio_regfile_64x64 (
   assign write_enable = wen & ~scan_en;
   assign read_enable = ren & ~scan_en;
 
+  // Stop each port's clock in cycles without an access on that port. The macro charges every
+  // clock edge, and a port whose enable is low changes nothing, so the gates change no result.
+  logic write_clk;
+  logic read_clk;
+  srio_clock_gate u_write_gate (
+    .clk         (wclk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  srio_clock_gate u_read_gate (
+    .clk         (rclk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .wclk      (wclk),
-    .rclk      (rclk),
+    .wclk      (write_clk),
+    .rclk      (read_clk),
     .wen_in    (write_enable),
     .waddr_in  (waddr),
     .wdata_in  (wdata),

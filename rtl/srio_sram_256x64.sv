@@ -14,8 +14,18 @@ module srio_sram_256x64 (
   logic enable;
   assign enable = ce & ~scan_en;
 
+  // Stop the bank's clock in cycles without an access. The macro charges every clock edge
+  // whether or not it is enabled, and does nothing while ce is low, so the gate changes no result.
+  logic bank_clk;
+  srio_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk     (clk),
+    .clk     (bank_clk),
     .ce_in   (enable),
     .we_in   (we),
     .addr_in (addr),
