@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: synth equiv-synth floorplan pdn scan place ci-flow check-floorplan test-check-floorplan FORCE \
-  cts route finish gds image views test-views check-final test-final-checks clock-table clock-image
+  cts route finish vt-swap final gds image views test-views check-final test-final-checks clock-table clock-image
 
 DESIGN = srio_port
 NUM_THREADS ?= 4
@@ -105,7 +105,9 @@ export VIEWS_DIR VIEWS_WORK_DIR
 
 cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route_detail.odb
-finish: $(LAYOUT_DIR)/final.odb
+finish: $(LAYOUT_DIR)/finish.odb
+vt-swap: $(LAYOUT_DIR)/vt_swap.tsv
+final: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 image: $(LAYOUT_DIR)/final.png
 
@@ -115,6 +117,10 @@ $(LAYOUT_DIR)/route.sha: $(LAYOUT_DIR)/cts.odb flow/route.tcl flow/decaps.tcl $(
 	$(stamp)
 $(LAYOUT_DIR)/finish.sha: $(LAYOUT_DIR)/route_detail.odb flow/finish.tcl flow/clock_tree.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
+$(LAYOUT_DIR)/vt_swap.sha: $(LAYOUT_DIR)/finish.odb flow/vt_swap.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(stamp)
+$(LAYOUT_DIR)/final.sha: $(LAYOUT_DIR)/finish.odb $(LAYOUT_DIR)/vt_swap.tsv flow/final.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(stamp)
 $(LAYOUT_DIR)/gds.sha: $(LAYOUT_DIR)/final.odb flow/stream_gds.py flow/settings.tcl FORCE
 	$(stamp)
 
@@ -122,8 +128,12 @@ $(LAYOUT_DIR)/cts.odb: $(LAYOUT_DIR)/cts.sha
 	$(call layout_step,cts)
 $(LAYOUT_DIR)/route_detail.odb: $(LAYOUT_DIR)/route.sha
 	$(call layout_step,route)
-$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/finish.sha
+$(LAYOUT_DIR)/finish.odb: $(LAYOUT_DIR)/finish.sha
 	$(call layout_step,finish)
+$(LAYOUT_DIR)/vt_swap.tsv: $(LAYOUT_DIR)/vt_swap.sha
+	$(call layout_step,vt_swap)
+$(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sha
+	$(call layout_step,final)
 
 # Stream the GDS from the final DEF with the platform's layer map, the cells kept as instances
 $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/gds.sha

@@ -42,7 +42,7 @@ proc named {inst name pin net_name} {
   return $inst
 }
 
-# Sinks below a net, through the buffers of the tree
+# Sinks below a net, through the buffers and clock gates of the tree
 proc tree_sinks {net} {
   set sinks {}
   set nets [list $net]
@@ -52,7 +52,7 @@ proc tree_sinks {net} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || ![regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]} {
+      if {[[$inst getMaster] isBlock] || ![regexp {^(BUF|CKINV|INV|ICG)} [[$inst getMaster] getName]]} {
         lappend sinks $iterm
       } else {
         lappend nets [output_net $inst]

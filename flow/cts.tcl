@@ -14,7 +14,7 @@ set gate_cell ICGx5_ASAP7_75t_L
 set root_cell BUFx12f_ASAP7_75t_L
 set tap_cell BUFx16f_ASAP7_75t_L
 set tree_cells {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-set macro_leaf_cell BUFx12_ASAP7_75t_L
+set memory_gate_cell ICGx4_ASAP7_75t_L
 set macro_lead 60
 set delay_cell BUFx2_ASAP7_75t_L
 set delay_step 20
@@ -157,19 +157,30 @@ foreach inst [concat [dict values $root_cells] [dict values $taps]] {
   $inst setPlacementStatus FIRM
 }
 
-# Take the memories' clock pins off the trees; they are hung on the register trees once built
-set macro_pins {}
+# Take the memories' clock gates off the trees; they are hung on the register trees once built.
+# Each gate stands at its memory's clock pin and drives that pin alone.
+set memory_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![$iterm isInputSignal]} continue
     if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
-    lappend macro_pins [list $iterm $net]
-    $iterm disconnect
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "clock: [pin_name $iterm] is not driven by a memory clock gate"
+    }
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    lappend memory_gates [list $gate [$gate_clock getNet] $iterm]
+    $gate_clock disconnect
+    $gate swapMaster [$db findMaster $memory_gate_cell]
+    lassign [$iterm getAvgXY] found px py
+    $gate setLocation [expr {round($px)}] [expr {round($py)}]
+    $gate setPlacementStatus PLACED
   }
 }
-puts "clock: [llength $macro_pins] memory clock pins taken off the trees"
+puts "clock: [llength $memory_gates] memory clock gates taken off the trees"
 
 # Build the leaf trees under each tap, and the fclk and rclk trees from their pins.
 # The clock wire estimate takes M5, which the leaves use; the platform's figure is far too resistive.
@@ -181,18 +192,18 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -clk_nets [concat $tap_nets fclk rclk] -buf_list $tree_cells -root_buf [lindex $tree_cells 0] \
   -max_skew $tree_skew -apply_ndr none
 
-# Hang the memories of each tree on a memory tap beside that tree's tap, fed from its trunk, and each
-# memory on a buffer at its clock pin. The long wires to the memories then load no register's clock,
-# and the memories are clocked ahead of their registers, which pays for their long hold times from
-# the slack that their setup paths have to spare. Delay cells set the lead further down.
+# Hang the memory gates of each tree on a memory tap beside that tree's tap, fed from its trunk. The
+# long wires to the memories then load no register's clock, and the memories are clocked ahead of
+# their registers, which pays for their long hold times from the slack that their setup paths have
+# to spare. Delay cells set the lead further down.
 set tap_of_net {}
 dict for {region tap} $taps {
   dict set tap_of_net [[output_net $tap] getName] $tap
 }
 set memory_taps {}
-set macro_leaves {}
-foreach entry $macro_pins {
-  lassign $entry iterm net
+set hung_gates {}
+foreach entry $memory_gates {
+  lassign $entry gate net iterm
   set tree [$net getName]
   if {![dict exists $memory_taps $tree]} {
     if {[dict exists $tap_of_net $tree]} {
@@ -214,20 +225,11 @@ foreach entry $macro_pins {
     [$memory_tap findITerm Y] connect $memory_net
     dict set memory_taps $tree $memory_net
   }
-  lassign [$iterm getAvgXY] found px py
-  regsub -all {[^A-Za-z0-9_]} "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]" _ name
-  set leaf_net [odb::dbNet_create $block ${name}_clock]
-  $leaf_net setSigType CLOCK
-  set leaf [odb::dbInst_create $block [$db findMaster $macro_leaf_cell] ${name}_leaf]
-  $leaf setLocation [expr {round($px)}] [expr {round($py)}]
-  $leaf setPlacementStatus PLACED
-  [$leaf findITerm A] connect [dict get $memory_taps $tree]
-  [$leaf findITerm Y] connect $leaf_net
-  $iterm connect $leaf_net
-  lappend macro_leaves [list $leaf $net $iterm]
+  [$gate findITerm CLK] connect [dict get $memory_taps $tree]
+  lappend hung_gates [list $gate $net $iterm]
 }
 global_connect
-puts "clock: [llength $macro_leaves] memory clock pins hung on [dict size $memory_taps] memory taps"
+puts "clock: [llength $hung_gates] memory clock gates hung on [dict size $memory_taps] memory taps"
 
 # Time with the built trees
 set_propagated_clock [all_clocks]
@@ -241,8 +243,8 @@ dict for {region tap} $taps {
   dict set region_of_net [[output_net $tap] getName] $region
 }
 dict set means fclk [branch_mean [$block findNet fclk] fclk]
-foreach entry $macro_leaves {
-  lassign $entry leaf net iterm
+foreach entry $hung_gates {
+  lassign $entry gate net iterm
   set clock lclk
   if {[dict exists $region_of_net [$net getName]]} {
     set region [dict get $region_of_net [$net getName]]
@@ -251,12 +253,13 @@ foreach entry $macro_leaves {
   }
   set target [expr {[dict get $means $region] - $macro_lead}]
   set added 0
-  lassign [$leaf getLocation] x y
+  lassign [$gate getLocation] x y
+  regsub -all {[^A-Za-z0-9_]} [$gate getName] _ stem
   while {$target - [clock_arrival $iterm $clock] > $delay_step / 2 && $added < 16} {
-    set delay [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [pin_name [$leaf findITerm A]]] \
-      -location [list [um $x] [um $y]] -buffer_name [$leaf getName]_delay -net_name [$leaf getName]_delay]
+    set delay [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [pin_name [clock_input $gate]]] \
+      -location [list [um $x] [um $y]] -buffer_name ${stem}_delay -net_name ${stem}_delay]
     incr added
-    named [$block findInst [get_full_name $delay]] [$leaf getName]_delay$added Y [$leaf getName]_delayed$added
+    named [$block findInst [get_full_name $delay]] ${stem}_delay$added Y ${stem}_delayed$added
     estimate_parasitics -placement
   }
   incr delay_cells $added

@@ -8,7 +8,8 @@ set lib_dir $platform_dir/lib/NLDM
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
 set macro_lefs [list \
   $platform_dir/lef/fakeram_256x64.lef \
   $platform_dir/lef/fakeregfile_64x64.lef]
@@ -16,13 +17,14 @@ set macro_libs [list \
   $lib_dir/fakeram_256x64.lib \
   $lib_dir/fakeregfile_64x64.lib]
 
-# LVT comes first, so it sets the units and is the default flavour.
+# LVT comes first, so it sets the units and is the default flavour. RVT serves only the swap by
+# slack after routing. Where the kit has two issues of a file, the older one matches the others.
 proc corner_libs {corner} {
   global lib_dir
   set files {}
-  foreach flavour {LVT SLVT} {
+  foreach flavour {LVT SLVT RVT} {
     foreach group {SEQ INVBUF SIMPLE AO OA} {
-      lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]
+      lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]] 0]
     }
   }
   return $files
@@ -36,8 +38,9 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 
 # Synthesis
-# DFFHQx4 has no scan twin, and scan flops come only from the swap after the floorplan.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ*}
+# DFFHQx4 has no scan twin, and scan flops come only from the swap after the floorplan. RVT cells
+# come only from the swap by slack after routing.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* *_ASAP7_75t_R}
 set slvt_share_limit 0.25
 
 # Floorplan
@@ -120,3 +123,11 @@ set decap_macro_reach 3.0
 set decap_bin 10.0
 set decap_bin_width 12.0
 set decap_logic_width 1200.0
+
+# Threshold voltage by slack (plan, "Power"): a routed cell moves one flavour slower, SLVT to LVT or
+# LVT to RVT, in rounds from the threshold of most slack in ps down, while setup at SS and hold at FF
+# keep their margins in ps; spares keep the design's flavour for later fixes
+set vt_thresholds {300 200 150 100 75 55 45}
+set vt_setup_margin 22
+set vt_hold_margin 10
+set vt_keep_cells {spare_*}

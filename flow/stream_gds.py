@@ -14,12 +14,14 @@ platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 cell_layouts = [
     os.path.join(platform, "gds", "asap7sc7p5t_28_L_220121a.gds"),
     os.path.join(platform, "gds", "asap7sc7p5t_28_SL_220121a.gds"),
+    os.path.join(platform, "gds", "asap7sc7p5t_28_R_220121a.gds"),
 ]
 empty_allowed = re.compile(r"^fake(ram|regfile)_")
 lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefs += [os.path.join(platform, "lef", name) for name in (
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
+    "asap7sc7p5t_28_R_1x_220121a.lef",
     "fakeram_256x64.lef",
     "fakeregfile_64x64.lef",
 )]

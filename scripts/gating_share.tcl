@@ -131,6 +131,28 @@ dict for {gate count} $per_gate {
   }
 }
 
+# Setup of the memories' clock gate enables, each against its own propagated clock
+set memory_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $per_gate [$inst getName]]} continue
+  if {[regexp {^u_gate_\w+\.u_icg$} [$inst getName]]} continue
+  incr memory_gates
+  set pin [sta::db_to_sta_pin [$inst findITerm ENA]]
+  set path [find_timing_paths -path_delay max -to $pin]
+  if {![llength $path]} {
+    puts "FAIL gating/enable          [$inst getName]/ENA is not timed"
+    incr failures
+    continue
+  }
+  set slack [get_property [lindex $path 0] slack]
+  set ok [expr {$slack >= 0}]
+  puts [format "%s gating/enable           %s/ENA setup slack %.1f ps" [expr {$ok ? "PASS" : "FAIL"}] [$inst getName] $slack]
+  if {!$ok} {
+    incr failures
+  }
+}
+puts "gating: $memory_gates memory clock gates timed"
+
 if {$failures} {
   puts "FAIL gating: $failures targets missed"
   exit 1

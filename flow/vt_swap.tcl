@@ -1,0 +1,200 @@
+# Threshold voltage by slack
+
+source [file join [file dirname [info script]] load.tcl]
+open_checkpoint finish 0
+
+# Time the routed wires at both corners. The swaps are written as a list and applied by the next
+# stage to the database as routed, because the extraction drops the router's patches from this one.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/vt_swap.spef
+read_spef $out/vt_swap.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+proc worst {scene kind} {
+  return [sta::time_sta_ui [sta::worst_slack_scene $scene $kind]]
+}
+puts [format "vt: before the swap, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" [worst $slow max] [worst $fast min]]
+
+# Next slower flavour of a master with the same footprint and pins, or NULL
+proc slower_twin {master} {
+  set name [$master getName]
+  if {![regsub {_ASAP7_75t_SL$} $name _ASAP7_75t_L twin_name]} {
+    if {![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_R twin_name]} {
+      return NULL
+    }
+  }
+  set twin [[ord::get_db] findMaster $twin_name]
+  if {$twin eq "NULL" || [get_lib_cells -quiet */$twin_name] eq ""} {
+    return NULL
+  }
+  if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    return NULL
+  }
+  foreach mterm [$master getMTerms] {
+    set other [$twin findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return NULL
+    }
+    set box [$mterm getBBox]
+    set other_box [$other getBBox]
+    if {[$box xMin] != [$other_box xMin] || [$box yMin] != [$other_box yMin] ||
+        [$box xMax] != [$other_box xMax] || [$box yMax] != [$other_box yMax]} {
+      return NULL
+    }
+  }
+  return $twin
+}
+
+# Collect the cells that may change flavour: logic and flops, not the clock trees, clock gates,
+# held cells or spares, which keep the design's flavour for later fixes
+set candidates {}
+set kept 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [get_lib_cells -quiet */[$master getName]] eq ""} continue
+  if {[$inst isDoNotTouch] || [string match ICG* [$master getName]]} {
+    incr kept
+    continue
+  }
+  set skip 0
+  foreach pattern $vt_keep_cells {
+    if {[string match $pattern [$inst getName]]} {
+      set skip 1
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [sta::is_clock [sta::db_to_sta_pin $iterm]]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    incr kept
+    continue
+  }
+  lappend candidates $inst
+}
+puts "vt: [llength $candidates] cells may change flavour, $kept keep theirs"
+
+# Worst setup slack through a cell, over its signal pins
+proc cell_slack {inst} {
+  set slack 1e30
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm isSpecial]} continue
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    set pin_slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+    if {[string is double -strict $pin_slack] && $pin_slack < $slack} {
+      set slack $pin_slack
+    }
+  }
+  return $slack
+}
+
+# Swap a cell and remember the flavour that it came with
+set original {}
+set pinned {}
+set timer_names {}
+proc swap_to {inst master} {
+  global original timer_names
+  set name [$inst getName]
+  if {![dict exists $original $name]} {
+    dict set original $name [[$inst getMaster] getName]
+    dict set timer_names [string map {\\ {}} [get_full_name [sta::db_to_sta_inst $inst]]] $name
+  }
+  $inst swapMaster $master
+}
+
+# Give a swapped cell its first flavour back, and never swap it again
+proc take_back {inst} {
+  global original pinned db
+  set name [$inst getName]
+  $inst swapMaster [$db findMaster [dict get $original $name]]
+  dict unset original $name
+  dict set pinned $name 1
+}
+
+# Take back the swaps on every path below its margin, and on every driver beyond a slew or
+# capacitance limit, until none is left
+proc take_back_misses {} {
+  global original timer_names vt_setup_margin vt_hold_margin
+  set taken 0
+  for {set round 0} {$round < 40} {incr round} {
+    set cells {}
+    foreach {kind margin} [list max $vt_setup_margin min $vt_hold_margin] {
+      foreach path [find_timing_paths -path_delay $kind -slack_max $margin -group_path_count 2000 -endpoint_path_count 1] {
+        foreach point [get_property $path points] {
+          set pin [get_property $point pin]
+          if {[$pin is_top_level_port]} continue
+          dict set cells [[sta::sta_to_db_inst [$pin instance]] getName] 1
+        }
+      }
+    }
+    sta::with_output_to_variable limits {report_check_types -violators -max_slew -max_capacitance}
+    foreach line [split $limits \n] {
+      if {[regexp {^(\S+)/\S+\s.*\(VIOLATED\)} $line -> name]} {
+        set name [string map {\\ {}} $name]
+        if {[dict exists $timer_names $name]} {
+          dict set cells [dict get $timer_names $name] 1
+        }
+      }
+    }
+    set count 0
+    foreach name [dict keys $cells] {
+      if {[dict exists $original $name]} {
+        take_back [[ord::get_db_block] findInst $name]
+        incr count
+      }
+    }
+    if {$count == 0} break
+    incr taken $count
+  }
+  return $taken
+}
+
+# Swap in rounds from the most slack down. Each round swaps every cell whose worst path kept at
+# least the threshold before the round, then takes back what pushed a path below the margins.
+foreach threshold $vt_thresholds {
+  set chosen {}
+  foreach inst $candidates {
+    if {[dict exists $pinned [$inst getName]]} continue
+    set twin [slower_twin [$inst getMaster]]
+    if {$twin eq "NULL" || [cell_slack $inst] < $threshold} continue
+    lappend chosen $inst $twin
+  }
+  foreach {inst twin} $chosen {
+    swap_to $inst $twin
+  }
+  set count [expr {[llength $chosen] / 2}]
+  set taken [take_back_misses]
+  puts [format "vt: threshold %4d ps, %5d cells swapped, %4d taken back, setup WNS %.1f ps, hold WNS %.1f ps" \
+    $threshold $count $taken [worst $slow max] [worst $fast min]]
+}
+
+# Count the flavours
+set flavours {R 0 L 0 SL 0}
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour] &&
+      ![regexp {^(FILLER|TAPCELL|DECAP)} [[$inst getMaster] getName]]} {
+    dict incr flavours $flavour
+  }
+}
+puts "vt: cells by flavour after the swap: RVT [dict get $flavours R], LVT [dict get $flavours L], SLVT [dict get $flavours SL]"
+
+# Write the swaps for the next stage, and the timing after them
+set file [open $out/vt_swap.tsv w]
+puts $file "instance\tfrom\tto"
+foreach name [lsort [dict keys $original]] {
+  puts $file "$name\t[dict get $original $name]\t[[[$block findInst $name] getMaster] getName]"
+}
+close $file
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/vt_swap.timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 >> $out/vt_swap.timing.rpt
+set setup [worst $slow max]
+set hold [worst $fast min]
+puts [format "vt: %d cells change flavour, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+  [dict size $original] $setup $hold]
