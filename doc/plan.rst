@@ -981,6 +981,140 @@ below 50 ps at FF. R7-4 took three mappings: one ``AO32x1`` for discard OR
 wherever the ``OR2x2`` stood, since the command and ``in_packet_q`` then both
 passed two gates, and the ``AND2x2`` of discard and command alone gave 38 ps.
 
+Power
+-----
+
+Release 1.4 builds release 1.3's function on new base layers at lower power.
+The breakdown (``make power-table``, generated into the power table page)
+measured release 1.3's ECO layout of r009 and release 1.4's baseline, the
+folded sources laid out with no power change. Release 1.3 draws 84.6 mW on the
+``workload`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - mW
+     - Share (%)
+   * - memories' fixed figure of the specification
+     - 28.0
+     - 33
+   * - memories' clock pins (16 lclk, 4 fclk)
+     - 32.6
+     - 39
+   * - memories' leakage and data pins
+     - 2.2
+     - 3
+   * - flops (their clock pins about 10.8)
+     - 11.9
+     - 14
+   * - clock-tree cells
+     - 5.3
+     - 6
+   * - logic
+     - 4.5
+     - 5
+
+The memories' Liberty charges 1.345 pJ on every clock edge, whether the
+memory is enabled or not, and a memory's clock runs in most cycles while its
+enable is high in few: a replay bank is clocked in 90% of lclk cycles and
+enabled in 13 to 50%, the outbound FIFO's banks in all fclk and 95% of lclk
+cycles for writes in 40% and reads in 32%, the inbound FIFO's read port in
+every fclk cycle for reads in 6%. The memories' clock pins are the largest
+line of the breakdown, so the first cut goes there.
+
+Standard-cell leakage is 1.03 mW at SS (100 C) against 0.12 mW at TT,
+sign-off's power corner, and 86% of it is LVT. The leakage target is judged at
+SS by the project's own script, so the second cut is the cells' flavour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Cause in the breakdown
+     - Estimated saving
+     - Cost
+     - Hazards
+   * - a clock gate at each memory clock pin, enabled by the memory's own
+       enable (``ce``, ``wen``, ``ren``)
+     - memories' clock pins, 32.6 mW
+     - about 22 mW: each pin then toggles only in enabled cycles
+     - 20 gates (``ICGx4``), about 0.3 mW; each gate replaces the leaf
+       buffer at its memory, and its delay is about 35 ps more, so the
+       memories lead their registers by 15 to 60 ps instead of 60; each
+       enable meets setup at the gate's own clock pin, which comes earlier
+       than the memory's by the gate's delay
+     - a memory that sees no edge while disabled must hold its read data
+       (the memory does so when disabled, so the result is the same); the
+       gate must open in the first cycle of an access, including the first
+       after a reset; scan shift holds the gate open while the memory stays
+       disabled
+   * - the slower flavour of each routed cell where its slack allows (SLVT
+       to LVT, LVT to RVT)
+     - leakage at SS, 1.03 mW, 86% LVT
+     - at least half of the leakage at SS: RVT leaks about a sixth of LVT
+     - no area and no wire; setup margin at SS kept at 22 ps in the flow;
+       hold improves
+     - slew and capacitance limits of weaker drivers (each miss takes the
+       swap back); the clock trees, clock gates and spares keep their
+       flavour
+   * - register clock gates (not taken in this release)
+     - flops' clock pins, about 10.8 mW; 433 register groups of 8 bits or
+       more could save at most 8.5 mW, the largest ten 1.6 mW
+     - about 3 mW for the largest 40 groups, in practice
+     - each gated group needs its own tree under ``-clk_nets`` and a
+       balance against the trunk; about 40 more gated branches
+     - skew and hold of new branches; a register beside a crossing or in
+       the first cycle after reset
+   * - clock trees for power (not taken)
+     - clock-tree cells, 5.3 mW, of which lclk leaf buffers 4.4
+     - under 1 mW
+     - insertion of 280 ps against 350 with RVT buffers grows by about a
+       fifth; the trees are balanced by hand
+     - skew of the gated branches
+   * - quiet data buses (not taken)
+     - memories' data pins and logic switching, together under 7 mW
+     - under 1 mW
+     - a hold register on each bus
+     - none measured
+
+The first two cuts reach the targets by estimate (about 62 mW, 26% below
+release 1.3), so the last three are left for a later release and listed as
+open. Outline, pins and memory places stay release 1.2's, since no line of
+the breakdown points at a memory's place.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each memory wrapper (``srio_sram_256x64``, ``srio_regfile_64x64``) holds a
+``srio_clock_gate`` on each of its memory's clock pins, enabled by the same
+signal as the memory's port and by ``scan_en`` as its test enable. The gate's
+latch takes the enable while the clock is low, so a memory enabled in a cycle
+sees that cycle's rising edge, and one disabled sees none, which is exactly
+what a disabled port does with an edge. The gates need no new enable logic
+and change no register.
+
+In the layout each gate stands at its memory's clock pin, fed from its
+tree's memory tap, in the place of the leaf buffer of release 1.2. Delay cells
+ahead of the gate still set the memory's lead. Each gate enable is timed at
+SS against the gate's own propagated clock like the regional gates'
+(``gating_share`` lists every gate).
+
+Flavour by slack
+~~~~~~~~~~~~~~~~
+
+The flow places, builds the trees and routes in LVT and SLVT as before. Once
+routed and repaired, the swap stage (``flow/vt_swap.tcl``) times the
+extracted wires at SS and FF and moves cells one flavour slower in rounds,
+from the cells with the most slack down to 45 ps. After each round it takes
+back every swap on a path below 22 ps of setup at SS or 10 ps of hold at FF,
+and every swap on a driver beyond a slew or capacitance limit, and such a
+cell is not swapped again. It writes the swaps as a list, and the last stage
+applies them to the routed database, which keeps every wire, since each twin
+has its cell's footprint and pins. The clock trees stay LVT, because their
+insertion has 70 ps to spare and RVT would take about 60 of it; the spare
+cells stay LVT for the fixes that they serve.
+
 RTL freeze
 ----------
 

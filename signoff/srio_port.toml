@@ -28,3 +28,9 @@ max = 0
 [[goal]]
 figure = "bench_link_drop_lost"
 max = 0
+
+# release 1.4's power goal: 10% below release 1.3's 84.6 mW on the workload (run r009), which is
+# about 15% of the part above the memories' fixed figure
+[[goal]]
+figure = "power_mw"
+max = 76.1
