@@ -567,3 +567,32 @@ equiv-placed-run:
 TRUNK_TABLE ?= doc/trunk_routes.rst
 trunk-table: $(CLOCK_DEF)
 	python3 scripts/trunk_routes.py $(CLOCK_DEF) '$(CLOCK_RUN)' $(TRUNK_TABLE)
+
+# Power breakdown of each analysed layout, from sign-off's power reports
+# (POWER_RUNS holds LABEL:SIGNOFF_DIR:LAYOUT_DIR[:IDLE_DIR] for each run, side by side)
+.PHONY: power-table test-power-table
+POWER_TABLE ?= doc/power_table.rst
+POWER_WORK_DIR = $(BUILD_DIR)/power_table_work
+POWER_RUNS ?= main:$(BUILD_DIR)/signoff/$(DESIGN):$(LAYOUT_DIR)$(if $(wildcard $(BUILD_DIR)/power_idle/figures.json),:$(BUILD_DIR)/power_idle)
+
+power-table:
+	python3 scripts/power_table.py --out $(POWER_TABLE) $(POWER_RUNS)
+
+# The table must fail on a copy of the first run's instances.tsv with one line that does not parse
+POWER_TEST_RUN = $(subst :, ,$(firstword $(subst ",,$(POWER_RUNS))))
+POWER_BAD_DIR = $(POWER_WORK_DIR)/bad_signoff
+
+test-power-table:
+	rm -rf $(POWER_BAD_DIR)
+	mkdir -p $(POWER_BAD_DIR)/power
+	ln -s $(abspath $(word 2,$(POWER_TEST_RUN)))/report.json $(abspath $(word 2,$(POWER_TEST_RUN)))/activity $(POWER_BAD_DIR)/
+	ln -s $(abspath $(word 2,$(POWER_TEST_RUN)))/power/macro*.lib $(POWER_BAD_DIR)/power/
+	sed -e '3i u_rx.unparsable\tBUFx2_ASAP7_75t_L\tnot a number' $(word 2,$(POWER_TEST_RUN))/power/instances.tsv \
+	  > $(POWER_BAD_DIR)/power/instances.tsv
+	@if python3 scripts/power_table.py --out $(POWER_WORK_DIR)/bad.rst \
+	  bad:$(POWER_BAD_DIR):$(word 3,$(POWER_TEST_RUN)) > $(POWER_WORK_DIR)/bad.log 2>&1; then \
+	  echo "test-power-table: the table passed a bad instances.tsv"; exit 1; fi
+	@grep -q '^FAIL power table: .*instances.tsv line 3: unparsed line' $(POWER_WORK_DIR)/bad.log || \
+	  { echo "test-power-table: the table stopped without the expected message"; tail -3 $(POWER_WORK_DIR)/bad.log; exit 1; }
+	@grep '^FAIL' $(POWER_WORK_DIR)/bad.log
+	@echo "test-power-table: the table fails on an unparsable line of instances.tsv as it must"
