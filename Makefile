@@ -221,11 +221,16 @@ test-views:
 	$(call expect_read_back_failure,$(call read_back_gds,$(BAD_VIEWS_DIR)/renamed_top.gds),renamed_top.gds)
 	@echo "test-views: every read-back fails on its bad input"
 
+# Standard-cell leakage at SS, at most half of release 1.3's 1.027 mW (power table of run r009)
+LEAKAGE_SS_MAX_MW = 0.514
+leakage_check = python3 scripts/leakage_check.py $(1) --max-ss-mw $(LEAKAGE_SS_MAX_MW) 2>&1 | tee $(2)
+
 # Targets that sign-off does not measure, on the final DEF
 check-final: $(LAYOUT_DIR)/final.odb
 	$(call script_check,clock_report,$(FINAL_DEF),$(LAYOUT_DIR)/clock_report.log)
 	$(call script_check,gating_share,$(FINAL_DEF),$(LAYOUT_DIR)/gating_share.log)
 	$(call script_check,vt_share,$(FINAL_DEF),$(LAYOUT_DIR)/vt_share.log)
+	$(call leakage_check,$(FINAL_DEF),$(LAYOUT_DIR)/leakage.log)
 	$(call floorplan_check,$(FINAL_DEF),$(LAYOUT_DIR)/check_floorplan.final.log)
 
 # Trunk plan's table: clock arrival by branch at both corners, each corner read alone in a session of its own
@@ -250,7 +255,7 @@ clock-image: $(CLOCK_DEF) scripts/clock_image.tcl
 	test -s $(CLOCK_IMAGE)
 
 # Each check must fail on a bad input: a layout without clock trees, the placed trees with a regional
-# gate replaced by a buffer, every cell in SLVT
+# gate replaced by a buffer, every cell in SLVT (for the flavour share and the leakage)
 define expect_failure
 	@if $(call script_check,$(1),$(2),$(TESTS_DIR)/$(1).bad.log) > /dev/null; then \
 	  echo "test-final-checks: $(1) passed the bad input $(2)"; exit 1; fi
@@ -263,10 +268,15 @@ test-final-checks: $(LAYOUT_DIR)/final.odb
 	sed -e 's/^\( *\)- u_gate_queue\.u_icg ICGx5_ASAP7_75t_L /\1- u_gate_queue.u_icg BUFx12f_ASAP7_75t_L /' \
 	  -e 's/( u_gate_queue\.u_icg \(ENA\|SE\) )//; s/( u_gate_queue\.u_icg CLK )/( u_gate_queue.u_icg A )/' \
 	  -e 's/( u_gate_queue\.u_icg GCLK )/( u_gate_queue.u_icg Y )/' $(LAYOUT_DIR)/cts.def > $(TESTS_DIR)/gate_removed.def
-	sed -e 's/_ASAP7_75t_L\b/_ASAP7_75t_SL/g' $(FINAL_DEF) > $(TESTS_DIR)/all_slvt.def
+	sed -e 's/_ASAP7_75t_[LR]\b/_ASAP7_75t_SL/g' $(FINAL_DEF) > $(TESTS_DIR)/all_slvt.def
 	$(call expect_failure,clock_report,$(LAYOUT_DIR)/place_detail.def)
 	$(call expect_failure,gating_share,$(TESTS_DIR)/gate_removed.def)
 	$(call expect_failure,vt_share,$(TESTS_DIR)/all_slvt.def)
+	@if $(call leakage_check,$(TESTS_DIR)/all_slvt.def,$(TESTS_DIR)/leakage.bad.log) > /dev/null; then \
+	  echo "test-final-checks: leakage_check passed the bad input all_slvt.def"; exit 1; fi
+	@grep -q '^FAIL leakage: .* above' $(TESTS_DIR)/leakage.bad.log || \
+	  { echo "test-final-checks: leakage_check stopped without a verdict"; exit 1; }
+	@echo "test-final-checks: leakage_check fails on all_slvt.def, as it must"
 
 # ---------------------------------------------------------------------------
 # Continuous integration, sign-off and models

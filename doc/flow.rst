@@ -36,7 +36,13 @@ inputs changes, so touching a file does not rebuild anything.
      - global routing, decoupling cells, judged before detailed routing
      - ``route_global``, ``route_detail``
    * - ``finish``
-     - extracted repair, fill, final netlist
+     - extracted repair and its route
+     - ``finish``
+   * - ``vt-swap``
+     - flavour of each routed cell by its slack (a list of swaps)
+     - ``vt_swap.tsv``
+   * - ``final``
+     - the swaps applied, fill, final netlist
      - ``final``
    * - ``gds``, ``image``, ``views``
      - GDS stream, layout picture, hand-off views
@@ -265,12 +271,28 @@ the cells are set firm, so later legalization leaves them. The finishing stage e
 back as SPEF (the timer sees the extraction only that way), balances the
 branches again, repairs setup and hold as an incremental change with the
 touched nets routed again, then extracts that route and repairs setup once
-more to a margin of 15 ps, fills the rows, joins the supplies, and writes
-``final.odb``, ``final.def`` and ``final.v``. The second round exists because
-the first repair sees its own changes and the new delay cells only through
-estimates: in release 1.2 the extraction after it read 27 ps below the one
-before it, and the second round brought the worst setup back to +16 ps. The GDS is streamed from the DEF
-with KLayout, with the platform's layer map and the memories as empty cells.
+more to a margin of 15 ps, and routes the changes again. The second round
+exists because the first repair sees its own changes and the new delay cells
+only through estimates: in release 1.2 the extraction after it read 27 ps
+below the one before it, and the second round brought the worst setup back to
++16 ps.
+
+Every cell is placed and routed in LVT or SLVT. The ``vt-swap`` stage
+(``flow/vt_swap.tcl``) then extracts the routed wires and moves cells one
+flavour slower where their slack allows: first SLVT to LVT, whose swap saves
+the most leakage for its delay, then LVT to RVT, each pass in rounds from the
+most slack down (``vt_passes`` in the settings). After each round it takes
+back every swap of that round on a path below 22 ps of setup at SS or 10 ps
+of hold at FF, and on any driver beyond a slew or capacitance limit. The clock
+trees, clock gates and spare cells keep their flavour. The stage writes its
+swaps as ``vt_swap.tsv``, since the extraction drops the router's patches
+from the database that it reads, and the ``final`` stage applies them to the
+routed database. An RVT twin has its cell's footprint and pin shapes (the
+stage checks both), so no wire changes. The ``final`` stage then fills the
+rows with fill cells of every flavour, joins the supplies, and writes
+``final.odb``, ``final.def`` and ``final.v``. The GDS is streamed from the
+DEF with KLayout, with the platform's layer map and the memories as empty
+cells.
 
 The project's scripts measure what sign-off does not: insertion and skew per
 region against 350 ps and 80 ps (``scripts/clock_report.tcl``, which writes

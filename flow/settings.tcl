@@ -124,10 +124,14 @@ set decap_bin 10.0
 set decap_bin_width 12.0
 set decap_logic_width 1200.0
 
-# Threshold voltage by slack (plan, "Power"): a routed cell moves one flavour slower, SLVT to LVT or
-# LVT to RVT, in rounds from the threshold of most slack in ps down, while setup at SS and hold at FF
-# keep their margins in ps; spares keep the design's flavour for later fixes
-set vt_thresholds {300 200 150 100 75 55 45}
+# Threshold voltage by slack (plan, "Power"): a routed cell moves one flavour slower, in a pass of
+# SLVT to LVT and then one of LVT to RVT, each in rounds from the threshold of most slack in ps
+# down, while setup at SS and hold at FF keep their margins in ps. Spares keep the design's flavour
+# for later fixes, and synchronizer flops theirs, since a slower flop resolves metastability slower.
+set vt_passes {
+  SL L {200 100 60 40 30 25}
+  L R {300 200 150 100 75 55 45 35}
+}
 set vt_setup_margin 22
 set vt_hold_margin 10
-set vt_keep_cells {spare_*}
+set vt_keep_cells {spare_* *sync*.stage?_q*}

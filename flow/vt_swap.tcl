@@ -21,13 +21,11 @@ proc worst {scene kind} {
 }
 puts [format "vt: before the swap, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" [worst $slow max] [worst $fast min]]
 
-# Next slower flavour of a master with the same footprint and pins, or NULL
-proc slower_twin {master} {
+# Twin of a master in another flavour with the same footprint and pins, or NULL
+proc twin_of {master from to} {
   set name [$master getName]
-  if {![regsub {_ASAP7_75t_SL$} $name _ASAP7_75t_L twin_name]} {
-    if {![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_R twin_name]} {
-      return NULL
-    }
+  if {![regsub "_ASAP7_75t_$from\$" $name _ASAP7_75t_$to twin_name]} {
+    return NULL
   }
   set twin [[ord::get_db] findMaster $twin_name]
   if {$twin eq "NULL" || [get_lib_cells -quiet */$twin_name] eq ""} {
@@ -51,8 +49,8 @@ proc slower_twin {master} {
   return $twin
 }
 
-# Collect the cells that may change flavour: logic and flops, not the clock trees, clock gates,
-# held cells or spares, which keep the design's flavour for later fixes
+# Collect the cells that may change flavour: logic and flops, not the clock trees and the delay
+# cells on them, clock gates, held cells, spares or synchronizers
 set candidates {}
 set kept 0
 foreach inst [$block getInsts] {
@@ -95,33 +93,42 @@ proc cell_slack {inst} {
   return $slack
 }
 
-# Swap a cell and remember the flavour that it came with
-set original {}
+# Swap a cell and remember the flavours that it had, and which cells the current round swapped
+set history {}
+set swapped_now {}
 set pinned {}
 set timer_names {}
 proc swap_to {inst master} {
-  global original timer_names
+  global history swapped_now timer_names
   set name [$inst getName]
-  if {![dict exists $original $name]} {
-    dict set original $name [[$inst getMaster] getName]
+  if {![dict exists $timer_names $name]} {
     dict set timer_names [string map {\\ {}} [get_full_name [sta::db_to_sta_inst $inst]]] $name
   }
+  dict lappend history $name [[$inst getMaster] getName]
+  dict set swapped_now $name 1
   $inst swapMaster $master
 }
 
-# Give a swapped cell its first flavour back, and never swap it again
+# Give a cell of the current round its flavour back, and leave it for the rest of the pass
 proc take_back {inst} {
-  global original pinned db
+  global history swapped_now pinned db
   set name [$inst getName]
-  $inst swapMaster [$db findMaster [dict get $original $name]]
-  dict unset original $name
+  set masters [dict get $history $name]
+  $inst swapMaster [$db findMaster [lindex $masters end]]
+  if {[llength $masters] > 1} {
+    dict set history $name [lrange $masters 0 end-1]
+  } else {
+    dict unset history $name
+  }
+  dict unset swapped_now $name
   dict set pinned $name 1
 }
 
-# Take back the swaps on every path below its margin, and on every driver beyond a slew or
-# capacitance limit, until none is left
+# Take back the current round's swaps on every path below its margin, and on every driver beyond a
+# slew or capacitance limit, until none is left. The rounds before have left every path within its
+# margin, so a miss comes from this round's swaps.
 proc take_back_misses {} {
-  global original timer_names vt_setup_margin vt_hold_margin
+  global swapped_now timer_names vt_setup_margin vt_hold_margin
   set taken 0
   for {set round 0} {$round < 40} {incr round} {
     set cells {}
@@ -145,7 +152,7 @@ proc take_back_misses {} {
     }
     set count 0
     foreach name [dict keys $cells] {
-      if {[dict exists $original $name]} {
+      if {[dict exists $swapped_now $name]} {
         take_back [[ord::get_db_block] findInst $name]
         incr count
       }
@@ -156,23 +163,29 @@ proc take_back_misses {} {
   return $taken
 }
 
-# Swap in rounds from the most slack down. Each round swaps every cell whose worst path kept at
-# least the threshold before the round, then takes back what pushed a path below the margins.
-foreach threshold $vt_thresholds {
-  set chosen {}
-  foreach inst $candidates {
-    if {[dict exists $pinned [$inst getName]]} continue
-    set twin [slower_twin [$inst getMaster]]
-    if {$twin eq "NULL" || [cell_slack $inst] < $threshold} continue
-    lappend chosen $inst $twin
+# Swap in passes, SLVT to LVT first, since an SLVT cell leaks most for the delay that its swap
+# costs, then LVT to RVT. Each pass runs in rounds from the most slack down: a round swaps every
+# cell whose worst path kept at least the threshold before the round, then takes back those of its
+# swaps that pushed a path below the margins.
+foreach {from to thresholds} $vt_passes {
+  set pinned {}
+  foreach threshold $thresholds {
+    set swapped_now {}
+    set chosen {}
+    foreach inst $candidates {
+      if {[dict exists $pinned [$inst getName]]} continue
+      set twin [twin_of [$inst getMaster] $from $to]
+      if {$twin eq "NULL" || [cell_slack $inst] < $threshold} continue
+      lappend chosen $inst $twin
+    }
+    foreach {inst twin} $chosen {
+      swap_to $inst $twin
+    }
+    set count [expr {[llength $chosen] / 2}]
+    set taken [take_back_misses]
+    puts [format "vt: %-2s to %-2s threshold %4d ps, %5d cells swapped, %4d taken back, setup WNS %.1f ps, hold WNS %.1f ps" \
+      $from $to $threshold $count $taken [worst $slow max] [worst $fast min]]
   }
-  foreach {inst twin} $chosen {
-    swap_to $inst $twin
-  }
-  set count [expr {[llength $chosen] / 2}]
-  set taken [take_back_misses]
-  puts [format "vt: threshold %4d ps, %5d cells swapped, %4d taken back, setup WNS %.1f ps, hold WNS %.1f ps" \
-    $threshold $count $taken [worst $slow max] [worst $fast min]]
 }
 
 # Count the flavours
@@ -185,11 +198,26 @@ foreach inst [$block getInsts] {
 }
 puts "vt: cells by flavour after the swap: RVT [dict get $flavours R], LVT [dict get $flavours L], SLVT [dict get $flavours SL]"
 
+# Stop if a swapped cell drives a clock, which no slack would have guarded
+foreach name [dict keys $history] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [sta::is_clock [sta::db_to_sta_pin $iterm]]} {
+      error "vt: $name drives a clock and was swapped"
+    }
+  }
+}
+
 # Write the swaps for the next stage, and the timing after them
 set file [open $out/vt_swap.tsv w]
 puts $file "instance\tfrom\tto"
-foreach name [lsort [dict keys $original]] {
-  puts $file "$name\t[dict get $original $name]\t[[[$block findInst $name] getMaster] getName]"
+set changed 0
+foreach name [lsort [dict keys $history]] {
+  set first [lindex [dict get $history $name] 0]
+  set last [[[$block findInst $name] getMaster] getName]
+  if {$first ne $last} {
+    puts $file "$name\t$first\t$last"
+    incr changed
+  }
 }
 close $file
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/vt_swap.timing.rpt
@@ -197,4 +225,4 @@ report_checks -path_delay min -scenes fast -group_path_count 5 >> $out/vt_swap.t
 set setup [worst $slow max]
 set hold [worst $fast min]
 puts [format "vt: %d cells change flavour, setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
-  [dict size $original] $setup $hold]
+  $changed $setup $hold]
