@@ -78,3 +78,17 @@ eco_step = mkdir -p $(3) && LAYOUT_DIR=$(3) ECO_START=$(1) ECO_PATCH=$(2) laypnr
 # the folder $(3); $(4) = 1 chooses and times the spares on placement estimates without routing
 eco_spares_step = mkdir -p $(3) && LAYOUT_DIR=$(3) ECO_START=$(1) ECO_PATCH=$(2) ECO_SPARES_ESTIMATE=$(4) \
   laypnr -exit flow/eco_spares.tcl 2>&1 | tee $(3)/eco_spares.log
+
+# Idle link simulation of a netlist in four states without timing: the sources $(1), the run's plusargs $(2),
+# the log $(3)
+idle_sim_step = poppy sim --top idle_tb $(1) tests/power/idle_tb.sv -nospecify --seed 1 --threads $(NUM_THREADS) $(2) \
+  2>&1 | tee $(3)
+
+# Power of the idle window in the timer: the netlist $(1), its parasitics $(2), the dump $(3) with the
+# testbench's scope $(4), the output folder $(5), the log $(6)
+idle_power_step = POWER_NETLIST=$(1) POWER_SPEF=$(2) POWER_VCD=$(3) POWER_SCOPE=$(4) POWER_OUT=$(5) \
+  sta -no_init -no_splash -threads $(NUM_THREADS) -exit scripts/power_idle.tcl 2>&1 | tee $(6)
+
+# Hook: the timer's log of the idle power has no error, none of its warnings on the dump (1450 to 1453: no
+# time, a bus it cannot split, a clock without transitions or at another period), and a verdict of PASS
+idle_power_log_check = ! grep -E '^(Error|Warning 145[0-3])' $(1) && tail -n 1 $(1) | grep -q '^PASS idle power'
