@@ -606,3 +606,58 @@ test-power-table:
 	  { echo "test-power-table: the table stopped without the expected message"; tail -3 $(POWER_WORK_DIR)/bad.log; exit 1; }
 	@grep '^FAIL' $(POWER_WORK_DIR)/bad.log
 	@echo "test-power-table: the table fails on an unparsable line of instances.tsv as it must"
+
+# ---------------------------------------------------------------------------
+# Power of the idle link: the final netlist simulated from reset to an initialized link, then a window of
+# idle and status symbols dumped and timed at the typical corner with the layout's parasitics
+# ---------------------------------------------------------------------------
+
+.PHONY: power-idle test-power-idle
+POWER_IDLE_LAYOUT ?= $(LAYOUT_DIR)
+POWER_IDLE_NETLIST ?= $(POWER_IDLE_LAYOUT)/final.v
+POWER_IDLE_SPEF ?= $(POWER_IDLE_LAYOUT)/final.spef
+POWER_IDLE_DIR ?= $(BUILD_DIR)/power_idle
+POWER_IDLE_VCD = $(POWER_IDLE_DIR)/idle.vcd
+POWER_IDLE_SCOPE = idle_tb/dut
+POWER_IDLE_SOURCES = rtl/srio_pkg.sv $(SIM_MODELS) $(POWER_IDLE_DIR)/cells.v $(POWER_IDLE_NETLIST)
+
+# The layout is taken as it stands, with no rule to rebuild it, so that any build folder can be measured
+power-idle:
+	@for file in $(POWER_IDLE_NETLIST) $(POWER_IDLE_SPEF); do \
+	  test -s $$file || { echo "FAIL idle link: $$file is missing"; exit 1; }; done
+	rm -rf $(POWER_IDLE_DIR)
+	mkdir -p $(POWER_IDLE_DIR)
+	$(call scan_chains,$(POWER_IDLE_NETLIST)) --models $(POWER_IDLE_DIR)/cells.v
+	$(call idle_sim_step,$(POWER_IDLE_SOURCES),+vcd=$(POWER_IDLE_VCD),$(POWER_IDLE_DIR)/idle_sim.log)
+	tail -n 1 $(POWER_IDLE_DIR)/idle_sim.log | grep -q '^PASS idle link'
+	$(call idle_power_step,$(POWER_IDLE_NETLIST),$(POWER_IDLE_SPEF),$(POWER_IDLE_VCD),$(POWER_IDLE_SCOPE),$(POWER_IDLE_DIR),$(POWER_IDLE_DIR)/power.log)
+	$(call idle_power_log_check,$(POWER_IDLE_DIR)/power.log)
+	@echo "power-idle: $(POWER_IDLE_DIR)/figures.json written"
+
+# The testbench must fail when pcs_link_up is held low, so that the link never initializes, and when a
+# fabric packet is offered in the window. The timer script must fail on the dump of power-idle read under a
+# scope that the dump does not have.
+POWER_IDLE_BAD_DIR = $(POWER_IDLE_DIR)/bad
+
+define expect_idle_failure
+	@if $(call idle_sim_step,$(POWER_IDLE_SOURCES),$(2),$(POWER_IDLE_BAD_DIR)/$(1).log) > /dev/null; then \
+	  echo "test-power-idle: the testbench passed $(1)"; exit 1; fi
+	@grep -q '^FAIL idle link' $(POWER_IDLE_BAD_DIR)/$(1).log || \
+	  { echo "test-power-idle: $(1) stopped without a verdict"; exit 1; }
+	@echo "test-power-idle: $(1): $$(grep -m 1 '^FAIL idle link' $(POWER_IDLE_BAD_DIR)/$(1).log)"
+	@echo "test-power-idle: the testbench fails on $(1), as it must"
+endef
+
+test-power-idle:
+	@test -s $(POWER_IDLE_VCD) || { echo "test-power-idle: $(POWER_IDLE_VCD) is missing; run make power-idle"; exit 1; }
+	rm -rf $(POWER_IDLE_BAD_DIR)
+	mkdir -p $(POWER_IDLE_BAD_DIR)
+	$(call expect_idle_failure,link_held_down,+link_held_down)
+	$(call expect_idle_failure,packet_in_window,+packet_in_window +window_cycles=1000)
+	@if ( $(call idle_power_step,$(POWER_IDLE_NETLIST),$(POWER_IDLE_SPEF),$(POWER_IDLE_VCD),idle_tb/missing,$(POWER_IDLE_BAD_DIR),$(POWER_IDLE_BAD_DIR)/wrong_scope.log) \
+	  && $(call idle_power_log_check,$(POWER_IDLE_BAD_DIR)/wrong_scope.log) ) > /dev/null; then \
+	  echo "test-power-idle: the timer script passed a dump read under a wrong scope"; exit 1; fi
+	@grep -q '^FAIL idle power: .* pins annotated' $(POWER_IDLE_BAD_DIR)/wrong_scope.log || \
+	  { echo "test-power-idle: the timer script stopped without a verdict"; exit 1; }
+	@echo "test-power-idle: $$(grep -m 1 '^FAIL idle power' $(POWER_IDLE_BAD_DIR)/wrong_scope.log)"
+	@echo "test-power-idle: the timer script fails on a dump that reaches too few pins, as it must"

@@ -245,6 +245,9 @@ def read_figures(path, what):
     figures = data.get("figures", data) if isinstance(data, dict) else None
     if not isinstance(figures, dict):
         fail(f"{path}: no figures")
+    # the idle run measures a window of its own in place of the workload
+    if what == "figures.json" and "workload_ns" not in figures and isinstance(figures.get("window_ns"), (int, float)):
+        figures = dict(figures, workload_ns=figures["window_ns"])
     for name in FIGURES:
         if not isinstance(figures.get(name), (int, float)):
             fail(f"{path}: {what} has no figure {name}")
@@ -839,8 +842,15 @@ def analyse(design, instances, activity, where):
             samples = [instances[name][1] / edges for name, (other, edges, toggles) in flop_data.items()
                        if other == master and edges > 0 and toggles < 0.01 * edges]
             quiet = "changed in under 1% of cycles"
+        if not samples:
+            # A kind whose few flops all change often takes its least active flop, whose internal
+            # energy per clocked cycle bounds the clock pin's from above.
+            samples = [min(instances[name][1] / edges for name, (other, edges, toggles) in flop_data.items()
+                           if other == master and edges > 0)] if any(
+                other == master and edges > 0 for other, edges, toggles in flop_data.values()) else []
+            quiet = "was the least active of its kind (an upper bound)"
             if not samples:
-                fail(f"{where}: no quiet flop of kind {master}, so its clock-pin energy is unknown")
+                fail(f"{where}: no clocked flop of kind {master}, so its clock-pin energy is unknown")
         flop_energy[master] = (sum(samples) / len(samples), len(samples), quiet)
     flop_clock_w = {name: flop_energy[data[0]][0] * data[1] for name, data in flop_data.items()}
 
@@ -1019,7 +1029,7 @@ def write_table(out_path, command, runs, conditions):
     rows = [[label] + [millis(figures[name]) for _, figures, _ in columns] for name, label in names]
     rows.append(["Macro without the fixed figure"] + [millis(figures["macro_power_mw"] - fixed) for _, figures, fixed in columns])
     rows.append(["Memories' fixed figure"] + [millis(fixed) for _, _, fixed in columns])
-    rows.append(["Workload (ns)"] + [f"{figures['workload_ns']:.1f}" for _, figures, _ in columns])
+    rows.append(["Workload or idle window (ns)"] + [f"{figures['workload_ns']:.1f}" for _, figures, _ in columns])
     lines += list_table("Sign-off's power figures (mW)", ["Figure"] + [label for label, _, _ in columns], rows)
     lines.append("The total is internal, switching and leakage power plus the fixed figure of the specification "
                  "for the memories (2.0 mW per fakeram_256x64 and 1.0 mW per fakeregfile_64x64), which the macro "
