@@ -987,8 +987,9 @@ Power
 Release 1.4 builds release 1.3's function on new base layers at lower power.
 The breakdown (``make power-table``, generated into the power table page)
 measured release 1.3's ECO layout of r009 and release 1.4's baseline, the
-folded sources laid out with no power change. Release 1.3 draws 84.6 mW on the
-``workload`` run:
+folded sources laid out with no power change (84.9 mW, within 0.4 mW of
+release 1.3 in every line below). Release 1.3 draws 84.6 mW on the
+``workload`` run, at sign-off's typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -1017,7 +1018,8 @@ folded sources laid out with no power change. Release 1.3 draws 84.6 mW on the
 
 The memories' Liberty charges 1.345 pJ on every clock edge, whether the
 memory is enabled or not, and a memory's clock runs in most cycles while its
-enable is high in few: a replay bank is clocked in 90% of lclk cycles and
+enable is high in few (the shares below are the duty of each memory's clock
+and enable pins in sign-off's activity of r009): a replay bank is clocked in 90% of lclk cycles and
 enabled in 13 to 50%, the outbound FIFO's banks in all fclk and 95% of lclk
 cycles for writes in 40% and reads in 32%, the inbound FIFO's read port in
 every fclk cycle for reads in 6%. The memories' clock pins are the largest
@@ -1041,36 +1043,42 @@ SS by the project's own script, so the second cut is the cells' flavour.
      - about 22 mW: each pin then toggles only in enabled cycles
      - 20 gates (``ICGx4``), about 0.3 mW; each gate replaces the leaf
        buffer at its memory, and its delay is about 35 ps more, so the
-       memories lead their registers by 15 to 60 ps instead of 60; each
-       enable meets setup at the gate's own clock pin, which comes earlier
-       than the memory's by the gate's delay
+       memories lead their registers by less than the 60 ps of release 1.2
+       where no delay cell stood ahead of the leaf (measured per memory in
+       r010); each enable meets setup at the gate's own clock pin, which
+       comes earlier than the memory's by the gate's delay
      - a memory that sees no edge while disabled must hold its read data
        (the memory does so when disabled, so the result is the same); the
        gate must open in the first cycle of an access, including the first
-       after a reset; scan shift holds the gate open while the memory stays
-       disabled
+       after a reset; in shift ``scan_en`` holds the gate open, and the
+       wrapper's own term (``ce & ~scan_en``) holds the memory disabled
    * - the slower flavour of each routed cell where its slack allows (SLVT
        to LVT, LVT to RVT)
      - leakage at SS, 1.03 mW, 86% LVT
-     - at least half of the leakage at SS: RVT leaks about a sixth of LVT
-     - no area and no wire; setup margin at SS kept at 22 ps in the flow;
-       hold improves
+     - about half of the leakage at SS, by estimate from the share of cells
+       with slack (RVT leaks about a sixth of LVT at SS); about 0.05 mW at
+       sign-off's typical corner
+     - no area and no wire; setup margin at SS kept at 22 ps in the flow,
+       timed with the SDC's 5% derates and uncertainties on the flow's own
+       extraction; hold improves
      - slew and capacitance limits of weaker drivers (each miss takes the
        swap back); the clock trees, clock gates and spares keep their
        flavour
    * - register clock gates (not taken in this release)
      - flops' clock pins, about 10.8 mW; 433 register groups of 8 bits or
-       more could save at most 8.5 mW, the largest ten 1.6 mW
+       more could save at most 8.5 mW, the largest ten 1.54 mW
      - about 3 mW for the largest 40 groups, in practice
      - each gated group needs its own tree under ``-clk_nets`` and a
        balance against the trunk; about 40 more gated branches
      - skew and hold of new branches; a register beside a crossing or in
-       the first cycle after reset
+       the first cycle after reset (the largest group, ``u_mirror.snapshot_q``,
+       takes the ring's value across a crossing)
    * - clock trees for power (not taken)
      - clock-tree cells, 5.3 mW, of which lclk leaf buffers 4.4
      - under 1 mW
-     - insertion of 280 ps against 350 with RVT buffers grows by about a
-       fifth; the trees are balanced by hand
+     - insertion of 280 ps against 350 would grow by up to 84 ps with RVT
+       buffers, whose delay at SS is about 30% more; the trees are balanced
+       by hand
      - skew of the gated branches
    * - quiet data buses (not taken)
      - memories' data pins and logic switching, together under 7 mW
@@ -1078,9 +1086,9 @@ SS by the project's own script, so the second cut is the cells' flavour.
      - a hold register on each bus
      - none measured
 
-The first two cuts reach the targets by estimate (about 62 mW, 26% below
-release 1.3), so the last three are left for a later release and listed as
-open. Outline, pins and memory places stay release 1.2's, since no line of
+The first cut reaches the power target by estimate (about 62 mW at the
+typical corner, 26% below release 1.3) and the second the leakage target at
+SS, so the last three are left for a later release and listed as open. Outline, pins and memory places stay release 1.2's, since no line of
 the breakdown points at a memory's place.
 
 Memory clock gates
@@ -1105,15 +1113,19 @@ Flavour by slack
 
 The flow places, builds the trees and routes in LVT and SLVT as before. Once
 routed and repaired, the swap stage (``flow/vt_swap.tcl``) times the
-extracted wires at SS and FF and moves cells one flavour slower in rounds,
-from the cells with the most slack down to 45 ps. After each round it takes
-back every swap on a path below 22 ps of setup at SS or 10 ps of hold at FF,
-and every swap on a driver beyond a slew or capacitance limit, and such a
-cell is not swapped again. It writes the swaps as a list, and the last stage
-applies them to the routed database, which keeps every wire, since each twin
-has its cell's footprint and pins. The clock trees stay LVT, because their
-insertion has 70 ps to spare and RVT would take about 60 of it; the spare
-cells stay LVT for the fixes that they serve.
+extracted wires at SS and FF and moves cells one flavour slower, first SLVT
+to LVT and then LVT to RVT, each pass in rounds from the cells with the most
+slack down to 25 and 35 ps. After each round it takes
+back every swap of that round on a path below 22 ps of setup at SS or 10 ps
+of hold at FF, and every swap on a driver beyond a slew or capacitance
+limit, and such a
+cell is not swapped again in that pass. It writes the swaps as a list, and
+the last stage applies them to the routed database, which keeps every wire,
+since each twin has its cell's footprint and pins. The clock trees, with the
+delay cells and gates on them, stay LVT, because their insertion has 70 ps to
+spare and RVT could take more than that. The spare cells stay LVT for the
+fixes that they serve, and the synchronizer flops keep their flavour, because
+a slower flop resolves metastability more slowly.
 
 RTL freeze
 ----------
