@@ -864,3 +864,156 @@ gave R7-18.
        assertions, and its reverse fired (run r009). Sign-off's bench build
        has no assertions, so the rule is not checked there.
      - run r009 (the assertion experiment)
+
+Eighth review: release 1.4's power plan
+---------------------------------------
+
+Release 1.4 builds release 1.3's function on new base layers at lower power
+(plan, "Power"). Three items were open from release 1.3 and are carried to
+the next release whose bench may change, since the bench of release 1.4 is
+the locked bench of release 1.3. A review pass kept apart from the plan then
+read the requirements, the plan's section "Power" and the breakdown of
+release 1.3's layout, with the kit's Liberty and LEF views for the cells'
+behaviour, and worked through them a memory behind its gate in the first
+cycle after each reset and at its first access, scan shift and capture, each
+gate enable at SS and its hold at FF, the receive region's gate and the first
+word of a packet, a stalled FIFO behind a closed gate, a register beside a
+crossing, insertion and skew with the new gated branches, and the flavour
+swap on a routed database. It recomputed the memory gates' saving (22.6 to
+24.8 mW, 62.3 mW in all) and found the cases after reset, in scan, at the
+receive gate, in a stalled FIFO and beside a crossing to hold. That gave
+R8-4 to R8-15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R8-1
+     - Release 1.3's metal-only stage counted 50 changed nets where
+       sign-off's frozen check counted 52, and the two counts were not
+       traced. A metal-only stage must list every net whose wiring it
+       changes.
+     - minor
+     - Open, carried: no metal-only change is part of release 1.4.
+     - the next metal-only ECO
+   * - R8-2
+     - Control mutant 93 is equivalent only under the replay buffer's write
+       rule (R7-18), which an assertion run outside sign-off holds; no
+       sign-off check does.
+     - minor
+     - Open, carried: the check needs the bench, which release 1.4 keeps
+       locked.
+     - the next release whose bench may change
+   * - R8-3
+     - R7-7's control bit, R7-10 and R7-14 need new base layers, and R7-9,
+       R7-10 and R7-11 have no bench case.
+     - minor
+     - Open, carried: release 1.4 keeps release 1.3's function exactly.
+     - the next functional base-layer release
+   * - R8-4
+     - A memory gate is slower than the leaf buffer it replaces, so a
+       memory's lead ahead of its registers shrinks. At FF a register that
+       drives a memory input directly keeps hold only while the lead covers
+       the memory's 50 ps hold plus 10 ps of uncertainty, and a read path
+       out of the far arm loses what the lead loses.
+     - moderate
+     - The delay cells cannot take back the gate's own delay, so the lead is
+       measured per memory instead of promised (13 to 62 ps in r010, the
+       FIFOs' fclk ports and the replay banks least), hold repair buffers
+       each memory input, and sign-off times hold at every memory pin at FF
+       with its derates.
+     - sign-off's ``slack`` (hold at FF, setup at SS, both modes); run r010
+   * - R8-5
+     - A gate's clock pin comes ahead of the memory's by the gate's delay,
+       so a memory enable loses 57 to 90 ps against the memory's own enable
+       pin, and the plan gave no slack for the 20 enable paths.
+     - moderate
+     - Each gate enable is timed against its own propagated clock by
+       ``gating_share``, which now lists every gate. The least slack of a
+       memory gate's enable is over 240 ps, since the enables come from
+       registers near the memories.
+     - ``make check-final`` (``gating_share``); run r010
+   * - R8-6
+     - The swap keeps 22 ps of setup at SS, which does not cover 5% OCV
+       unless the swap's timing applies it.
+     - moderate
+     - The swap reads the functional SDC, whose 5% derates, early and late,
+       and uncertainties apply, on the flow's own extraction. Sign-off's
+       extraction and timing judge the result.
+     - sign-off's ``slack``; run r010
+   * - R8-7
+     - Synchronizer flops have nearly a cycle of slack, so the swap would
+       move them to RVT first; a slower flop resolves metastability more
+       slowly, and no check of the swap sees it.
+     - moderate
+     - Every flop of a synchronizer stage (``*sync*.stage?_q*``) keeps its
+       flavour (``vt_keep_cells``).
+     - ``flow/vt_swap.tcl``; the swap list of run r010 holds no such flop
+   * - R8-8
+     - A cell on a clock network has no data slack, so a swap by slack would
+       take the delay cells ahead of a gate first, and no take-back would
+       find them.
+     - moderate
+     - The swap leaves out every held cell (the trees, their delay cells and
+       gates are held from repair) and every cell whose output the timer
+       propagates a clock on, and it stops if a swapped cell drives a clock.
+     - ``flow/vt_swap.tcl``; run r010
+   * - R8-9
+     - "At least half of the leakage at SS" did not follow from the
+       breakdown: it needs about three quarters of the swappable LVT
+       leakage to move, and a whole band swapped at once fails its paths.
+     - minor
+     - The estimate is stated as about half. The swap takes back only the
+       failing round's swaps, runs SLVT to LVT first, and the project's
+       leakage check measures the result.
+     - ``make check-final`` (``leakage_check``); run r010
+   * - R8-10
+     - Twenty new gated branches with a lead spread of 15 to 60 ps, and no
+       skew figure for them.
+     - minor
+     - Skew counts the flops of every branch, gated or not, and the
+       memories' lead is reported apart, per memory. The memory gates clock
+       no flop.
+     - ``make check-final`` (``clock_report``); run r010
+   * - R8-11
+     - The plan said that shift holds each memory disabled, while also
+       saying that the gates add no enable logic.
+     - minor
+     - Plan text: the wrapper's existing term ``ce & ~scan_en`` holds the
+       memory disabled in shift, and ``scan_en`` holds the gate open.
+     - plan text
+   * - R8-12
+     - The plan said RVT clock trees would take about 60 of the 70 ps of
+       insertion to spare; with buffers 30% slower at SS, up to 84.
+     - minor
+     - Plan text. The trees stay LVT.
+     - plan text
+   * - R8-13
+     - The enable shares quoted by the plan were not in the breakdown, and
+       the targets and their corners were not stated.
+     - minor
+     - Plan text: the shares come from sign-off's activity of r009; the
+       power goal is at sign-off's typical corner and the leakage target
+       at SS.
+     - plan text
+   * - R8-14
+     - With 25 gates, a count of listed gates would break the limit of six
+       regional gates.
+     - minor
+     - ``gating_share`` counts only the regional gates for the share and
+       times the memory gates in a class of their own.
+     - ``make check-final``; run r010
+   * - R8-15
+     - The largest register group that the breakdown ranks for gating,
+       ``u_mirror.snapshot_q``, takes the ring's value across a crossing;
+       the largest ten save 1.54 mW, not 1.6.
+     - minor
+     - No register is gated in release 1.4. A later register-gating list
+       must leave out registers beside a crossing or gate them on their
+       synchronized handshake. Plan text corrected.
+     - plan text
