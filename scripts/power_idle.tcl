@@ -64,9 +64,9 @@ if {$window_ns <= 0} {
   exit 1
 }
 
-# Write the activity of every pin that the timer takes from the dump. Clock pins that no gate drives take
-# their clock's activity, and pins that only a memory output reaches keep none, because the timer propagates
-# from neither, so both count against the share.
+# Write the activity of every pin that the timer takes from the dump or from a clock's period. Clock pins
+# that no gate drives take their clock's activity, and pins that only a memory output reaches keep none,
+# because the timer propagates from neither, so both count against the share of the dump.
 set pins {}
 set origins [dict create]
 set stream [open $out/activity.tsv w]
@@ -76,7 +76,7 @@ foreach pin [concat [get_ports *] [get_pins *]] {
   lappend pins $pin
   lassign [get_property $pin activity] density duty origin
   dict incr origins $origin
-  if {$origin eq "vcd"} {
+  if {$origin in {vcd clock}} {
     puts $stream "[get_full_name $pin]\t$density\t$duty"
   }
 }

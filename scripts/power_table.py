@@ -762,11 +762,15 @@ def check_instances(design, instances, path):
         fail(f"{path}: instance {extra[0]} is not in {design.def_path} ({len(extra)} such)")
     missing = [name for name in design.components if name not in instances]
     if missing:
-        fill = all(design.components[name].startswith("FILLER") for name in missing)
-        fill_in_tsv = any(cell[0].startswith("FILLER") for cell in instances.values())
-        if not fill or fill_in_tsv:
+        # A netlist leaves out the fill, tap and decoupling cells, which have no Liberty and no
+        # power here; a kind of them may be missing only if the file holds none of that kind.
+        kinds = {design.components[name] for name in missing}
+        physical = all(kind in design.physical_only for kind in kinds)
+        kind_in_tsv = any(cell[0] in kinds for cell in instances.values())
+        if not physical or kind_in_tsv:
             fail(f"{design.def_path}: component {missing[0]} is not in {path} ({len(missing)} such)")
-        print(f"power table: {len(missing)} fill cells of the DEF are not in {path}; they carry no power")
+        print(f"power table: {len(missing)} fill, tap or decoupling cells of the DEF are not in {path}; "
+              f"they carry no power")
     for name, values in instances.items():
         if values[0] != design.components[name]:
             fail(f"{path}: {name} is {values[0]}, but {design.components[name]} in {design.def_path}")
