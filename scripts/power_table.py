@@ -309,8 +309,16 @@ def read_activity_tcl(path):
     return activity
 
 
+class TimerActivity(dict):
+    """Activity that the timer annotated; a pin that it left out had none in the run."""
+
+    def __init__(self):
+        super().__init__()
+        self.unannotated = set()
+
+
 def read_activity_tsv(path):
-    activity = {}
+    activity = TimerActivity()
     with open_text(path) as handle:
         header = handle.readline().rstrip("\n").split("\t")
         if header != ["pin", "transitions_per_s", "duty"]:
@@ -618,7 +626,7 @@ class Design:
                     driver = graph.driver.get(nets[0][1], ("", ""))[0] if nets else ""
         for name in self.tree:
             if self.cells[graph.instances[name][0]]["icg"]:
-                self.branch[name] = "regional gates"
+                self.branch[name] = "regional gates" if re.match(r"^u_gate_\w+\.u_icg$", name) else "memory gates"
             elif name in trunk:
                 self.branch[name] = "trunk"
             else:
@@ -800,11 +808,16 @@ def check_figures(figures, instances, design, path):
 def pin_activity(activity, pin):
     value = activity.get(pin)
     if value is None:
+        # The idle run's file lists the pins that the timer annotated, and its power counts the
+        # rest as quiet, so they count as quiet here too.
+        if isinstance(activity, TimerActivity):
+            activity.unannotated.add(pin)
+            return 0.0
         fail(f"no activity for pin {pin}")
     return value[0]
 
 
-def analyse(design, instances, activity, where):
+def analyse(design, instances, activity, where, energy_fallback=None):
     """Units, clock-tree rows and register groups for one set of instance powers and activity."""
     graph = design.graph
     rows = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
@@ -853,8 +866,12 @@ def analyse(design, instances, activity, where):
                            if other == master and edges > 0)] if any(
                 other == master and edges > 0 for other, edges, toggles in flop_data.values()) else []
             quiet = "was the least active of its kind (an upper bound)"
-            if not samples:
-                fail(f"{where}: no clocked flop of kind {master}, so its clock-pin energy is unknown")
+        if not samples and energy_fallback and master in energy_fallback:
+            # The idle run may clock no flop of a kind; the workload run of the same layout did.
+            flop_energy[master] = energy_fallback[master][:2] + ("was quiet in the workload run",)
+            continue
+        if not samples:
+            fail(f"{where}: no clocked flop of kind {master}, so its clock-pin energy is unknown")
         flop_energy[master] = (sum(samples) / len(samples), len(samples), quiet)
     flop_clock_w = {name: flop_energy[data[0]][0] * data[1] for name, data in flop_data.items()}
 
@@ -1089,7 +1106,8 @@ def unit_domain_rows(rows):
 
 
 def clock_table_rows(clock_rows):
-    branches = ("trunk", "regional gates", "leaf buffers", "flop clock pins (estimate)", "memory clock pins")
+    branches = ("trunk", "regional gates", "memory gates", "leaf buffers", "flop clock pins (estimate)",
+                "memory clock pins")
     table = []
     for clock in CLOCK_PORTS:
         clock_total = 0.0
@@ -1152,6 +1170,10 @@ def run_sections(run, conditions):
                             unit_domain_rows(idle["units"]))
         lines += list_table(f"Clock power by branch, {label} idle (mW)", ["Clock", "Branch", "Cells or pins", "Power"],
                             clock_table_rows(idle["clock_rows"]))
+        lines.append(f"The idle run's activity holds the pins that the timer took from the dump or from a clock. "
+                     f"{len(run['idle_activity'].unannotated)} clock and output pins of flops that it left without "
+                     f"activity, as its power does, count as quiet here.")
+        lines.append("")
 
     lines += section("Register groups", "-")
     groups = work["groups"]
@@ -1271,7 +1293,8 @@ def main():
             idle_tsv = os.path.join(run["idle"], "instances.tsv")
             check_instances(design, run["idle_instances"], idle_tsv)
             check_figures(run["idle_figures"], run["idle_instances"], design, os.path.join(run["idle"], "figures.json"))
-            run["idle_work"] = analyse(design, run["idle_instances"], run["idle_activity"], idle_tsv)
+            run["idle_work"] = analyse(design, run["idle_instances"], run["idle_activity"], idle_tsv,
+                                       run["work"]["flop_energy"])
         run["leakage"], counts, kinds = leakage_by_corner(design, libraries)
         run["vt_counts"], run["leakage_counts"] = counts, kinds
         for unit, total in sorted(unit_totals(run["work"]["units"]).items(), key=lambda item: -item[1][4]):
