@@ -1017,3 +1017,28 @@ R8-4 to R8-15.
        must leave out registers beside a crossing or gate them on their
        synchronized handshake. Plan text corrected.
      - plan text
+
+Sign-off's mutation run on release 1.4 (run r010) then gave R8-16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R8-16
+     - Three mutants of the draw survive by holding a clock gate open: the
+       queue and transmit gates' enables stuck at 1 (``srio_iq.sv`` line
+       187, ``srio_tx.sv`` line 355), and a gate's test enable inverted in
+       ``srio_clock_gate.sv``, which release 1.4 instantiates at each
+       memory clock pin. A gate held open changes power, not function, so
+       the bench cannot see them.
+     - minor
+     - No design change. A better test needs a power or clock-activity
+       check in the bench, which is locked for release 1.4; carried to the
+       next release whose bench may change. Sign-off's mutation bars (26 of
+       30, 20 of 20 control) hold.
+     - sign-off's ``mutants``; run r010

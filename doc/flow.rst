@@ -247,10 +247,12 @@ width and double spacing. Below each tap the tree builder makes a leaf tree
 of BUFx12 cells (``-clk_nets`` names the tap nets, wire values of M5,
 ``-max_skew`` 20 ps). fclk and rclk get their own trees.
 
-The memories' clock pins are taken off before the tree is built and hung
-afterwards from taps of their own, about 60 ps ahead of their registers. This
-halves the hold buffers at the memory inputs, which need 50 ps of hold, while
-the memory setup keeps more than 380 ps. The branches are then balanced with
+The memories' clock gates are taken off before the tree is built, placed at
+their memories' clock pins, and hung afterwards from taps of their own, with
+delay cells towards a lead of 60 ps ahead of their registers. This halves the
+hold buffers at the memory inputs, which need 50 ps of hold, while the memory
+setup keeps more than 380 ps. A gate is slower than a buffer, so where no
+delay cell is left to remove the lead is shorter (13 to 62 ps in r010). The branches are then balanced with
 delay cells placed ahead of each gate, which also gives each gate enable its
 latency back. The constraints are read again once the tree is built, so the
 port budgets follow the mean clock arrival, and setup and hold are repaired

@@ -8,32 +8,39 @@ edges. The fabric streams leave from the top edge, and the register ring and
 rclk from the right edge. You receive the block as GDS, a LEF abstract,
 Liberty for the slow, typical and fast corners, netlists with and without
 supply connections, SPEF and the SDC of both modes, all written by
-``make eco-views ECO=errata`` for release 1.3 (``make views`` writes those
-of release 1.2). What the ports and registers do
-is specified in *Interface of srio_port*, and the clock trees are described
-in *Plan of srio_port*, section Clock trunks.
+``make views``. What the ports and registers do is specified in *Interface
+of srio_port*, and the clock trees are described in *Plan of srio_port*,
+section Clock trunks.
 
-This page describes release 1.3, a metal-only revision of release 1.2. It
-keeps every base layer of release 1.2: the same cells in the same places,
-the outline, the pins and their order, the places of the memories and the
-clock trees. It changes only metal and via layers, which connect 18 of
-release 1.2's spare gates into the logic (see Spare cells and decaps). Its
-function differs from release 1.2 in five corrections of the link layer,
-listed in *Interface of srio_port*, section Telling releases apart, and its
-``ID`` register reads ``32'h5352_0005``. Release 1.2 has the function of
-release 1.1, which grants four fabric credits per priority where release 1.0
-grants two, on new base layers that carry spare cells and decoupling cells.
-The outline, the pins and the places of the memories are those of release
-1.0. Every coordinate on this page was checked against the DEF of release
-1.2, and the sign-off of release 1.3 checks that its outline, pins, pin
-order and placement are those of release 1.2.
+This page describes release 1.4, a new implementation of release 1.3's
+function at lower power. Its outline, pins and their order, and the places
+of its memories are those of release 1.2, which are those of release 1.0.
+Its cells, their places, the clock trees and every mask layer are new: a
+clock gate stands at each memory clock pin, and most cells are RVT where
+release 1.3 had LVT (see Power). At its ports and registers release 1.4
+behaves exactly as release 1.3, whose function differs from release 1.2 in
+five corrections of the link layer, listed in *Interface of srio_port*,
+section Telling releases apart.
 
-Figures marked r009 were measured on the routed layout of the release run
-r009 of release 1.3. Those marked r008 were measured on release 1.2's layout
-and were not measured again on release 1.3; the two share their cells, their
-places and their clock trees. Those marked r006 come from the release run of
-release 1.0 and were not measured again on release 1.2. The one marked r004
-comes from an earlier layout of release 1.0.
+Telling release 1.3 and release 1.4 apart
+-----------------------------------------
+
+Both releases read ``32'h5352_0005`` in ``ID``, and no port or register
+shows which one a chip carries, so software needs no change and cannot tell
+them apart. Tell them apart by the delivery instead: the views of release
+1.4 come from commit ``0c71678`` or later, its GDS holds RVT cells (cell
+names ending in ``_R``), which release 1.3 has none of, and its Liberty
+models give the lower power. On silicon only the chip's own means can tell
+them apart, such as its mask revision or a revision register of the chip,
+so record the release of the block in the chip's revision table when the
+GDS is taken in.
+
+Figures marked r010 were measured on the routed layout of the release run
+r010 of release 1.4. Those marked r009, r008 and r006 come from the
+layouts of releases 1.3, 1.2 and 1.0 and were not measured again on release
+1.4; they describe what release 1.4 keeps from them (outline, pins, memory
+places, chains by clock) or are marked where they differ. The one marked
+r004 comes from an earlier layout of release 1.0.
 
 Outline
 -------
@@ -271,8 +278,8 @@ regional gates stand in a column beside that pin, where the trunks start.
 The insertion delay from each clock pin to the block's registers is given
 per branch in the trunk plan's table (*Plan of srio_port*, section Clock
 trunks). That table holds the figures of release 1.0 (r006) and was not
-read again on release 1.2. The mean arrivals of r008, which the port budgets
-below count from, are:
+read again on later releases. The mean arrivals of release 1.4 (r010,
+sign-off's figures), which the port budgets below count from, are:
 
 .. list-table::
    :header-rows: 1
@@ -282,21 +289,22 @@ below count from, are:
      - Mean arrival at FF (ps)
      - Release 1.0 (r006), SS and FF (ps)
    * - ``lclk``
-     - 245.7
-     - 141.1
+     - 254.8
+     - 149.4
      - 259.8, 148.4
    * - ``fclk``
-     - 135.6
-     - 78.6
+     - 137.2
+     - 78.9
      - 137.2, 79.5
    * - ``rclk``
-     - 137.6
-     - 80.4
+     - 122.1
+     - 71.2
      - 128.0, 75.2
 
 Each mean is taken over every flop of the clock, gated or not. If you
-balanced your clock tree to release 1.0, note that ``lclk`` now arrives
-14 ps earlier at SS (7 ps at FF) and ``rclk`` 10 ps later (5 ps at FF).
+balanced your clock tree to release 1.2 or 1.3, note that ``lclk`` now
+arrives 9 ps later at SS (8 ps at FF) and ``rclk`` 16 ps earlier (9 ps at
+FF) than in release 1.2 (r008: 245.7 and 137.6 ps at SS).
 
 Resets
 ------
@@ -462,8 +470,9 @@ Scan
 
 The block has twelve scan chains, each on one clock, stitched by location
 after placement. Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. The
-lengths below are traced from the final netlist of r008. A chain marked
-inverted returns the complement of the bits that you shift in.
+lengths below are traced from the final netlist of r010, and are those of
+r008. A chain marked inverted returns the complement of the bits that you
+shift in.
 
 .. list-table::
    :header-rows: 1
@@ -494,13 +503,15 @@ inverted returns the complement of the bits that you shift in.
      - not inverted
 
 The chains hold 11,526 flops. The flops of the three reset synchronizers and
-the 190 spare flops stay out of them. Shift with all three clocks at
+the 207 spare flops stay out of them. Shift with all three clocks at
 100 MHz. A full load of the longest chain takes 1,236 cycles. The chains of
 release 1.0 held 11,521 flops, so its test patterns do not fit release 1.2.
 Release 1.3 uses no spare flop, so its chains are those of release 1.2, but
 the 18 spare gates that it connects change the logic between the flops, so
 the expected responses of release 1.2's test patterns do not fit release 1.3
-and are written again from its final netlist.
+and are written again from its final netlist. Release 1.4 is a new layout:
+its chains have release 1.2's lengths and clocks, but its flops and their
+order are new, so test patterns are written again from its final netlist.
 ``scan_in`` and ``scan_out`` each have a fifth of the period (2 ns) outside
 the block, from the mean arrival of the chain's clock.
 
@@ -510,8 +521,8 @@ each holds it constant. It reaches its last scan flop 1.1 ns after the pin
 at SS (r008), so change it only while the clocks are stopped, or early enough
 before the next rising edge of any clock that it has settled. The project's
 scan shift simulation shifts a pattern through every chain of the final
-netlist with the resets released, and passed on the final netlist of r008
-and on that of r009.
+netlist with the resets released, and passed on the final netlists of
+r008, r009 and r010.
 
 Power grid
 ----------
@@ -580,9 +591,7 @@ its M9 pins inward. Drops of the levels add, so the chip's grid must deliver
 the supply to those pins within the rest of the chip's budget, its total less
 the block's 3%. The block's figures are estimates, because they rest on
 typical-only models of the memories and on the assumed memory power of 2.0 mW
-per ``fakeram_256x64`` and 1.0 mW per ``fakeregfile_64x64``. The figures
-below are those of release 1.0 and were not measured again on release 1.2
-for this page.
+per ``fakeram_256x64`` and 1.0 mW per ``fakeregfile_64x64``.
 
 .. list-table::
    :header-rows: 1
@@ -590,15 +599,32 @@ for this page.
    * - Figure
      - Limit
      - Release 1.0 (r006)
+     - Release 1.4 (r010)
    * - static IR drop, VDD
      - 3%
      - 2.22% (estimate)
+     - 1.05% (estimate)
    * - static IR drop, VSS
      - 3%
      - 2.26% (estimate)
+     - 1.07% (estimate)
    * - power, testbench ``workload`` run at TT
      -
      - 85.7 mW (estimate)
+     - 60.5 mW (estimate)
+   * - power of an idle link at TT (``make power-idle``)
+     -
+     -
+     - 36.3 mW (estimate)
+   * - standard-cell leakage at SS, 100 C
+     -
+     -
+     - 0.41 mW
+
+Of each power figure, 28 mW is the memories' assumed power. Release 1.4
+stops each memory's clock in cycles without an access, so its power follows
+the traffic more closely than release 1.3's (84.6 mW on the same run); the
+power table page breaks each figure down by unit and clock branch.
 
 The ``workload`` run also streams short packets for the throughput figures,
 so its mean activity lies below that of maximum packets alone (r004, whose
@@ -651,50 +677,52 @@ only once real memories take their place.
 Spare cells and decaps
 ----------------------
 
-Release 1.2 carries 3,800 spare cells in 190 groups, so that a fix found
-after tape-out can change metal only. Each group holds 15 gates and one scan
+Release 1.4 carries 4,140 spare cells in 207 groups (release 1.2: 3,800 in
+190), so that a fix found after tape-out can change metal only. Each group holds 15 gates and one scan
 flop (``SDFHx1``) of the kit's LVT cells, and four ``TIELOx1`` tie cells.
 Every input of a spare, the flop's clock, scan input and scan enable
 included, is tied low by a tie cell of its own group, and every output is
 left unconnected. The groups are spread over the whole block and stand
 closest together over the control units. They take 352 um\ :sup:`2`, 3.9% of
-the standard-cell area (r008), and have no switching power.
+the standard-cell area in release 1.2 (r008), and have no switching power.
+They keep the kit's LVT in release 1.4, where the swap by slack moved most
+other cells to RVT, so that a fix is as fast as in release 1.2.
 
-Release 1.2 also places 4,506 decoupling cells (``DECAPx1`` to ``DECAPx10``,
+Release 1.4 also places 4,510 decoupling cells (``DECAPx1`` to ``DECAPx10``,
 LVT) in free sites of the rows, beside the clock drivers, along the memories
-and over the logic with the highest static drop. They take 699 um\ :sup:`2`
-(r008) and have supply pins only.
+and over the logic with the highest static drop. They take 692 um\ :sup:`2`
+(r010) and have supply pins only.
 
 .. list-table::
    :header-rows: 1
 
    * - Cells
      - Instance names
-     - Count (r008)
+     - Count (r010)
    * - spare gates and flops
      - ``spare_g<group>_<cell>_<index>`` (``spare_g042_ao21x1_3``)
-     - 3,040
+     - 3,312
    * - spare tie cells
      - ``spare_g<group>_tielo_<index>``
-     - 760
+     - 828
    * - spare tie nets
      - ``spare_g<group>_tielo_net_<index>``
-     - 760
+     - 828
    * - decaps beside the clock drivers
      - ``decap_clock_<index>``
-     - 2,301
+     - 2,323
    * - decaps along the memories
      - ``decap_macro_<index>``
-     - 203
+     - 213
    * - decaps over the highest drop
      - ``decap_logic_<index>``
-     - 2,002
+     - 1,974
 
 Keep every cell and net whose name starts with ``spare_`` as it is. A step of
 your flow that removes cells without a load or merges tie cells must leave
 them alone, because a fix can only use cells that are already in the base
 layers. Your checks may report spare outputs without a load, tie nets that
-reach spare inputs only, and 190 flops whose clock is tied low and which are
+reach spare inputs only, and 207 flops whose clock is tied low and which are
 in no scan chain. These are expected, and you can waive them by the prefix
 ``spare_``.
 
@@ -714,6 +742,8 @@ spare stay on their tie cells, and no cell was added, removed, moved or
 resized, fill and decaps included. The names of the used spares are
 unchanged, so a check that waives the prefix ``spare_`` must not waive a
 load or a driver on their nets: in release 1.3 those nets carry logic.
+Release 1.4 builds release 1.3's fix from ordinary cells, and every one of
+its spares is unused.
 
 The GDS holds the decaps, and so does the netlist with supply
 (``srio_port.pwr.v``). The netlist without supply (``srio_port.v``) leaves
@@ -727,11 +757,12 @@ static drop analysis.
 Open items
 ----------
 
-The release run r009 (``runs/r009_release_1_3.rst``) is the record of
-release 1.3, and r008 that of release 1.2. Those of releases 1.0 and 1.1 are
-r006 (``runs/r006_release_1_0.rst``) and r007 (``runs/r007_release_1_1.rst``).
+The release run r010 (``runs/r010_release_1_4.rst``) is the record of
+release 1.4, r009 that of release 1.3 and r008 that of release 1.2. Those of
+releases 1.0 and 1.1 are r006 (``runs/r006_release_1_0.rst``) and r007
+(``runs/r007_release_1_1.rst``).
 
-- Release 1.3 cannot hold its own initialization back when the partner was
+- Release 1.4, like release 1.3, cannot hold its own initialization back when the partner was
   reset, so software must hold the partner's port (Link partner). A control
   bit for this needs a base-layer revision.
 - A packet in reception when the link drops is ended by the next
@@ -740,11 +771,9 @@ r006 (``runs/r006_release_1_0.rst``) and r007 (``runs/r007_release_1_1.rst``).
   old ackID. Both need a base-layer revision (*Interface of srio_port*,
   section Link operation).
 
-- Sign-off's DRC checks 85 of the die's 425 windows in its default draw. In
-  r006 only that draw ran. The draws of r008 were not known when this page
-  was written.
-- IR drop and power are estimates, as above, and this page gives release
-  1.0's figures.
+- Sign-off's DRC checks 85 of the die's 425 windows in its default draw.
+  r010 records the two further draws that ran on release 1.4.
+- IR drop and power are estimates, as above.
 - Four credits per priority give one priority of 8-byte packets the
   four-priority rate with no margin. With the acknowledgements held, one
   priority can have 18 packets outstanding (release 1.0: 24), and a link

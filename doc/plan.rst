@@ -496,10 +496,11 @@ The 20 memory clock pins are taken off the trees before they are built. Each
 branch that clocks memories (queue, assembler and transmit, and fclk) gets a
 memory tap (``BUFx12f``) beside the branch's tap, fed from its trunk (fclk's
 from its pin), and each memory clock pin gets a leaf buffer of its own beside
-it. When the tree is built, delay cells set each memory's clock about 60 ps
-ahead of the mean of its registers, which pays for the memories' long hold
-times out of their setup slack. In r008 the clock tree stage reports leads of
-43 to 65 ps at SS. The fclk
+it (from release 1.4 the memory's clock gate, see Power). When the tree is
+built, delay cells set each memory's clock about 60 ps ahead of the mean of
+its registers, which pays for the memories' long hold times out of their
+setup slack. In r008 the clock tree stage reports leads of 43 to 65 ps at SS,
+and in r010, with the gates, 13 to 62 ps. The fclk
 memory tap is meant to stand at the fclk pin, but no row is left between the
 two FIFO pairs there, so placement moves it to the first free site east of the
 inbound FIFO.
@@ -1180,3 +1181,23 @@ the bench by ``eco/errata/tb.patch``, applied to a copy by ``make
 eco-sources ECO=errata``. The reasons are the design review's R7-1 to R7-5
 (the RTL) and R7-1 to R7-5, R7-17 and test case LP-18 (the bench); the
 ``ID`` value is ``32'h5352_0005``.
+
+Release 1.4 folds release 1.3's patches into ``rtl/`` and ``tb/`` and keeps
+``ID`` at ``32'h5352_0005``, since its function is release 1.3's. Its one
+RTL change serves power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - ``18d0c07``
+     - release 1.3's patches folded into ``rtl/`` and ``tb/`` (the result
+       equals the patched copy, and ``tb/`` the locked bench)
+     - release 1.4 builds release 1.3's function on new base layers
+   * - ``629cefd``
+     - a clock gate at each memory clock pin, in the memory wrappers,
+       enabled by the port's own enable and held open by ``scan_en``
+     - the breakdown's line "memories' clock pins", 32.6 of release 1.3's
+       84.6 mW (section Power)
