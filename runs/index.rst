@@ -92,3 +92,13 @@ uncertainties. The record of each run is the file named in its first column.
      - not reported (incremental route of 50 nets)
      - 0
      - 8,996
+   * - ``r010_release_1_4``
+     - new implementation at lower power (memory clock gates, flavour by
+       slack), routed GDS, whole sign-off from a clean checkout, recorded,
+       release; three trial layouts of the swap before it
+     - +22.4 ps
+     - 0
+     - +10.9 ps
+     - 0
+     - 0
+     - 9,096
