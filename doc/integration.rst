@@ -277,9 +277,8 @@ at 100 MHz.
 regional gates stand in a column beside that pin, where the trunks start.
 The insertion delay from each clock pin to the block's registers is given
 per branch in the trunk plan's table (*Plan of srio_port*, section Clock
-trunks). That table holds the figures of release 1.0 (r006) and was not
-read again on later releases. The mean arrivals of release 1.4 (r010,
-sign-off's figures), which the port budgets below count from, are:
+trunks), measured on release 1.4 (r010). The mean arrivals of release 1.4
+(r010, sign-off's figures), which the port budgets below count from, are:
 
 .. list-table::
    :header-rows: 1

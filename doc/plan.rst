@@ -472,7 +472,7 @@ assembler trunk runs north on M7 to the centre of its flops below the outbound
 FIFO. The transmit trunk climbs on M7 beside the notch's right edge and turns
 west on M6 into the transmit arm. The window trunk runs south on M7 and east
 on M6, and the ungated one east and south to its tap beside the column. The
-table below was read from the routed layout of release 1.2 (run r008) by
+table below was read from the routed layout of release 1.4 (run r010) by
 ``make trunk-table`` (``scripts/trunk_routes.py``).
 
 .. include:: trunk_routes.rst
@@ -485,7 +485,9 @@ finishing stage balances the branches again on the extracted wires. In the
 release run r008 the queue branch is the latest (mean 256.9 ps at SS) and
 the window branch the earliest of the gated ones (236.3 ps), and the worst
 gate enable meets setup against its own gate's clock with 45.5 ps to spare
-(window gate).
+(window gate). In r010 (release 1.4) the receive branch is the latest (mean
+265.3 ps), the transmit branch the earliest (252.9 ps), and the worst
+regional gate enable keeps 27.0 ps (queue gate).
 
 The ungated branch clocks the lane registers, the control-symbol merge, the
 link-maintenance controller, the counters, the status mirror, the
@@ -513,7 +515,7 @@ builder under the same skew bound.
 .. figure:: images/clock_trunks.png
    :width: 720
 
-   Routed layout of r008, drawn by ``make clock-image``. The flops of each
+   Routed layout of r010 (release 1.4), drawn by ``make clock-image``. The flops of each
    branch are coloured (receive green, queue yellow, assembler blue, transmit
    magenta, window red, ungated dark green, fclk and rclk purple). The gates,
    taps and trunks are cyan, and each label stands at its branch's tap.
@@ -526,7 +528,8 @@ flop, which is judged against the limit of 350 ps. The limits of
 350 ps and 80 ps hold for lclk and fclk over all of their flops, gated or
 not. ``make clock-table`` writes the table with ``scripts/clock_report.tcl``,
 one corner in a session of its own, from the routed DEF that ``CLOCK_DEF``
-names. Its figures come from the release run r008, as its header says.
+names. Its figures come from the release run r010 of release 1.4, as its
+header says.
 
 .. include:: clock_table.rst
 
