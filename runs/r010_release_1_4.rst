@@ -388,10 +388,10 @@ What failed or was not run
   again. Those commits change no input of the layout or of sign-off.
 - Three mutants survive by holding a clock gate open (design review R8-16);
   the bench is locked for this release, so they are carried.
-- ``make unit-slack``, ``make clock-table``, ``make trunk-table`` and
-  ``make model`` were not run on release 1.4. The trunk plan's table keeps
-  release 1.0's figures, and the integration page gives release 1.4's mean
-  arrivals from sign-off.
+- ``make unit-slack`` and ``make model`` were not run on release 1.4.
+  ``make clock-table``, ``make trunk-table`` and ``make clock-image`` ran on
+  the release build after the release run, and the trunk plan now holds
+  release 1.4's figures.
 - Register clock gates, clock trees for power and quiet data buses were
   judged in the plan and not built.
 - No metal-only ECO ran, so R8-1 stays open; R8-2 and R8-3 need a bench
