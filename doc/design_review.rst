@@ -1042,3 +1042,27 @@ Sign-off's mutation run on release 1.4 (run r010) then gave R8-16.
        next release whose bench may change. Sign-off's mutation bars (26 of
        30, 20 of 20 control) hold.
      - sign-off's ``mutants``; run r010
+
+``make unit-slack`` on release 1.4's layout, after the release run, gave
+R8-17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R8-17
+     - The flavour swap spends the slack of the control units down to its
+       thresholds, so 157 control registers of release 1.4 keep less than
+       the 35 ps that a spare gate needs for a metal fix, against 70 in
+       release 1.2. The plan's cost of the swap named no such cost.
+     - moderate
+     - Open, carried: the next base-layer release keeps the control units'
+       cells out of the swap below the spare plan's 35 ps plus the margin,
+       as ``vt_keep_cells`` does for the spares. Release 1.4's fixes to
+       those registers need base layers.
+     - ``make unit-slack``; run r010

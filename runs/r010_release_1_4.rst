@@ -388,7 +388,22 @@ What failed or was not run
   again. Those commits change no input of the layout or of sign-off.
 - Three mutants survive by holding a clock gate open (design review R8-16);
   the bench is locked for this release, so they are carried.
-- ``make unit-slack`` and ``make model`` were not run on release 1.4.
+- ``make model`` was not run on release 1.4. ``make unit-slack`` ran on
+  the release build after the release run and found 157 control registers
+  with less than the 35 ps that a metal fix needs (70 in release 1.2), since
+  the swap spends slack down to its thresholds of 25 and 35 ps (design
+  review R8-17):
+
+  .. code-block:: text
+
+     unit              flops    worst       1%      10%      25%   median
+     assembler           630     25.2     33.3     52.1     70.9    110.1
+     link_controller     147     25.5     26.4     33.1     40.9    129.8
+     receive_parser      651     17.4     21.9     35.2     63.7    185.6
+     queue_control      1000     17.7     24.6     38.6     49.2     69.3
+     other              9090     19.1     27.4     52.2     76.8    145.7
+     control flops with less than 35.0 ps, which take no metal fix: 157
+
   ``make clock-table``, ``make trunk-table`` and ``make clock-image`` ran on
   the release build after the release run, and the trunk plan now holds
   release 1.4's figures.
