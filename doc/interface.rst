@@ -8,14 +8,16 @@ layer (ackIDs, acknowledgement, replay, recovery) itself, and takes its
 configuration from a register ring. This page gives everything that is seen at
 the ports and registers, so that you can verify the block from it.
 
-The page describes release 1.3, a metal-only revision of release 1.2 that
-corrects five faults of its link layer; "Telling releases apart" lists them,
-with what 1.2 does. Releases 1.1 and 1.2 behave alike and differ only in the
-value of the ``ID`` register (release 1.2 is a new base-layer revision of the
-same function). Both differ from release 1.0 only in the number of fabric
-credits per priority (four, where 1.0 has two) and in the value of ``ID``.
-Each rule that the credit count moves is given below with the value of
-release 1.0 beside it.
+The page describes release 1.5, a functional revision on new base layers. It
+adds a control bit that holds the link-request of each initialization
+(``HOLD_INIT``), ends a packet cut by a link drop without an error, and
+answers a link-request in the cycle of ``SET_INBOUND_ACKID`` with the new
+ackID. Everything else behaves as in releases 1.3 and 1.4, which behave
+alike. "Telling releases apart" lists what each release changes. Releases
+1.1 and 1.2 differ from release 1.0 only in the number of fabric credits per
+priority (four, where 1.0 has two) and in the value of ``ID``. Each rule that
+the credit count moves is given below with the value of release 1.0 beside
+it.
 
 Ports
 -----
@@ -263,8 +265,9 @@ error-free status and a faster one after it, and this difference is intended:
 the faster rate only shortens initialization.
 
 Each time the link is initialized, the output side learns the partner's
-expected ackID by a link-request (input-status) before it sends any packet.
-The link-response is taken as in error recovery. When its ackID lies in the
+expected ackID by a link-request (input-status) before it sends any packet,
+once ``HOLD_INIT`` lets it (see Holding the initialization). The
+link-response is taken as in error recovery. When its ackID lies in the
 window, from the oldest outstanding ackID up to the next outbound one, every
 packet before it is released, counted in ``TX_PACKETS`` and its slot freed,
 and the packets from it on are numbered from it and sent again. When it lies
@@ -275,56 +278,6 @@ partner that was not reset: the partner's expected ackID names the first
 packet that it has not accepted. The window and both ackIDs are kept while
 ``pcs_link_up`` is low.
 
-A partner that was reset answers with the expected ackID that its software
-set. With n packets outstanding, n + 1 of the 32 ackIDs lie in the window, so
-with a full window a reset value lands in it 31 times in 32: the packets
-before it are then released, counted in ``TX_PACKETS`` as accepted although
-the partner never delivered them, and lost, and no register shows it. For
-example, with 30 packets outstanding from ackID 5 and a partner that comes
-back expecting 0, packets 5 to 31 are released and 0 to 2 are sent again.
-The block cannot hold its own initialization back, and once the partner's
-lanes are aligned it takes the link-response within a few hundred lclk
-cycles, less than a ring access takes. Software that resets the partner
-therefore keeps the partner's port from initializing (its port disabled or
-held in reset) until it has set two values, while this block's ``STATUS``
-shows output state 3 (bits 5:4), in which the window takes no event and the
-word is copied as one:
-
-- the partner's inbound ackID, to this block's oldest outstanding ackID,
-  ``STATUS`` bits 20:16 (next outbound ackID) minus bits 29:24 (outstanding
-  packets), modulo 32. The link-response then names the oldest outstanding
-  packet, none is released, and every outstanding packet is sent again; one
-  that the partner had delivered before its reset reaches its fabric twice,
-  which the fabric's end-to-end protocol must tolerate;
-- this block's inbound ackID, by ``SET_INBOUND_ACKID``, to the partner's next
-  outbound ackID (zero after a plain reset), or the partner's outbound ackID
-  to ``STATUS`` bits 12:8. Otherwise the partner's first packet is refused
-  (unexpected ackID), and a partner that restarts its link on a
-  link-response it does not expect, as the RapidIO serial testbench with
-  parallel symbols does in test case TC4 (step 8), restarts it again and
-  again.
-
-A reset of this block's lclk domain also brings the two sides together, but
-it empties the replay buffer and the inbound queues (see Resets), so the
-packets in them are lost too. A later base-layer revision may add a control
-bit that holds the initialization's link-request until software clears it.
-
-A packet in reception when ``pcs_link_up`` falls is not ended at the drop.
-If the partner's first delimiter after the next initialization is a
-start-of-packet rather than a link-request, that ends it, the remnant fails
-its CRC-16, and the block sends packet-not-accepted (bad packet CRC), counts
-it in ``RX_ERRORS`` and discards the new packet; the partner's recovery then
-sends it again. Nothing is lost, but the drop costs one error and one
-recovery. A partner that sends a link-request first, as this block does,
-cancels the remnant without an error.
-
-The partner must clear the control symbols that it had queued when the link
-dropped, as this block does. A packet-accepted that it sends after the
-link-response of the next initialization is taken against the new window:
-soon after, it finds no outstanding ackID and starts a needless recovery; but
-after the block has sent the window full again, it can release packets that
-the partner never accepted.
-
 A link-request is answered as soon as the inbound expected ackID is known,
 even before the link is initialized, so that a partner that initializes first
 can learn it. When ``pcs_link_up`` falls, ``pcs_tx_kind`` shows idle from the
@@ -334,6 +287,203 @@ The input side accepts no packet and answers no link-request until its
 expected ackID is known, which is set by the ``SET_INBOUND_ACKID`` command
 after each lclk reset. Until then, received packets are discarded without an
 acknowledgement. Software that knows the partner was reset too writes zero.
+
+Acknowledgements across a link drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the cycle in which the block sees ``pcs_link_up`` low until it has taken
+the link-response to the initialization's link-request, the output side
+releases no packet, starts no recovery and takes no packet timeout, whatever
+the partner sends. The symbols that it receives meanwhile are handled as
+follows.
+The first column covers the time until the link is initialized and, while
+``HOLD_INIT`` holds it, until the link-request is queued. The second covers
+the time from then until the link-response is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Received
+     - Link down, not initialized, or held
+     - Link-request queued or sent
+   * - packet-accepted, any ackID
+     - discarded, not counted
+     - discarded, not counted
+   * - packet-retry, any ackID
+     - discarded, not counted
+     - discarded, counted in ``TX_RETRIES``
+   * - packet-not-accepted
+     - discarded, not counted
+     - discarded, counted in ``TX_ERRORS``
+   * - link-response
+     - discarded
+     - discarded until the link-request has been sent, then taken as the
+       initialization's link-response
+   * - status
+     - ignored
+     - ignored
+
+The link-response that ends this time is taken as above. Every
+acknowledgement taken after it is judged against the new window, so the
+partner must clear the control symbols that it had queued when the link
+dropped, as this block does. A packet-accepted that the partner sends after
+that link-response for an ackID that is not outstanding starts a recovery: a
+link-request follows, and ``TX_ERRORS`` and ``TX_PACKETS`` do not change.
+Once the block has sent packets at that ackID again, the same late
+packet-accepted releases them, counts them in ``TX_PACKETS`` and loses them,
+although the partner never accepted them.
+
+Holding the initialization
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CONTROL`` bit 1, ``HOLD_INIT``, keeps the output side from sending the
+link-request of an initialization until software has set the two ackIDs. It
+is copied into lclk with the rest of the configuration, and only the copy
+acts. While the copy is set, the output side, once the link is initialized,
+stays in output state 3 and queues no link-request, so it sends no packet
+and takes no acknowledgement. The input side is not held. It answers the
+partner's link-requests, accepts packets and acknowledges them, and status
+symbols are sent as usual. ``HOLD_INIT`` has no effect on the link-requests
+of error recovery.
+
+The output side reads the copy only in the cycles in which the link is
+initialized and it waits in output state 3 with no link-request queued or
+sent. In each such cycle it queues the initialization's link-request when
+the copy, as it stands at the edge that begins the cycle, is clear or a
+``LINK_REQUEST`` command is pending. The copy has no effect in any other
+cycle. The outcomes where a change of the copy meets another event are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - copy changes at the edge at which the link becomes initialized
+     - the new value governs this initialization
+   * - copy set one edge or more after the link became initialized with it
+       clear
+     - the link-request is already queued and is not withdrawn; the new
+       value governs from the next initialization on
+   * - copy cleared while the link-request is held
+     - the link-request is queued at the edge after the copy lands, so at
+       most 12 rclk cycles and 7 lclk cycles after the write leaves the
+       node, and is sent as usual
+   * - copy changes in the cycle of a link drop, or while the link is down
+     - the drop is taken, and the new value governs the next initialization
+   * - ``HOLD_INIT`` set while a link-request of the initialization is
+       queued or sent
+     - the link-request is not withdrawn; without a link-response within the
+       timeout it is sent again and counted in ``TX_ERRORS``, as before
+   * - ``LINK_REQUEST`` takes effect in output state 3 with ``pcs_link_up``
+       high
+     - with no link-request queued or sent, the initialization's
+       link-request is queued at the second edge after the command, or at
+       the edge after the link is initialized if it is not yet, even while
+       the copy is set; a command still waiting when ``pcs_link_up`` falls
+       is discarded. With a link-request queued or sent, the command is
+       merged with it. Either way one link-request is sent
+   * - ``LINK_REQUEST`` takes effect while ``pcs_link_up`` is low
+     - discarded, as in release 1.4
+
+An lclk reset returns the copy to 0, and the configuration is copied again
+after the release, within 12 rclk cycles and 6 lclk cycles of it while rclk
+runs and the rclk domain is out of reset (64.8 ns, 81 lclk cycles). The link
+cannot be initialized before the block has sent 15 status symbols 16 cycles
+apart after the release, at least 224 lclk cycles, so the value in the ring
+node governs the first initialization after an lclk reset. With rclk stopped
+or in reset, no copy lands and the reset value 0 governs. An rclk reset
+returns ``HOLD_INIT`` to 0, which is then copied as after any write, so a
+held link-request is queued when that copy lands. An fclk reset does not
+affect it.
+
+Resetting the partner
+~~~~~~~~~~~~~~~~~~~~~
+
+A partner that was reset answers the link-request with the expected ackID
+that its software set. With n packets outstanding, n + 1 of the 32 ackIDs lie
+in the window, so with a full window a reset value lands in it 31 times in
+32. The packets before it are then released, counted in ``TX_PACKETS`` as
+accepted although the partner never delivered them, and lost, and no
+register shows it. For example, with 30 packets outstanding from ackID 5 and
+a partner that comes back expecting 0, packets 5 to 31 are released and 0 to
+2 are sent again. Once the partner's lanes are aligned the block takes the
+link-response within a few hundred lclk cycles, less than a ring access
+takes, so software cannot set the ackIDs in time unless ``HOLD_INIT`` holds
+the link-request. To reset the partner:
+
+#. Set ``HOLD_INIT`` (``CONTROL`` bit 1), keeping ``DEST_CHECK`` as it is,
+   before you reset the partner.
+#. Reset the partner. Its lanes go down, and ``pcs_link_up`` falls.
+#. Wait until ``STATUS`` shows the link initialized (bit 0) with output state
+   3 (bits 5:4). The output side is then held, the window takes no event, and
+   the word is copied as one.
+#. Read ``STATUS`` and set the partner's inbound ackID to this block's oldest
+   outstanding ackID, bits 20:16 (next outbound ackID) minus bits 29:24
+   (outstanding packets), modulo 32.
+#. Set this block's inbound ackID by ``SET_INBOUND_ACKID`` to the partner's
+   next outbound ackID (zero after a plain reset).
+#. Clear ``HOLD_INIT``, or write ``COMMAND.LINK_REQUEST``, which sends the
+   link-request at once and leaves ``HOLD_INIT`` set for the next drop.
+
+The partner's port must not send its own link-request or a packet before
+step 5, as a port whose software sets its ackIDs after a reset does not.
+Otherwise this block answers its link-request with the old expected ackID
+and refuses its first packet (unexpected ackID), and a partner that restarts
+its link on a link-response it does not expect, as the RapidIO serial
+testbench with parallel symbols does in test case TC4 (step 8), restarts it
+again and again. For a partner that starts at once, do step 5 while the link
+is down, after ``STATUS`` bit 0 has fallen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Procedure
+     - Outcome
+   * - followed, and the partner had delivered none of the outstanding
+       packets to its fabric
+     - the link-response names the oldest outstanding packet, none is
+       released, every outstanding packet is sent again, and each reaches
+       the partner's fabric once
+   * - followed, and the partner had delivered some of them before its reset
+     - those reach its fabric twice, which the fabric's end-to-end protocol
+       must tolerate; none is lost
+   * - ``HOLD_INIT`` left at 0
+     - as in release 1.4: with a reset value in the window, the packets
+       before it are released, counted in ``TX_PACKETS`` and lost, as above
+   * - this block's inbound ackID not set
+     - the partner's first packet is refused, as above
+
+A reset of this block's lclk domain also brings the two sides together, but
+it empties the replay buffer and the inbound queues (see Resets), so the
+packets in them are lost too.
+
+Packet cut by a link drop
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A packet in reception when the link drops ends at the drop. Let edge D be the
+first rising lclk edge at which ``pcs_link_up`` is sampled low. The input
+side takes the symbols sampled at an edge two cycles later, and it stops
+being initialized one cycle after edge D, so the symbols sampled at edge
+D - 1 are the first that it takes after the drop:
+
+- A packet whose start-of-packet was sampled at edge D - 2 or earlier, and
+  that no delimiter sampled by edge D - 2 has ended, is cut. It is discarded
+  whatever it holds: its end-of-packet may fall at edge D - 1 or later or
+  never come, and all its data symbols, its intermediate CRC and its final
+  CRC may have arrived before. The block sends no packet-not-accepted or
+  packet-retry for it, counts it nowhere and starts no recovery. Its words
+  are removed from its inbound queue, which gets back its room and its
+  packet count, and no part of it reaches ``m_axis``.
+- A packet ended by a delimiter sampled at edge D - 2 or earlier is
+  answered and counted as usual.
+- Symbols sampled from edge D - 1 until the link is initialized again are
+  handled as before initialization: packets in them are discarded without a
+  response, and data symbols outside a packet, its remnant included, are
+  ignored.
+
+The inbound expected ackID does not move for a cut packet, so the
+link-response to the partner's next link-request names it, and the partner's
+retransmission after the next initialization is accepted and delivered once.
 
 Receiving packets
 ~~~~~~~~~~~~~~~~~
@@ -450,9 +600,13 @@ The responses from the partner are handled as follows.
        every packet is numbered from its ackID and sent again (see Link
        initialization)
    * - link-response of an error recovery whose ackID lies outside the window
-     - no packet is released, and every outstanding packet is numbered from
-       its ackID and sent again; the RapidIO serial testbench with parallel
-       symbols restarts the link instead (test case TC4, step 8)
+     - the recovery ends (output state 0) and no further link-request is
+       sent; no packet is released and ``TX_PACKETS`` does not change;
+       every packet in the replay buffer is numbered from the
+       link-response's ackID, highest priority first, and sent again, so
+       the first packet after it carries that ackID. The RapidIO serial
+       testbench with parallel symbols restarts the link instead (test case
+       TC4, step 8)
    * - link-response that was not requested
      - ignored
 
@@ -620,17 +774,18 @@ writes nothing, and is acknowledged.
    * - ``8'h00``
      - ``ID``
      - read
-     - ``32'h5352_0005``
+     - ``32'h5352_0006``
      - block identifier: bits 31:16 ``16'h5352``, bits 15:0 a release number
-       that rises with each release, a new base-layer revision included
-       (``16'h0005`` for release 1.3, ``16'h0004`` for release 1.2,
-       ``16'h0003`` for release 1.1, ``16'h0002`` for release 1.0); see
-       "Telling releases apart" below
+       (``16'h0006`` for release 1.5, ``16'h0005`` for releases 1.3 and
+       1.4, ``16'h0004`` for release 1.2, ``16'h0003`` for release 1.1,
+       ``16'h0002`` for release 1.0); see "Telling releases apart" below
    * - ``8'h04``
      - ``CONTROL``
      - read/write
      - ``32'h0000_0001``
-     - bit 0 ``DEST_CHECK``: drop received packets for another destination
+     - bit 0 ``DEST_CHECK``: drop received packets for another destination;
+       bit 1 ``HOLD_INIT``: hold the link-request of each initialization
+       while set (see Holding the initialization), reset 0
    * - ``8'h08``
      - ``DEVICE_ID``
      - read/write
@@ -725,7 +880,11 @@ rclk is still in reset: no copy lands while the rclk domain is in reset, and
 reads up to the eighth rising rclk edge after its release return the reset
 values.
 
-Where requests meet on one resource, the outcomes are:
+Where requests meet on one resource, the outcomes are below. The input side
+takes the symbols that the PCS presents at a rising lclk edge in the cycle
+that begins two edges later, and "in the same cycle" means that cycle.
+Software avoids the first row for ``SET_INBOUND_ACKID`` by writing the
+command while the link is down or the partner idle.
 
 .. list-table::
    :header-rows: 1
@@ -741,11 +900,18 @@ Where requests meet on one resource, the outcomes are:
        and not counted
    * - ``SET_INBOUND_ACKID`` and a start-of-packet
      - the new packet is discarded without response, as one in progress
-   * - ``SET_INBOUND_ACKID`` and a link-request
+   * - link-request taken in the cycle before ``SET_INBOUND_ACKID`` takes
+       effect
      - the link-request is answered with the expected ackID from before the
-       command, and the input then expects the command's value; the partner's
-       next packet is refused and a second recovery follows. Software writes
-       the command while the link is down or the partner idle
+       command, and the input then expects the command's value; the
+       partner's next packet is refused and a second recovery follows
+   * - ``SET_INBOUND_ACKID`` and a link-request
+     - the link-request is answered with the command's ackID, also when the
+       command is the first after an lclk reset, and the partner's next
+       packet at that ackID is accepted, so no second recovery follows
+   * - link-request taken in the cycle after ``SET_INBOUND_ACKID`` takes
+       effect, or later
+     - the link-request is answered with the command's ackID
    * - link-response and the link-request's timeout
      - the link-response wins: the link-request is not sent again and no
        timeout is counted
@@ -757,6 +923,9 @@ Where requests meet on one resource, the outcomes are:
      - handled in slot order
    * - write to a read-only register
      - ignored, acknowledged
+   * - ``HOLD_INIT`` and the link becoming initialized, a link drop or a
+       ``LINK_REQUEST`` command
+     - see Holding the initialization
    * - a second command written before the first has reached lclk
      - merged with it: the command bits are ORed and the later ackID is used
 
@@ -796,6 +965,10 @@ from its low half, never from anything else it can observe:
      - 1.4
      - four
      - new base layers with the function of 1.3, at lower power
+   * - ``16'h0006``
+     - 1.5
+     - four
+     - new base layers with the changes listed below
 
 Releases 1.1 and 1.2 behave alike at every port and register. ``ID`` still
 changes with release 1.2, since a new base-layer revision can carry its own
@@ -811,6 +984,30 @@ Release 1.4 is the one exception to that rule. It behaves and reads exactly
 as release 1.3, ``ID`` included, and differs from it in power and layout
 only, so software has nothing to tell apart and cannot do so. The
 integration notes say how a chip identifies which of the two it carries.
+
+Release 1.5 changes these points of 1.4, which software or a partner may see:
+
+- ``CONTROL`` bit 1 is ``HOLD_INIT`` (Holding the initialization). In 1.4 the
+  bit reads 0 and a write to it has no effect.
+- A packet in reception when the link drops is discarded at the drop, with
+  no response and no count (Packet cut by a link drop). In 1.4 it stays in
+  reception, and when the partner's first delimiter after the next
+  initialization is a start-of-packet, the remnant fails its CRC-16: 1.4
+  sends packet-not-accepted (bad packet CRC), counts it in ``RX_ERRORS`` and
+  discards the new packet, and the partner's recovery sends it again.
+- A link-request taken in the cycle in which ``SET_INBOUND_ACKID`` takes
+  effect is answered with the command's ackID. 1.4 answers it with the
+  ackID from before the command, or not at all after an lclk reset, and a
+  second recovery follows.
+- ``ID`` reads ``32'h5352_0006``.
+
+Software written for 1.4 runs unchanged on 1.5 if it writes ``CONTROL`` bit
+1 as zero, as it writes every bit that 1.4 does not define. With
+``HOLD_INIT`` at 0 an initialization runs exactly as in 1.4. The other two
+changes only remove a packet-not-accepted, an ``RX_ERRORS`` count and a
+recovery that 1.4 shows after a link drop or a badly timed command, and
+leave unchanged which packets are delivered, their order and every register
+field.
 
 Release 1.3 corrects five faults of 1.2, which software or a partner may see:
 
@@ -859,7 +1056,8 @@ reset when the flush below has ended, which ``s_axis_tready`` and
 - a packet in progress on ``m_axis`` is completed through its ``tlast`` from
   the inbound FIFO, and then no packet is offered until the flush is over;
 - after the release the configuration is copied again, software must set the
-  inbound expected ackID, and the link initializes as above.
+  inbound expected ackID, and the link initializes as above, with
+  ``HOLD_INIT`` as the ring node holds it (Holding the initialization).
 
 ``frst_n`` alone resets the fabric side of both streams together with the
 fabric endpoints attached to them:
@@ -876,7 +1074,8 @@ fabric endpoints attached to them:
 
 ``rrst_n`` alone returns the configuration to its reset values, which are then
 copied into lclk, and abandons any ring access in flight. ``ring_out_valid``
-is low while the rclk domain is in reset.
+is low while the rclk domain is in reset. ``HOLD_INIT`` returns to 0, so a
+link-request that it holds is queued when the copy lands.
 
 Each of these holds when the other clocks are stopped during the reset and
 when the reset lasts only one cycle of its clock. A transfer offered in the
@@ -891,3 +1090,92 @@ Scan
 disabled. Chains are kept within one clock domain: chains 0 to 7 on lclk, 8 and
 9 on fclk, 10 and 11 on rclk. In functional mode ``scan_en`` must be low, and
 ``scan_out`` is not specified (it follows the last flop of each chain).
+
+Clock activity
+--------------
+
+Five regional clock gates on the lclk trunk and 20 memory clock gates stop
+the clocks of idle logic. A gate changes no result at the ports, so a
+testbench checks it at its output (``GCLK`` of the gate cell) against the
+rules below. Each gate takes its enable from registers of its own clock and
+passes a rising edge of its input clock when the enable was high in the cycle
+that the edge ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Input clock
+     - Clocks
+   * - ``u_gate_rx``
+     - ``lclk``
+     - receive retiming, classification, CRC-16 and realignment
+   * - ``u_gate_queue``
+     - ``lclk``
+     - inbound queues and the write side of the inbound crossing FIFO
+   * - ``u_gate_asm``
+     - ``lclk``
+     - outbound assembler and the read side of the outbound crossing FIFO
+   * - ``u_gate_tx``
+     - ``lclk``
+     - replay buffer and packet sender
+   * - ``u_gate_win``
+     - ``lclk``
+     - descriptor window
+   * - ``u_gate`` in each of the 12 256x64 banks (four of the replay buffer,
+       eight of the inbound queues)
+     - output of ``u_gate_tx`` or ``u_gate_queue``
+     - the bank
+   * - ``u_write_gate`` and ``u_read_gate`` in each of the four two-clock
+       64x64 macros (two per crossing FIFO)
+     - the clock of the FIFO side that the port serves: ``fclk`` or the
+       output of ``u_gate_queue`` (inbound FIFO), output of ``u_gate_asm``
+       or ``fclk`` (outbound FIFO)
+     - one port of the macro
+
+In functional mode (``scan_en`` low) a memory's clock pin gets a rising edge
+exactly at those rising edges of its input clock at which the memory is
+enabled: a 256x64 bank when it is read or written, a port of a two-clock
+macro when it is written (write port) or read (read port). It gets no other
+edge.
+
+The receive gate follows the kinds at ``pcs_rx_kind`` alone. Once the lclk
+logic is out of reset, ``u_gate_rx`` passes a rising lclk edge e exactly
+when a slot was not idle at one of the six rising edges e - 6 to e - 1, and
+in addition at no more than 16 edges after ``pcs_link_up`` is first sampled
+low, to discard a packet cut by the drop. The first non-idle symbol,
+registered at the pins at edge k, thus meets a running clock at edge k + 1,
+where the retiming registers take it, as the plan requires.
+
+The other four gates open for their own work and for the units that feed
+them, one cycle ahead from registers, so no transfer waits for a gate. Each
+is quiet when the link is idle. Call the link idle for N cycles when it is
+initialized with both input and output state normal, every packet taken on
+``s_axis`` has been sent and its packet-accepted received at ``pcs_rx``,
+every packet accepted from the link has left on ``m_axis``, no ring write to
+``CONTROL`` or ``COMMAND`` is in flight, and during the last N lclk cycles
+``pcs_link_up`` was high, ``pcs_rx_kind`` showed nothing but idle slots and
+status symbols (stype1 NOP), ``s_axis_tvalid`` and ``m_axis_tvalid`` were
+low and ``s_axis_credit`` was ``4'b1111``. With the link idle for 64 cycles,
+none of the queue, assembler, transmit and window gates passes an edge, and
+so no memory clock pin gets one, while the receive gate follows its own rule
+above. Status symbols, sent or received, and the clock-compensation gap are
+handled by ungated logic and open no other gate.
+
+``scan_en`` high holds every gate open, regional and memory alike, and the
+memory enables low.
+
+During a reset the gates keep the logic behind them clocked, so that its
+synchronous reset takes effect:
+
+- ``u_gate_rx``, ``u_gate_tx`` and ``u_gate_win`` pass every lclk edge from
+  the third rising edge after ``lrst_n`` falls through the fourth after it
+  rises, the edge at which the lclk logic leaves reset. From the fifth on
+  they follow the rules above.
+- ``u_gate_queue`` and ``u_gate_asm`` pass every lclk edge while their
+  crossing FIFOs are held for a reset of either side (``lrst_n`` or
+  ``frst_n``) and for the flush that follows it. After the flush the
+  assembler gate stays open while the credits are granted, about 48 lclk
+  cycles, and the queue gate while the inbound queues return their packets
+  after ``frst_n``.
+- ``rrst_n`` opens no gate.

@@ -217,10 +217,20 @@ so are the control symbols received and not yet taken, because each side
 clears its queue of them while the link is down. A packet-accepted for a
 packet that the partner has accepted can therefore be lost.
 
-Once the link is initialized again, the output side sends a link-request
-(input-status) before any packet. Until the link-response arrives it takes no
-other symbol from the partner. The link-response's ackID n is then taken as
-follows:
+The input side ends a packet in reception at the drop and discards it
+without a response, so its expected ackID names that packet and the
+partner's retransmission after the next initialization is accepted once. The
+interface page gives the cycle at which a packet counts as cut (Packet cut by
+a link drop).
+
+Once the link is initialized again and ``HOLD_INIT`` lets it, the output side
+sends a link-request (input-status) before any packet. While ``HOLD_INIT``
+holds it, the output side stays in output state 3, takes no event and sends
+no packet, so software can read a still window from ``STATUS``. From the
+drop until the link-response is taken, the output side takes no other symbol
+from the partner: a packet-accepted, packet-retry or packet-not-accepted
+releases nothing and starts no recovery (the interface page gives which of
+them are counted). The link-response's ackID n is then taken as follows:
 
 - When n lies in the window, that is, its offset from the oldest outstanding
   ackID is no more than the number of packets outstanding, every outstanding
@@ -229,10 +239,21 @@ follows:
 - Otherwise every packet becomes unsent and is numbered from n, and none is
   released. A partner that was not reset never names such an ackID.
 
+Every acknowledgement after that link-response is judged against the new
+window. A partner that sends a packet-accepted queued before the drop after
+it breaks the rule that each side clears its queue: the packet-accepted
+starts a needless recovery, or, once the window holds that ackID again,
+releases a packet that the partner never accepted.
+
 If no link-response arrives within the timeout, the link-request is sent
-again. A partner that is reset while the link is down is outside these rules,
-because its expected ackID says nothing about the packets that it accepted
-before the reset.
+again. A partner that is reset while the link is down is outside these
+rules, because its expected ackID says nothing about the packets that it
+accepted before the reset. Software brings the two sides together while
+``HOLD_INIT`` holds the link-request: it sets the partner's inbound ackID to
+the oldest outstanding ackID and this side's inbound ackID to the partner's
+next outbound one (interface page, Resetting the partner). The link-response
+then names the oldest outstanding packet, nothing is released, and every
+outstanding packet is sent again.
 
 Release 1.2 numbered every packet from n in both cases, so a packet whose
 packet-accepted was lost in the drop reached the partner's fabric twice (see
@@ -376,6 +397,23 @@ Collisions
      - the retry or recovery is abandoned for the link-request of
        initialization, and the partner leaves retry-stopped or error-stopped
        when it answers the link-request
+   * - link drop while a packet is received
+     - the packet is discarded at the drop without a response, and the
+       partner's retransmission after the link-response is accepted once
+   * - packet-accepted, packet-retry or packet-not-accepted between the drop
+       and the initialization's link-response
+     - discarded: no release and no recovery
+   * - packet-accepted queued by the partner before the drop and sent after
+       the initialization's link-response
+     - taken against the new window: a needless recovery, or a packet
+       released that the partner never accepted (partner fault)
+   * - ``HOLD_INIT`` cleared or ``LINK_REQUEST`` written while the
+       initialization's link-request is held
+     - the link-request is sent, one link-request exchange
+   * - link-request received in the cycle in which ``SET_INBOUND_ACKID``
+       takes effect
+     - answered with the command's ackID, so the partner's next packet is
+       accepted and no second recovery follows
 
 Renumbering at initialization
 -----------------------------
@@ -512,6 +550,62 @@ testbench's link model.
        been sent and before its link-response arrives.
      - a second link-request once the link is initialized, the first
        link-response never taken, and every packet delivered once
+   * - LP-19
+     - ``HOLD_INIT`` set, then the partner is reset with packets outstanding
+       at ackIDs 1 and 2 (the window {1, 2, 0} of the model, or 30
+       outstanding from ackID 5). Software follows the procedure of the
+       interface page, once by clearing ``HOLD_INIT`` and once by
+       ``LINK_REQUEST`` with ``HOLD_INIT`` left set.
+     - no link-request and no packet while held, ``STATUS`` still; after
+       the release one link-request, link-response naming the oldest
+       outstanding ackID, nothing released, every packet delivered once
+   * - LP-20
+     - The same partner reset with ``HOLD_INIT`` at 0, the partner coming
+       back expecting 0.
+     - as release 1.4: the packets before ackID 0 released, counted in
+       ``TX_PACKETS`` and lost
+   * - LP-21
+     - A packet-accepted, and in a second run a link-response to a recovery,
+       presented at ``pcs_rx`` in the last cycles before ``pcs_link_up``
+       falls and in the cycles after, for a packet that the reset partner
+       then forgets; the procedure of LP-19 follows.
+     - neither is taken: the packet is not released, ``TX_PACKETS`` does
+       not move, and it is sent again after the initialization's
+       link-response and delivered once
+   * - LP-22
+     - A partner that sends, after it is initialized again and before its
+       link-response, the packet-accepted, packet-retry and
+       packet-not-accepted that it had queued at the drop; in a second run
+       a stale link-response as well (partner fault).
+     - first run: all discarded, no release or recovery, ``TX_RETRIES`` and
+       ``TX_ERRORS`` counted as the interface page gives, every packet
+       delivered once; second run: the first link-response after the
+       link-request has been sent is taken, as the model shows
+   * - LP-23
+     - ``pcs_link_up`` falls while a packet is received, with the drop
+       edge stepped from its first data symbol through the intermediate CRC
+       to its end-of-packet, and an end-of-packet at edge D - 2 and D - 1.
+     - cut packets: no response, no count in ``RX_ERRORS``, nothing on
+       ``m_axis``, the queue's room back, and the retransmission accepted
+       once; the packet ended at D - 2 accepted as usual
+   * - LP-24
+     - A link-request taken in the cycle before, the cycle of and the cycle
+       after ``SET_INBOUND_ACKID`` takes effect.
+     - answered with the old ackID, then a refused packet and a second
+       recovery; with the command's ackID in the other two, and the next
+       packet accepted
+   * - LP-25
+     - ``HOLD_INIT``'s copy landing at the edge at which the link becomes
+       initialized and one edge later; ``HOLD_INIT`` set while the
+       link-request is sent and its link-response lost; an lclk reset with
+       ``HOLD_INIT`` set in the ring; an rclk reset while held.
+     - held; not withdrawn and sent again after the timeout; held at the
+       first initialization after the lclk reset; released by the rclk
+       reset
+   * - LP-26
+     - A recovery's link-response that names an ackID outside the window.
+     - output state 0, no further link-request, ``TX_PACKETS`` unchanged,
+       and the next packet on the line carries that ackID
 
 Model checking
 --------------
@@ -564,6 +658,65 @@ for all 32 runs on four threads:
      - 5,010
      - 0
 
-Neither model resets the partner, times the drop or counts the status symbols
-that initialize the link, and the cycle-level model checks the rule only on
-its tables, not at the partner's fabric.
+Neither model timed the drop or counted the status symbols that initialize
+the link, and the cycle-level model checks the rule only on its tables, not
+at the partner's fabric.
+
+For release 1.5 the message-level model was given the partner reset with
+``HOLD_INIT`` and its procedure as software steps, a partner that keeps its
+queued symbols across a drop, and the rule that the sender clears what it
+received and takes no acknowledgement until the initialization's
+link-response. The cycle-level model holds the link-request after each drop
+for as long as the checker chooses and checks that the window then takes no
+link event. The models' run of release 1.5's rules passed all 38 runs as
+expected in 274 s on four threads, from an empty build; the runs below are
+those of this release, and ``model/README.rst`` lists all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Rule
+     - Outcome
+     - States
+     - Time (s)
+   * - ``link_protocol``
+     - release 1.5, two drops and a partner reset with the procedure
+     - pass
+     - 655,698
+     - 24
+   * - ``link_partner_reset_unheld``
+     - partner reset without ``HOLD_INIT`` (release 1.4)
+     - packet released and lost
+     - 117,475
+     - 2
+   * - ``link_sender_keeps_queue``
+     - received symbols kept across the drop
+     - packet released and lost
+     - 238,607
+     - 3
+   * - ``link_acks_before_response``
+     - the same, and packet-accepted taken before the link-response
+     - packet released and lost
+     - 5,217
+     - 0
+   * - ``link_partner_keeps_acks``
+     - partner sends its old acknowledgements after the drop
+     - pass
+     - 893,564
+     - 38
+   * - ``link_partner_keeps_response``
+     - partner sends an old link-response after the drop
+     - receiver ahead of the sender
+     - 217,550
+     - 3
+   * - ``window_hold_ignored``
+     - link-request sent while held
+     - window event while held
+     - 65
+     - 0
+
+The message-level model leaves out the timing of the ``HOLD_INIT`` copy,
+``SET_INBOUND_ACKID`` and its cycle against a link-request, and the remnant
+of a cut packet, which are stated on the interface page and tested by LP-23
+to LP-25 only.

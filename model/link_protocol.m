@@ -32,6 +32,27 @@ const
   -- for release 1.2, which numbers every packet again from the ackID.
   INITIAL_RESPONSE_RELEASES : true;
 
+  -- Times that the partner may be reset, which also drops the link. Its
+  -- expected ackID then says nothing about what it accepted before.
+  PARTNER_RESETS : 1;
+
+  -- Software holds the initialization's link-request with HOLD_INIT around
+  -- a partner reset and sets the partner's inbound ackID to the oldest
+  -- outstanding one before it lets the link-request go (release 1.5). Set
+  -- to false for release 1.4, where the partner comes back expecting 0.
+  HOLD_PROCEDURE : true;
+
+  -- From the drop until the initialization's link-response, the sender
+  -- discards every acknowledgement and clears those it had received.
+  ACKS_WAIT_FOR_INITIAL_RESPONSE : true;
+  SENDER_CLEARS_AT_DROP : true;
+
+  -- A partner that keeps the acknowledgements it had queued at a plain link
+  -- drop and sends them after it is initialized again, ahead of its
+  -- link-response, and one that keeps a link-response as well.
+  PARTNER_KEEPS_SYMBOLS : false;
+  PARTNER_KEEPS_LINK_RESPONSE : false;
+
 type
   ackid_t : 0..ACKID_MODULUS-1;
   packet_t : 0..PACKETS-1;
@@ -69,8 +90,11 @@ type
   output_t : enum {
     OUT_NORMAL, OUT_RETRY_STOMP, OUT_RETRY_RESTART,
     OUT_ERROR_STOMP, OUT_ERROR_SEND, OUT_ERROR_WAIT,
-    OUT_INITIAL_SEND, OUT_INITIAL_WAIT
+    OUT_DOWN, OUT_HELD, OUT_INITIAL_SEND, OUT_INITIAL_WAIT
   };
+
+  -- Steps of the partner-reset procedure
+  software_t : enum { SW_IDLE, SW_HOLD, SW_PARTNER_RESET, SW_PARTNER_SET };
 
   input_t : enum { IN_NORMAL, IN_RETRY_STOPPED, IN_ERROR_STOPPED };
 
@@ -86,12 +110,17 @@ var
   -- port A, fabric credits
   credits : array [prio_t] of credit_t;
 
+  -- port A, HOLD_INIT and the software that drives it
+  hold : boolean;
+  software : software_t;
+
   -- port A, packets in storage order, kept only when room is freed that way
   stored : array [slot_t] of packet_t;
   stored_count : count_t;
 
   -- port B, receiver
   receiver_initialized : boolean;
+  receiver_ackid_set : boolean;
   input_state : input_t;
   expected_ackid : ackid_t;
   queue_count : array [prio_t] of 0..1;
@@ -103,6 +132,8 @@ var
   b_to_a : channel_t;
   link_faulty : boolean;
   drops_left : drop_t;
+  partner_resets_left : 0..PARTNER_RESETS;
+  partner_reset_unanswered : boolean;
 
 -- Order the packet set: priority-0 requests, then priority-1 responses
 function priority_of(data : packet_t) : prio_t;
@@ -396,6 +427,7 @@ begin
   end;
   rewind_from(0);
   output_state := OUT_NORMAL;
+  partner_reset_unanswered := false;
 end;
 
 procedure a_receive(message : message_t);
@@ -451,24 +483,22 @@ begin
       error "sender awaiting link-response got an unexpected message";
     end;
 
-  -- No packet has been sent since the link came up, so only the answers to
-  -- a link-request and status can arrive.
-  case OUT_INITIAL_SEND:
+  -- From the drop until the initialization's link-response every
+  -- acknowledgement is discarded. A partner that keeps its queue across a
+  -- drop can still send any of them.
+  case OUT_DOWN, OUT_HELD, OUT_INITIAL_SEND, OUT_INITIAL_WAIT:
     switch message.kind
-    case PACKET_NOT_ACCEPTED, STATUS:
-      -- ignored until initialized
+    case PACKET_ACCEPTED:
+      if !ACKS_WAIT_FOR_INITIAL_RESPONSE
+         & ackid_offset(oldest_ackid, message.ackid) < outstanding_count then
+        release_front(ackid_offset(oldest_ackid, message.ackid) + 1);
+      end;
+    case PACKET_RETRY, PACKET_NOT_ACCEPTED, STATUS:
+      -- discarded until initialized
     case LINK_RESPONSE:
-      -- link-request not yet sent, so this answers an older one
-    else
-      error "sender initializing got an unexpected message";
-    end;
-
-  case OUT_INITIAL_WAIT:
-    switch message.kind
-    case PACKET_NOT_ACCEPTED, STATUS:
-      -- ignored until initialized
-    case LINK_RESPONSE:
-      take_initial_response(message.ackid);
+      if output_state = OUT_INITIAL_WAIT then
+        take_initial_response(message.ackid);
+      end;
     else
       error "sender initializing got an unexpected message";
     end;
@@ -500,7 +530,11 @@ end;
 procedure b_receive(message : message_t);
 var prio : prio_t;
 begin
-  -- Before initialization only a link-request is answered
+  -- Until software sets the ackID nothing is answered, and before
+  -- initialization only a link-request
+  if !receiver_ackid_set then
+    return;
+  end;
   if !receiver_initialized then
     if message.kind = LINK_REQUEST then
       answer_link_request();
@@ -566,6 +600,9 @@ end;
 
 function b_replies(message : message_t) : boolean;
 begin
+  if !receiver_ackid_set then
+    return false;
+  end;
   if !receiver_initialized then
     return message.kind = LINK_REQUEST;
   end;
@@ -594,8 +631,11 @@ begin
   for p : prio_t do
     credits[p] := 0;
   end;
+  hold := false;
+  software := SW_IDLE;
 
   receiver_initialized := true;
+  receiver_ackid_set := true;
   input_state := IN_NORMAL;
   expected_ackid := 0;
   for p : prio_t do
@@ -610,6 +650,8 @@ begin
   undefine b_to_a.slot;
   link_faulty := true;
   drops_left := LINK_DROPS;
+  partner_resets_left := PARTNER_RESETS;
+  partner_reset_unanswered := false;
 end;
 
 -- The partner's priority-0 queue holds an earlier request, and its processor
@@ -630,8 +672,11 @@ begin
   for p : prio_t do
     credits[p] := 0;
   end;
+  hold := false;
+  software := SW_IDLE;
 
   receiver_initialized := true;
+  receiver_ackid_set := true;
   input_state := IN_NORMAL;
   expected_ackid := 0;
   for p : prio_t do
@@ -647,6 +692,8 @@ begin
   undefine b_to_a.slot;
   link_faulty := true;
   drops_left := LINK_DROPS;
+  partner_resets_left := PARTNER_RESETS;
+  partner_reset_unanswered := false;
 end;
 
 -- Run the sender. A packet enters on a credit of its priority, which
@@ -812,18 +859,133 @@ end;
 -- Drop the link. Every symbol on the lines or waiting at either end is lost,
 -- a packet being sent is cut, and neither port is reset. The sender keeps
 -- its window and the receiver its expected ackID and input state.
+-- Keep the partner's queued acknowledgements, and its link-responses too
+-- where the partner keeps them
+procedure keep_acknowledgements();
+var kept : channel_t;
+begin
+  undefine kept;
+  kept.count := 0;
+  for i : place_t do
+    if i < b_to_a.count then
+      switch b_to_a.slot[i].kind
+      case PACKET_ACCEPTED, PACKET_RETRY, PACKET_NOT_ACCEPTED:
+        push(kept, b_to_a.slot[i]);
+      case LINK_RESPONSE:
+        if PARTNER_KEEPS_LINK_RESPONSE then
+          push(kept, b_to_a.slot[i]);
+        end;
+      else
+      end;
+    end;
+  end;
+  b_to_a := kept;
+end;
+
+procedure drop_link(partner_keeps : boolean);
+begin
+  a_to_b.count := 0;
+  undefine a_to_b.slot;
+  if partner_keeps then
+    keep_acknowledgements();
+  elsif SENDER_CLEARS_AT_DROP then
+    b_to_a.count := 0;
+    undefine b_to_a.slot;
+  end;
+  sending := false;
+  output_state := OUT_DOWN;
+  receiver_initialized := false;
+end;
+
 rule "link drops"
   drops_left > 0
 ==>
 begin
   drops_left := drops_left - 1;
-  a_to_b.count := 0;
-  undefine a_to_b.slot;
-  b_to_a.count := 0;
-  undefine b_to_a.slot;
-  sending := false;
+  drop_link(false);
+end;
+
+rule "link drops, the partner keeps its symbols"
+  PARTNER_KEEPS_SYMBOLS & drops_left > 0
+==>
+begin
+  drops_left := drops_left - 1;
+  drop_link(true);
+end;
+
+-- The sender initializes on its own count of status symbols. While the
+-- copy of HOLD_INIT is set it stays in output state 3 without a link-request.
+rule "sender initialized"
+  output_state = OUT_DOWN
+==>
+begin
+  if hold then
+    output_state := OUT_HELD;
+  else
+    output_state := OUT_INITIAL_SEND;
+  end;
+end;
+
+rule "hold released"
+  output_state = OUT_HELD & !hold
+==>
+begin
   output_state := OUT_INITIAL_SEND;
-  receiver_initialized := false;
+end;
+
+-- Reset the partner. The link drops, the partner forgets its expected
+-- ackID and every packet that it had accepted but the sender has not
+-- released, as a partner that had delivered none of them would.
+rule "partner reset"
+  partner_resets_left > 0 & (!HOLD_PROCEDURE | software = SW_HOLD)
+==>
+var released_count : seq_t;
+begin
+  partner_resets_left := partner_resets_left - 1;
+  drop_link(false);
+  for p : prio_t do
+    released_count := 0;
+    for d : packet_t do
+      if priority_of(d) = p & packet_state[d] = RELEASED then
+        released_count := released_count + 1;
+      end;
+    end;
+    accepted[p] := released_count;
+  end;
+  input_state := IN_NORMAL;
+  partner_reset_unanswered := true;
+  if HOLD_PROCEDURE then
+    receiver_ackid_set := false;
+    software := SW_PARTNER_RESET;
+  else
+    expected_ackid := 0;
+  end;
+end;
+
+-- Software steps of the partner-reset procedure
+rule "software sets HOLD_INIT"
+  HOLD_PROCEDURE & software = SW_IDLE & partner_resets_left > 0
+==>
+begin
+  hold := true;
+  software := SW_HOLD;
+end;
+
+rule "software sets the partner's inbound ackID"
+  software = SW_PARTNER_RESET & output_state = OUT_HELD
+==>
+begin
+  expected_ackid := oldest_ackid;
+  receiver_ackid_set := true;
+  software := SW_PARTNER_SET;
+end;
+
+rule "software clears HOLD_INIT"
+  software = SW_PARTNER_SET
+==>
+begin
+  hold := false;
+  software := SW_IDLE;
 end;
 
 -- The receiver initializes on its own count of status symbols, so it can
@@ -836,7 +998,7 @@ begin
 end;
 
 rule "status"
-  b_to_a.count = 0
+  b_to_a.count = 0 & receiver_ackid_set
 ==>
 begin
   send_b(STATUS, expected_ackid, PORT_OK);
@@ -869,8 +1031,11 @@ invariant "outstanding list matches the packet states"
     -> exists i : slot_t do i < outstanding_count & outstanding[i] = d end
   end;
 
+-- A reset partner's ackID may lie anywhere until the sender has taken the
+-- link-response that it gives
 invariant "receiver never ahead of the sender"
-  ackid_offset(oldest_ackid, expected_ackid) <= outstanding_count;
+  receiver_ackid_set & !partner_reset_unanswered
+  -> ackid_offset(oldest_ackid, expected_ackid) <= outstanding_count;
 
 liveness "every packet is delivered and released"
   forall d : packet_t do packet_state[d] = RELEASED end;

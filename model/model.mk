@@ -4,7 +4,9 @@ MODEL_DIR ?= model
 MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 4
 MODEL_TIME_LIMIT ?= 300
-MODEL_TOTAL_LIMIT ?= 300
+# The partner-reset runs of release 1.5 add about 140 s of verifier time, a
+# little over half a minute on four threads.
+MODEL_TOTAL_LIMIT ?= 360
 MODEL_CC ?= cc
 MODEL_CFLAGS ?= -O2 -mcx16
 
@@ -24,17 +26,44 @@ link_protocol.edits :=
 link_protocol.expect := pass
 
 link_protocol_wide.source := link_protocol
+# A partner reset in the wide run took 3.2 million states and 156 s, so it
+# is left to the smallest size.
+no_partner_reset := $(call model_set,PARTNER_RESETS,0)
+
 link_protocol_wide.edits := $(call model_set,ACKID_MODULUS,4) $(call model_set,WINDOW,3) $(call model_set,PACKETS,4) \
-  $(call model_set,LINK_DROPS,1)
+  $(call model_set,LINK_DROPS,1) $(no_partner_reset)
 link_protocol_wide.expect := pass
 
 link_initial_renumbers.source := link_protocol
-link_initial_renumbers.edits := $(call model_set,INITIAL_RESPONSE_RELEASES,false)
+link_initial_renumbers.edits := $(call model_set,INITIAL_RESPONSE_RELEASES,false) $(no_partner_reset)
 link_initial_renumbers.expect := packet delivered out of order, twice or after a loss
+
+# Release 1.5's rules around a link drop and a partner reset
+link_partner_reset_unheld.source := link_protocol
+link_partner_reset_unheld.edits := $(call model_set,HOLD_PROCEDURE,false)
+link_partner_reset_unheld.expect := packet released before the receiver accepted it
+
+link_sender_keeps_queue.source := link_protocol
+link_sender_keeps_queue.edits := $(call model_set,SENDER_CLEARS_AT_DROP,false)
+link_sender_keeps_queue.expect := packet released before the receiver accepted it
+
+link_acks_before_response.source := link_protocol
+link_acks_before_response.edits := $(call model_set,SENDER_CLEARS_AT_DROP,false) \
+  $(call model_set,ACKS_WAIT_FOR_INITIAL_RESPONSE,false)
+link_acks_before_response.expect := packet released before the receiver accepted it
+
+link_partner_keeps_acks.source := link_protocol
+link_partner_keeps_acks.edits := $(call model_set,PARTNER_KEEPS_SYMBOLS,true)
+link_partner_keeps_acks.expect := pass
+
+link_partner_keeps_response.source := link_protocol
+link_partner_keeps_response.edits := $(call model_set,PARTNER_KEEPS_SYMBOLS,true) \
+  $(call model_set,PARTNER_KEEPS_LINK_RESPONSE,true)
+link_partner_keeps_response.expect := receiver never ahead of the sender
 
 # These runs show counterexamples that need no link drop, and leave it out
 # so that their traces stay as the findings describe them.
-no_drops := $(call model_set,LINK_DROPS,0)
+no_drops := $(call model_set,LINK_DROPS,0) $(no_partner_reset)
 
 link_fifo_replay.source := link_protocol
 link_fifo_replay.edits := $(no_drops) $(call model_set,REPLAY_BY_PRIORITY,false)
@@ -99,6 +128,10 @@ window_pipeline_modulus_8.expect := pass
 window_initial_renumbers.source := window_pipeline
 window_initial_renumbers.edits := $(call model_set,LINK_DROPS,1) $(call model_set,INITIAL_RESPONSE_RELEASES,false)
 window_initial_renumbers.expect := packet made unsent after the partner accepted it
+
+window_hold_ignored.source := window_pipeline
+window_hold_ignored.edits := $(call model_set,LINK_DROPS,1) -e 's/OUT_INITIAL & !held then/OUT_INITIAL then/'
+window_hold_ignored.expect := window event while the initialization is held
 
 window_responses := $(call model_set,STAMP_CLOCK,false) $(call model_set,CHECK_PROGRESS,true) $(call model_set,RESPONSES_NEEDED,3)
 
@@ -173,8 +206,10 @@ MODEL_RUNS := \
   link_no_reservation link_ordered_fabric link_short_link_timeout \
   link_retry_stopped_deaf link_window_equals_modulus link_waits_for_responses \
   link_storage_order link_credits_2 link_credits_4 \
+  link_partner_reset_unheld link_sender_keeps_queue link_acks_before_response \
+  link_partner_keeps_acks link_partner_keeps_response \
   window_pipeline window_pipeline_progress window_pipeline_modulus_8 \
-  window_initial_renumbers \
+  window_initial_renumbers window_hold_ignored \
   window_pipeline_responses window_cancel_on_rewind window_timeout_beats_ack \
   window_stale_timer window_stale_ack window_silent_partner \
   window_selection_over_compaction window_compaction_drops_selection \
@@ -183,9 +218,9 @@ MODEL_RUNS := \
 
 # Start the longest runs first, so that the short ones fill the other threads
 MODEL_LONG_RUNS := \
-  window_credits_2 link_credits_4 link_credits_2 window_pipeline \
-  window_pipeline_modulus_8 window_credits_4 link_protocol_wide \
-  window_compaction_drops_selection window_pipeline_progress
+  window_credits_2 link_credits_4 link_credits_2 window_pipeline_modulus_8 \
+  window_credits_4 link_waits_for_responses link_partner_keeps_acks link_protocol_wide \
+  window_pipeline window_compaction_drops_selection link_protocol window_pipeline_progress
 
 MODEL_RESULTS = $(addprefix $(MODEL_BUILD)/,$(addsuffix .result,$(MODEL_RUNS)))
 

@@ -32,6 +32,10 @@ const
   -- for release 1.2, which numbers every packet again from the ackID.
   INITIAL_RESPONSE_RELEASES : true;
 
+  -- HOLD_INIT may hold the initialization's link-request after a drop for
+  -- as many cycles as the checker chooses (release 1.5).
+  HOLD_INIT_STEPS : true;
+
   -- Rule switches. The shipped values are the specification, and make model
   -- flips each one to show the counterexample it guards against.
   CANCEL_ON_STOP : true;
@@ -150,6 +154,7 @@ var
   -- link-maintenance controller
   output_state : output_t;
   drops_left : drop_t;
+  held : boolean;
 
   -- transmitter: selected, first symbol, last symbol
   selected : stage_t;
@@ -572,6 +577,8 @@ begin
   -- Serve one table event
   next_output := output_state;
   event := choose_event();
+  assert !held | event = EVENT_ASSEMBLY | event = EVENT_RESTAMP | event = EVENT_COMPACTION
+         | event = EVENT_NONE "window event while the initialization is held";
   switch event
   case EVENT_LINK_RESPONSE:
     if link_response_pending.ackid != oldest_ackid then
@@ -699,7 +706,7 @@ begin
     next_output := OUT_ERROR_WAIT;
     link_response_due := true;
   end;
-  if output_state = OUT_INITIAL & next_output = OUT_INITIAL then
+  if output_state = OUT_INITIAL & next_output = OUT_INITIAL & !held then
     next_output := OUT_INITIAL_WAIT;
     link_response_due := true;
   end;
@@ -807,6 +814,7 @@ begin
 
   output_state := OUT_NORMAL;
   drops_left := LINK_DROPS;
+  held := false;
   clear_stage(selected);
   clear_stage(first);
   clear_stage(last);
@@ -880,11 +888,20 @@ begin
   clear_stage(last);
   timer_expired := false;
   output_state := OUT_INITIAL;
+  held := HOLD_INIT_STEPS;
 
   partner_acked := partner_expected;
   retry_due := false;
   not_accepted_due := false;
   link_response_due := false;
+end;
+
+-- Clear HOLD_INIT, or write LINK_REQUEST, between two cycles
+rule "hold released"
+  held
+==>
+begin
+  held := false;
 end;
 
 ruleset ack_choice : ack_choice_t; symbol : symbol_t; verdict : verdict_t do
