@@ -464,6 +464,12 @@ A read of ``ID`` (address ``8'h00``) returns ``32'h5352_0005`` in release
 Software tells the releases apart by this value alone (*Interface of
 srio_port*, section Telling releases apart).
 
+Release 1.5 reads ``32'h5352_0006`` and makes ``CONTROL`` bit 1 the control
+``HOLD_INIT``, which holds the link-request of every link initialization.
+Software written for release 1.4 that writes that bit as one, for example by
+writing all ones to ``CONTROL``, holds the link on release 1.5 so that no
+packet is sent, and it must be changed to write the bit as zero.
+
 Scan
 ----
 

@@ -291,21 +291,37 @@ acknowledgement. Software that knows the partner was reset too writes zero.
 Acknowledgements across a link drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the cycle in which the block sees ``pcs_link_up`` low until it has taken
-the link-response to the initialization's link-request, the output side
-releases no packet, starts no recovery and takes no packet timeout, whatever
-the partner sends. The symbols that it receives meanwhile are handled as
-follows.
-The first column covers the time until the link is initialized and, while
-``HOLD_INIT`` holds it, until the link-request is queued. The second covers
-the time from then until the link-response is taken.
+The output side takes the packet-accepted, packet-retry, packet-not-accepted
+and link-response symbols that it receives from a queue, in arrival order and
+slot 0 before slot 1. It takes at most one a cycle, and none in the cycle
+after one that released, retried or rewound packets. With no other such
+symbol waiting and none taken in the cycle before, one sampled at
+``pcs_rx`` at edge e is taken in the cycle that begins at edge e + 3. Let
+edge D be the first rising lclk edge at which ``pcs_link_up`` is sampled
+low. A symbol sampled at edge D - 4 or earlier acts as usual if it is
+taken by the cycle that begins at edge D - 1, and the window applies it at
+edge D + 1 at the latest. Every symbol still queued in
+the cycle that begins at edge D is cleared at edge D + 1, so one sampled at
+edge D - 3 or later is never taken.
+
+From edge D until it has taken the link-response to the initialization's
+link-request, the output side takes no other symbol as usual. It releases no
+packet, starts no recovery and takes no packet timeout, whatever the partner
+sends, and handles the symbols as follows. The first column covers the time
+until the link is initialized and, while ``HOLD_INIT`` holds it, until the
+hold ends. The second covers the time from the first symbol of the
+initialization's link-request on ``pcs_tx`` until the link-response is
+taken. A symbol falls in the time in which the input side takes it, two
+edges after it is sampled. Between the two the order is free. A packet-retry
+or packet-not-accepted taken then is discarded and may or may not be
+counted, and a link-response may be discarded or taken.
 
 .. list-table::
    :header-rows: 1
 
    * - Received
      - Link down, not initialized, or held
-     - Link-request queued or sent
+     - From the link-request on ``pcs_tx``
    * - packet-accepted, any ackID
      - discarded, not counted
      - discarded, not counted
@@ -317,18 +333,18 @@ the time from then until the link-response is taken.
      - discarded, counted in ``TX_ERRORS``
    * - link-response
      - discarded
-     - discarded until the link-request has been sent, then taken as the
-       initialization's link-response
+     - taken as the initialization's link-response
    * - status
      - ignored
      - ignored
 
 The link-response that ends this time is taken as above. Every
-acknowledgement taken after it is judged against the new window, so the
-partner must clear the control symbols that it had queued when the link
-dropped, as this block does. A packet-accepted that the partner sends after
-that link-response for an ackID that is not outstanding starts a recovery: a
-link-request follows, and ``TX_ERRORS`` and ``TX_PACKETS`` do not change.
+acknowledgement after it, from slot 1 of its cycle on, is taken after the
+rewind and judged against the new window, so the partner must clear the
+control symbols that it had queued when the link dropped, as this block
+does. A packet-accepted that the partner sends after that link-response
+for an ackID that is not outstanding starts a recovery: a link-request
+follows, and ``TX_ERRORS`` and ``TX_PACKETS`` do not change.
 Once the block has sent packets at that ackID again, the same late
 packet-accepted releases them, counts them in ``TX_PACKETS`` and loses them,
 although the partner never accepted them.
@@ -339,12 +355,16 @@ Holding the initialization
 ``CONTROL`` bit 1, ``HOLD_INIT``, keeps the output side from sending the
 link-request of an initialization until software has set the two ackIDs. It
 is copied into lclk with the rest of the configuration, and only the copy
-acts. While the copy is set, the output side, once the link is initialized,
-stays in output state 3 and queues no link-request, so it sends no packet
-and takes no acknowledgement. The input side is not held. It answers the
-partner's link-requests, accepts packets and acknowledges them, and status
-symbols are sent as usual. ``HOLD_INIT`` has no effect on the link-requests
-of error recovery.
+acts. While the copy is set, every link drop is held, whatever caused it.
+The output side stays in output state 3 from the drop on, also once the link
+is initialized, and queues no link-request, so it sends no packet and takes
+no acknowledgement. It takes no link event (release, rewind, send or
+timeout) after those that the drop lets through (Acknowledgements across a
+link drop). Assembly, compaction and fabric credit grants go on, and
+``STATUS`` bits 20:16 and 29:24 do not change. The input side is not held.
+It answers the partner's link-requests, accepts packets and acknowledges
+them, and status symbols are sent as usual. ``HOLD_INIT`` has no effect on
+the link-requests of error recovery.
 
 The output side reads the copy only in the cycles in which the link is
 initialized and it waits in output state 3 with no link-request queued or
@@ -382,8 +402,6 @@ cycle. The outcomes where a change of the copy meets another event are:
        the copy is set; a command still waiting when ``pcs_link_up`` falls
        is discarded. With a link-request queued or sent, the command is
        merged with it. Either way one link-request is sent
-   * - ``LINK_REQUEST`` takes effect while ``pcs_link_up`` is low
-     - discarded, as in release 1.4
 
 An lclk reset returns the copy to 0, and the configuration is copied again
 after the release, within 12 rclk cycles and 6 lclk cycles of it while rclk
@@ -414,9 +432,10 @@ the link-request. To reset the partner:
 #. Set ``HOLD_INIT`` (``CONTROL`` bit 1), keeping ``DEST_CHECK`` as it is,
    before you reset the partner.
 #. Reset the partner. Its lanes go down, and ``pcs_link_up`` falls.
-#. Wait until ``STATUS`` shows the link initialized (bit 0) with output state
-   3 (bits 5:4). The output side is then held, the window takes no event, and
-   the word is copied as one.
+#. Wait until ``STATUS`` shows output state 3 (bits 5:4) after the reset,
+   with bit 0 set or clear, since a partner may send no status until its
+   ackIDs are set. The output side is then held, the window no longer moves,
+   and the word is copied as one.
 #. Read ``STATUS`` and set the partner's inbound ackID to this block's oldest
    outstanding ackID, bits 20:16 (next outbound ackID) minus bits 29:24
    (outstanding packets), modulo 32.
@@ -424,6 +443,11 @@ the link-request. To reset the partner:
    next outbound ackID (zero after a plain reset).
 #. Clear ``HOLD_INIT``, or write ``COMMAND.LINK_REQUEST``, which sends the
    link-request at once and leaves ``HOLD_INIT`` set for the next drop.
+
+While ``HOLD_INIT`` stays set, every later drop is held as well. After a drop
+that you did not cause by resetting the partner, release the link with
+``LINK_REQUEST`` or by clearing ``HOLD_INIT``, and set neither ackID. The
+partner then still expects the packet after the last one that it accepted.
 
 The partner's port must not send its own link-request or a packet before
 step 5, as a port whose software sets its ackIDs after a reset does not.
@@ -452,6 +476,14 @@ is down, after ``STATUS`` bit 0 has fallen.
        before it are released, counted in ``TX_PACKETS`` and lost, as above
    * - this block's inbound ackID not set
      - the partner's first packet is refused, as above
+   * - ``HOLD_INIT`` left set, a later drop that software did not cause,
+       released without setting either ackID
+     - as a drop without ``HOLD_INIT``: each packet reaches the partner's
+       fabric once
+   * - the same drop, with the partner's inbound ackID set to the oldest
+       outstanding ackID
+     - the packets that the partner had accepted before the drop are sent
+       again, accepted as new and reach its fabric twice
 
 A reset of this block's lclk domain also brings the two sides together, but
 it empties the replay buffer and the inbound queues (see Resets), so the
@@ -474,8 +506,14 @@ D - 1 are the first that it takes after the drop:
   packet-retry for it, counts it nowhere and starts no recovery. Its words
   are removed from its inbound queue, which gets back its room and its
   packet count, and no part of it reaches ``m_axis``.
-- A packet ended by a delimiter sampled at edge D - 2 or earlier is
-  answered and counted as usual.
+- A packet ended by a delimiter sampled at edge D - 2 or earlier is checked
+  and counted as usual, and when accepted it is counted in ``RX_PACKETS``
+  and delivered. Its response leaves only if it is on ``pcs_tx`` by edge
+  D + 2, and otherwise it is cleared with the other queued control symbols.
+  A response reaches ``pcs_tx`` six edges after its delimiter is sampled at
+  the earliest, so the response to a delimiter sampled at edge D - 3 or
+  D - 2 never leaves. The link-response of the next initialization names the
+  inbound expected ackID, which is the next one after an accepted packet.
 - Symbols sampled from edge D - 1 until the link is initialized again are
   handled as before initialization: packets in them are discarded without a
   response, and data symbols outside a packet, its remnant included, are
@@ -904,7 +942,10 @@ command while the link is down or the partner idle.
        effect
      - the link-request is answered with the expected ackID from before the
        command, and the input then expects the command's value; the
-       partner's next packet is refused and a second recovery follows
+       partner's next packet is refused and a second recovery follows.
+       After an lclk reset, before any ackID is set, the link-request is not
+       answered, and the partner's next link-request after its timeout is
+       answered with the command's ackID
    * - ``SET_INBOUND_ACKID`` and a link-request
      - the link-request is answered with the command's ackID, also when the
        command is the first after an lclk reset, and the partner's next
@@ -915,8 +956,6 @@ command while the link is down or the partner idle.
    * - link-response and the link-request's timeout
      - the link-response wins: the link-request is not sent again and no
        timeout is counted
-   * - ``LINK_REQUEST`` while a recovery is under way
-     - merged into it, one link-request exchange
    * - acknowledgement and timeout of one packet
      - the acknowledgement wins
    * - packet-retry and packet-not-accepted in the two slots of one cycle
@@ -928,6 +967,27 @@ command while the link is down or the partner idle.
      - see Holding the initialization
    * - a second command written before the first has reached lclk
      - merged with it: the command bits are ORed and the later ackID is used
+
+``LINK_REQUEST`` acts by the output state in which it takes effect:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output state
+     - Outcome
+   * - 0, normal
+     - a recovery by link-request, as after a packet-not-accepted, except
+       that ``TX_ERRORS`` does not change
+   * - 1, retry-stopped
+     - the retry is abandoned for a recovery by link-request, and
+       ``TX_ERRORS`` does not change
+   * - 2, error-stopped
+     - merged into the recovery under way, one link-request exchange
+   * - 3, not initialized or first link-request not answered, with
+       ``pcs_link_up`` high
+     - see Holding the initialization
+   * - any, with ``pcs_link_up`` low
+     - discarded
 
 Commands are one-shot events. A reset never repeats them, and a command
 written while the lclk domain is in reset is lost.
@@ -997,16 +1057,21 @@ Release 1.5 changes these points of 1.4, which software or a partner may see:
   discards the new packet, and the partner's recovery sends it again.
 - A link-request taken in the cycle in which ``SET_INBOUND_ACKID`` takes
   effect is answered with the command's ackID. 1.4 answers it with the
-  ackID from before the command, or not at all after an lclk reset, and a
-  second recovery follows.
+  ackID from before the command, and a second recovery follows. When the
+  command is the first after an lclk reset, 1.4 does not answer it, and the
+  partner's next link-request after its timeout is answered with the
+  command's ackID.
 - ``ID`` reads ``32'h5352_0006``.
 
-Software written for 1.4 runs unchanged on 1.5 if it writes ``CONTROL`` bit
-1 as zero, as it writes every bit that 1.4 does not define. With
-``HOLD_INIT`` at 0 an initialization runs exactly as in 1.4. The other two
-changes only remove a packet-not-accepted, an ``RX_ERRORS`` count and a
-recovery that 1.4 shows after a link drop or a badly timed command, and
-leave unchanged which packets are delivered, their order and every register
+Release 1.4 defines only bit 0 of ``CONTROL``, so software written for it
+may write bit 1 as one, for example by writing all ones. On 1.5 that sets
+``HOLD_INIT`` and holds every initialization, so no packet is sent, and such
+software must be changed to write the bit as zero. Software that writes it
+as zero runs unchanged, since with ``HOLD_INIT`` at 0 an initialization runs
+exactly as in 1.4. The other two changes only remove a packet-not-accepted,
+an ``RX_ERRORS`` count, a recovery or a wait for the partner's link-request
+timeout that 1.4 shows after a link drop or a badly timed command, and leave
+unchanged which packets are delivered, their order and every register
 field.
 
 Release 1.3 corrects five faults of 1.2, which software or a partner may see:
@@ -1137,15 +1202,21 @@ In functional mode (``scan_en`` low) a memory's clock pin gets a rising edge
 exactly at those rising edges of its input clock at which the memory is
 enabled: a 256x64 bank when it is read or written, a port of a two-clock
 macro when it is written (write port) or read (read port). It gets no other
-edge.
+edge. This rule is checked at the pins of each macro (``u_macro``): ``clk``
+against ``ce_in`` in a 256x64 bank, ``wclk`` against ``wen_in`` and ``rclk``
+against ``ren_in`` in a two-clock macro, the enable taken as it stands in
+the cycle that the edge ends.
 
-The receive gate follows the kinds at ``pcs_rx_kind`` alone. Once the lclk
-logic is out of reset, ``u_gate_rx`` passes a rising lclk edge e exactly
-when a slot was not idle at one of the six rising edges e - 6 to e - 1, and
-in addition at no more than 16 edges after ``pcs_link_up`` is first sampled
-low, to discard a packet cut by the drop. The first non-idle symbol,
+The receive gate follows the kinds at ``pcs_rx_kind`` alone. From the fifth
+rising edge after ``lrst_n`` rises, ``u_gate_rx`` passes a rising lclk edge e
+exactly when a slot presented at one of the six rising edges e - 6 to e - 1,
+and at that fifth edge or later, was not idle, and in addition at no more
+than 16 edges after ``pcs_link_up`` is first sampled low, to discard a
+packet cut by the drop. The first non-idle symbol,
 registered at the pins at edge k, thus meets a running clock at edge k + 1,
-where the retiming registers take it, as the plan requires.
+where the retiming registers take it, as the plan requires. For the first
+seven rising edges after ``scan_en`` falls the receive gate is free, since
+its history then holds scan data, and from the eighth it follows the rule.
 
 The other four gates open for their own work and for the units that feed
 them, one cycle ahead from registers, so no transfer waits for a gate. Each
@@ -1153,14 +1224,16 @@ is quiet when the link is idle. Call the link idle for N cycles when it is
 initialized with both input and output state normal, every packet taken on
 ``s_axis`` has been sent and its packet-accepted received at ``pcs_rx``,
 every packet accepted from the link has left on ``m_axis``, no ring write to
-``CONTROL`` or ``COMMAND`` is in flight, and during the last N lclk cycles
-``pcs_link_up`` was high, ``pcs_rx_kind`` showed nothing but idle slots and
+``COMMAND`` is in flight, and during the last N lclk cycles ``pcs_link_up``
+was high, ``pcs_rx_kind`` showed nothing but idle slots and
 status symbols (stype1 NOP), ``s_axis_tvalid`` and ``m_axis_tvalid`` were
 low and ``s_axis_credit`` was ``4'b1111``. With the link idle for 64 cycles,
 none of the queue, assembler, transmit and window gates passes an edge, and
 so no memory clock pin gets one, while the receive gate follows its own rule
 above. Status symbols, sent or received, and the clock-compensation gap are
-handled by ungated logic and open no other gate.
+handled by ungated logic and open no other gate. Nor does a configuration
+copy, after a write of ``CONTROL``, ``DEVICE_ID``, ``TIMEOUT`` or
+``CLOCK_COMP`` or after an rclk reset.
 
 ``scan_en`` high holds every gate open, regional and memory alike, and the
 memory enables low.
@@ -1172,10 +1245,11 @@ synchronous reset takes effect:
   the third rising edge after ``lrst_n`` falls through the fourth after it
   rises, the edge at which the lclk logic leaves reset. From the fifth on
   they follow the rules above.
-- ``u_gate_queue`` and ``u_gate_asm`` pass every lclk edge while their
-  crossing FIFOs are held for a reset of either side (``lrst_n`` or
-  ``frst_n``) and for the flush that follows it. After the flush the
-  assembler gate stays open while the credits are granted, about 48 lclk
-  cycles, and the queue gate while the inbound queues return their packets
-  after ``frst_n``.
+- ``u_gate_queue`` and ``u_gate_asm`` are free from the fall of ``lrst_n``
+  or ``frst_n`` until the flush that follows has ended and ``s_axis_tready``
+  is high again. They may pass any edge in that time, and they pass those
+  that the reset and the flush of the logic behind them need. After the
+  flush the idle rule above applies to them again, which it cannot do before
+  every credit has been granted and the inbound queues have offered their
+  returned packets.
 - ``rrst_n`` opens no gate.

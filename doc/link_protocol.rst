@@ -225,12 +225,15 @@ a link drop).
 
 Once the link is initialized again and ``HOLD_INIT`` lets it, the output side
 sends a link-request (input-status) before any packet. While ``HOLD_INIT``
-holds it, the output side stays in output state 3, takes no event and sends
-no packet, so software can read a still window from ``STATUS``. From the
+holds it, the output side stays in output state 3 and takes no link event
+(release, rewind, send or timeout), so software can read a still window from
+``STATUS``. Assembly, compaction and fabric credit grants go on. From the
 drop until the link-response is taken, the output side takes no other symbol
 from the partner: a packet-accepted, packet-retry or packet-not-accepted
-releases nothing and starts no recovery (the interface page gives which of
-them are counted). The link-response's ackID n is then taken as follows:
+releases nothing and starts no recovery. The interface page gives the edge
+at which the drop stops the symbols already received and which of them are
+counted (Acknowledgements across a link drop). The link-response's ackID n
+is then taken as follows:
 
 - When n lies in the window, that is, its offset from the oldest outstanding
   ackID is no more than the number of packets outstanding, every outstanding
@@ -239,11 +242,11 @@ them are counted). The link-response's ackID n is then taken as follows:
 - Otherwise every packet becomes unsent and is numbered from n, and none is
   released. A partner that was not reset never names such an ackID.
 
-Every acknowledgement after that link-response is judged against the new
-window. A partner that sends a packet-accepted queued before the drop after
-it breaks the rule that each side clears its queue: the packet-accepted
-starts a needless recovery, or, once the window holds that ackID again,
-releases a packet that the partner never accepted.
+Every acknowledgement after that link-response, from slot 1 of its cycle
+on, is judged against the new window. A partner that sends a packet-accepted
+queued before the drop after it breaks the rule that each side clears its
+queue. The packet-accepted starts a needless recovery, or, once the window
+holds that ackID again, releases a packet that the partner never accepted.
 
 If no link-response arrives within the timeout, the link-request is sent
 again. A partner that is reset while the link is down is outside these
@@ -280,10 +283,13 @@ The window holds the descriptor table in flip-flops.
      - packet-accepted (latest ackID), packet-retry (ackID), link-response
        (ackID), assembler request (priority), restamp due
 
-Symbols from the partner are taken into the event registers in the cycle
-after they arrive. Two packet-accepted symbols that wait together merge into
-the later ackID. Each cycle exactly one event reads and writes the tables,
-the first in this order that is due:
+Symbols from the partner wait in a queue in arrival order, slot 0 before
+slot 1, and two packet-accepted symbols that wait together merge into the
+later ackID. The oldest is judged against the window as it stands and taken
+into the event registers, in the cycle after it arrives at the earliest, at
+most one a cycle and none in the cycle after a link event. Each symbol
+therefore meets the window that the one before it left. Each cycle exactly
+one event reads and writes the tables, the first in this order that is due:
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +305,7 @@ the first in this order that is due:
      - outstanding from the ackID on unsent, ``next_ackid`` set to it
    * - 3
      - acknowledgement
-     - release through the ackID, or drop it if a rewind already released it
+     - release through the ackID
    * - 4
      - send
      - select an unsent descriptor, write ``next_ackid`` and the stamp into it
@@ -314,10 +320,13 @@ the first in this order that is due:
      - remove the first released descriptor, move the ones above it down by
        one, and free its slot
 
-A packet-accepted can wait behind a link-response rewind when both arrive in
-one cycle (packet-accepted in slot 0, link-response in slot 1). The rewind
-releases the packet first, so the waiting packet-accepted is dropped and does
-not start a recovery.
+When a packet-accepted and a link-response arrive in one cycle, the one in
+slot 0 is served first. A packet-accepted in slot 0 releases its packet, and
+the rewind then releases the rest before the link-response's ackID. A
+packet-accepted or packet-retry in slot 1 of the link-response's cycle, or
+later, is judged against the window after the rewind. No packet is
+outstanding then until one is sent again, so such a symbol starts a
+recovery.
 
 The descriptors stand in arrival order, the oldest in the first entry, and a
 new one is written above the last. A released descriptor is marked free in
@@ -371,10 +380,13 @@ Collisions
      - the acknowledgement wins, no link-request
    * - timeout while a restamp is due
      - held until the restamp is done
-   * - packet-accepted in slot 0, link-response in slot 1
-     - the rewind releases the packet, the packet-accepted is dropped
+   * - packet-accepted in slot 0, link-response in slot 1 of a recovery
+     - the release first, then the rewind, each packet released once
+   * - link-response in slot 0, packet-accepted or packet-retry in slot 1
+     - the rewind first, then the symbol judged against the new window, a
+       recovery
    * - packet-accepted in slot 0, packet-retry in slot 1
-     - the retry rewind first, then the release
+     - the release first, then the retry rewind
    * - packet-retry in the cycle after a selection
      - the selected packet is cancelled and never reaches the line
    * - packet-retry while a packet's first symbol leaves
@@ -555,10 +567,14 @@ testbench's link model.
        at ackIDs 1 and 2 (the window {1, 2, 0} of the model, or 30
        outstanding from ackID 5). Software follows the procedure of the
        interface page, once by clearing ``HOLD_INIT`` and once by
-       ``LINK_REQUEST`` with ``HOLD_INIT`` left set.
-     - no link-request and no packet while held, ``STATUS`` still; after
-       the release one link-request, link-response naming the oldest
-       outstanding ackID, nothing released, every packet delivered once
+       ``LINK_REQUEST`` with ``HOLD_INIT`` left set. The partner sends no
+       status until its ackIDs are set, and the fabric offers packets
+       during the hold. The second run goes on with a plain drop, released
+       by ``LINK_REQUEST`` without setting either ackID.
+     - no link-request and no packet while held, credits granted, ``STATUS``
+       bits 20:16 and 29:24 still; after the release one link-request,
+       link-response naming the oldest outstanding ackID, nothing released,
+       every packet delivered once, also after the plain drop
    * - LP-20
      - The same partner reset with ``HOLD_INIT`` at 0, the partner coming
        back expecting 0.
@@ -566,12 +582,13 @@ testbench's link model.
        ``TX_PACKETS`` and lost
    * - LP-21
      - A packet-accepted, and in a second run a link-response to a recovery,
-       presented at ``pcs_rx`` in the last cycles before ``pcs_link_up``
-       falls and in the cycles after, for a packet that the reset partner
-       then forgets; the procedure of LP-19 follows.
-     - neither is taken: the packet is not released, ``TX_PACKETS`` does
-       not move, and it is sent again after the initialization's
-       link-response and delivered once
+       presented alone at ``pcs_rx`` at one edge from D - 8 to D + 1, for a
+       packet that the reset partner then forgets; the procedure of LP-19
+       follows.
+     - sampled at D - 4 or earlier: taken, the packet released and counted
+       in ``TX_PACKETS`` (lost with the partner's reset); at D - 3 or
+       later: not taken, ``TX_PACKETS`` unchanged, the packet sent again
+       after the initialization's link-response and delivered once
    * - LP-22
      - A partner that sends, after it is initialized again and before its
        link-response, the packet-accepted, packet-retry and
@@ -580,20 +597,28 @@ testbench's link model.
      - first run: all discarded, no release or recovery, ``TX_RETRIES`` and
        ``TX_ERRORS`` counted as the interface page gives, every packet
        delivered once; second run: the first link-response after the
-       link-request has been sent is taken, as the model shows
+       link-request has been sent is taken, as the model shows. A third run
+       sends a stale packet-accepted, and then a stale packet-retry, in
+       slot 1 of the link-response's cycle: a recovery each time
    * - LP-23
      - ``pcs_link_up`` falls while a packet is received, with the drop
        edge stepped from its first data symbol through the intermediate CRC
-       to its end-of-packet, and an end-of-packet at edge D - 2 and D - 1.
+       to its end-of-packet, and an end-of-packet at edge D - 6, D - 4,
+       D - 2 and D - 1.
      - cut packets: no response, no count in ``RX_ERRORS``, nothing on
        ``m_axis``, the queue's room back, and the retransmission accepted
-       once; the packet ended at D - 2 accepted as usual
+       once; a packet ended at D - 2 or earlier accepted, counted in
+       ``RX_PACKETS`` and delivered, its packet-accepted on ``pcs_tx`` for
+       D - 6 and D - 4 (no clock-compensation gap near the drop) and not for
+       D - 2, and the next link-response naming the next ackID
    * - LP-24
      - A link-request taken in the cycle before, the cycle of and the cycle
-       after ``SET_INBOUND_ACKID`` takes effect.
+       after ``SET_INBOUND_ACKID`` takes effect, and once more with the
+       command as the first after an lclk reset.
      - answered with the old ackID, then a refused packet and a second
-       recovery; with the command's ackID in the other two, and the next
-       packet accepted
+       recovery, or after the lclk reset not answered and the partner's
+       next link-request answered with the command's ackID; with the
+       command's ackID in the other two, and the next packet accepted
    * - LP-25
      - ``HOLD_INIT``'s copy landing at the edge at which the link becomes
        initialized and one edge later; ``HOLD_INIT`` set while the
@@ -719,4 +744,6 @@ those of this release, and ``model/README.rst`` lists all of them.
 The message-level model leaves out the timing of the ``HOLD_INIT`` copy,
 ``SET_INBOUND_ACKID`` and its cycle against a link-request, and the remnant
 of a cut packet, which are stated on the interface page and tested by LP-23
-to LP-25 only.
+to LP-25 only. Neither model has the edge up to which a symbol received
+before the drop is still taken, or a symbol in slot 1 of the link-response's
+cycle, which LP-21 and LP-22 test.
