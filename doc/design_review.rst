@@ -1066,3 +1066,129 @@ R8-17.
        as ``vt_keep_cells`` does for the spares. Release 1.4's fixes to
        those registers need base layers.
      - ``make unit-slack``; run r010
+
+Ninth review: release 1.5's function
+------------------------------------
+
+Release 1.5 changes the function for R7-7, R7-10 and R7-14, and gives R7-9
+and R7-11 bench cases (interface page, "Holding the initialization",
+"Resetting the partner", "Packet cut by a link drop", "Acknowledgements
+across a link drop" and "Clock activity"). The rows were written first and
+the models brought to them (``make model``, 38 runs as expected in 274 s).
+Before the RTL was written, a review pass that had no part in the change
+read the requirements, the new rows of the interface and link-protocol
+pages and the models' results, reran two model runs, and worked these cases
+through the rows: ``HOLD_INIT`` across a link drop, an lclk reset and an rclk
+reset and written in the cycle of a drop; a packet cut at its first, middle
+and last symbol and at its intermediate CRC; a link-request in the cycle of
+``SET_INBOUND_ACKID`` and in the cycles before and after it; a stale
+acknowledgement before, in and after the cycle of the initialization's
+link-response; the clock-activity rules in the first cycle after each reset
+and in scan shift; and the partner-reset procedure with a full window. The
+cases not listed below came out right. Every fix is page text, and the RTL
+was written from the corrected pages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R9-1
+     - A partner that sends no status until its software has set its
+       ackIDs: the block never shows the link initialized, so the
+       procedure's wait for bit 0 with output state 3 never ends. The model
+       passed because its block initialized without the partner's status.
+     - moderate
+     - Page: the procedure waits for output state 3 after the partner's
+       reset, with bit 0 set or clear. While held, the output side takes no
+       link event from the drop on.
+     - LP-19
+   * - R9-2
+     - The output side's cut-off at a drop had no edge, so an
+       acknowledgement shortly before the drop had no stated outcome.
+     - moderate
+     - Page: a symbol sampled at edge D - 4 or earlier acts if the queue
+       has taken it by the cycle that begins at D - 1, and one sampled at
+       D - 3 or later is never taken (release 1.4's pipeline).
+     - LP-21
+   * - R9-3
+     - A stale acknowledgement in slot 1 of the link-response's cycle: the
+       interface page gave a recovery, the link-protocol page's event order
+       and the cycle-level model none.
+     - minor
+     - Page: an acknowledgement in slot 1 of that cycle, or later, is
+       judged against the window after the rewind. The model's abstraction
+       is described and hides no loss for a partner that keeps the rules.
+     - LP-22
+   * - R9-4
+     - After an lclk reset, a link-request taken before the first
+       ``SET_INBOUND_ACKID`` is not answered; the row said it was answered
+       with the old ackID.
+     - minor
+     - Page: the outcome added to the row and to "Telling releases apart".
+     - LP-24
+   * - R9-5
+     - ``TX_RETRIES`` and ``TX_ERRORS`` counted from "link-request queued",
+       an internal event, so a bench could not know the count.
+     - minor
+     - Page: the order is free between initialization and the
+       link-request's first symbol on ``pcs_tx``; counted from there until
+       the link-response.
+     - LP-22
+   * - R9-6
+     - A packet ended two cycles before the drop is "answered as usual",
+       but its packet-accepted may be cleared at the drop.
+     - minor
+     - Page: its packet-accepted leaves only by edge D + 2; the packet is
+       still accepted, counted and delivered, and the next link-response
+       names the next ackID.
+     - LP-23
+   * - R9-7
+     - The receive gate's rule counted symbols presented during reset and
+       scan, which the block does not take.
+     - minor
+     - Page: only slots from the fifth edge after the reset's release
+       count, and the gate is free for seven edges after ``scan_en`` falls.
+     - clock-activity check in the bench
+   * - R9-8
+     - "The window takes no event while held" contradicted assembly and
+       credit grants, which go on.
+     - minor
+     - Page: no link event (release, rewind, send, timeout); ``STATUS``
+       bits 20:16 and 29:24 do not change.
+     - LP-19
+   * - R9-9
+     - Software for release 1.4 that writes ``CONTROL`` with all ones holds
+       every initialization on release 1.5.
+     - minor
+     - Page and integration notes: such software must write bit 1 as
+       zero.
+     - page text
+   * - R9-10
+     - With ``HOLD_INIT`` left set after a ``LINK_REQUEST`` release, a later
+       plain drop is held, and software that then sets the ackIDs as after
+       a partner reset makes packets arrive twice.
+     - minor
+     - Page: every drop is held while the bit is set; after a drop that
+       software did not cause it releases the link and sets neither ackID.
+     - page text
+   * - R9-11
+     - ``LINK_REQUEST`` had no stated outcome in output states 0 to 2, and
+       "as in release 1.4" cited nothing.
+     - minor
+     - Page: one row per output state and for ``pcs_link_up`` low.
+     - page text; ``ring``
+   * - R9-12
+     - Three clock-activity rules could not be checked as written: the
+       memory rule needs the macro's enable pin, the queue and assembler
+       gates around resets had no edges, and the idle rule exempted
+       ``CONTROL`` writes alone.
+     - minor
+     - Page: the memory rule is stated at the macro's clock and enable
+       pins, those two gates are free from a reset until the flush has
+       ended, and a configuration copy opens no gate.
+     - clock-activity check in the bench
