@@ -1085,8 +1085,9 @@ and last symbol and at its intermediate CRC; a link-request in the cycle of
 acknowledgement before, in and after the cycle of the initialization's
 link-response; the clock-activity rules in the first cycle after each reset
 and in scan shift; and the partner-reset procedure with a full window. The
-cases not listed below came out right. Every fix is page text, and the RTL
-was written from the corrected pages.
+cases not listed below came out right. Every fix is page text. No finding
+changed a rule that the RTL implements, so the RTL was written after the
+review from the reviewed rows, while the page text was corrected.
 
 .. list-table::
    :header-rows: 1
