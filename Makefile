@@ -305,7 +305,7 @@ ci: ci-signoff ci-flow equiv-placed ci-early test-check-floorplan scan-sim test-
 # A whole rebuild to GDS, then the sign-off command and the project's own checks
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 SIGNOFF_ARGS ?=
-signoff: gds check-final test-final-checks spare-report test-spare-report
+signoff: gds check-final test-final-checks unit-slack test-unit-slack spare-report test-spare-report
 	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) xcheck
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN)
@@ -579,14 +579,17 @@ trunk-table: $(CLOCK_DEF)
 	python3 scripts/trunk_routes.py $(CLOCK_DEF) '$(CLOCK_RUN)' $(TRUNK_TABLE)
 
 # Power breakdown of each analysed layout, from sign-off's power reports
-# (POWER_RUNS holds LABEL:SIGNOFF_DIR:LAYOUT_DIR[:IDLE_DIR] for each run, side by side)
+# (POWER_RUNS holds LABEL:SIGNOFF_DIR:LAYOUT_DIR[:IDLE_DIR] for each run, side by side): the page with the
+# largest register groups, and the full listing in the build folder
 .PHONY: power-table test-power-table
 POWER_TABLE ?= doc/power_table.rst
+POWER_TABLE_FULL ?= $(BUILD_DIR)/power_table/power_table_full.rst
 POWER_WORK_DIR = $(BUILD_DIR)/power_table_work
 POWER_RUNS ?= main:$(BUILD_DIR)/signoff/$(DESIGN):$(LAYOUT_DIR)$(if $(wildcard $(BUILD_DIR)/power_idle/figures.json),:$(BUILD_DIR)/power_idle)
 
 power-table:
-	python3 scripts/power_table.py --out $(POWER_TABLE) $(POWER_RUNS)
+	@mkdir -p $(dir $(POWER_TABLE_FULL))
+	python3 scripts/power_table.py --out $(POWER_TABLE) --full $(POWER_TABLE_FULL) $(POWER_RUNS)
 
 # The table must fail on a copy of the first run's instances.tsv with one line that does not parse
 POWER_TEST_RUN = $(subst :, ,$(firstword $(subst ",,$(POWER_RUNS))))
@@ -599,7 +602,7 @@ test-power-table:
 	ln -s $(abspath $(word 2,$(POWER_TEST_RUN)))/power/macro*.lib $(POWER_BAD_DIR)/power/
 	sed -e '3i u_rx.unparsable\tBUFx2_ASAP7_75t_L\tnot a number' $(word 2,$(POWER_TEST_RUN))/power/instances.tsv \
 	  > $(POWER_BAD_DIR)/power/instances.tsv
-	@if python3 scripts/power_table.py --out $(POWER_WORK_DIR)/bad.rst \
+	@if python3 scripts/power_table.py --out $(POWER_WORK_DIR)/bad.rst --full $(POWER_WORK_DIR)/bad_full.rst \
 	  bad:$(POWER_BAD_DIR):$(word 3,$(POWER_TEST_RUN)) > $(POWER_WORK_DIR)/bad.log 2>&1; then \
 	  echo "test-power-table: the table passed a bad instances.tsv"; exit 1; fi
 	@grep -q '^FAIL power table: .*instances.tsv line 3: unparsed line' $(POWER_WORK_DIR)/bad.log || \

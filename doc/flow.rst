@@ -252,7 +252,9 @@ their memories' clock pins, and hung afterwards from taps of their own, with
 delay cells towards a lead of 60 ps ahead of their registers. This halves the
 hold buffers at the memory inputs, which need 50 ps of hold, while the memory
 setup keeps more than 380 ps. A gate is slower than a buffer, so where no
-delay cell is left to remove the lead is shorter (13 to 62 ps in r010). The branches are then balanced with
+delay cell is left to remove the lead is shorter (13 to 62 ps in r010, as
+the clock-tree stage prints it on placement estimates; ``make clock-table``
+measures it on the final layout). The branches are then balanced with
 delay cells placed ahead of each gate, which also gives each gate enable its
 latency back. The constraints are read again once the tree is built, so the
 port budgets follow the mean clock arrival, and setup and hold are repaired
@@ -296,12 +298,61 @@ rows with fill cells of every flavour, joins the supplies, and writes
 DEF with KLayout, with the platform's layer map and the memories as empty
 cells.
 
+The swap leaves the control units the slack that a metal fix needs. A
+control register is a scan flop of the assembler, the link-maintenance
+controller, the receive parser or the inbound queue's control, exactly as
+``make unit-slack`` counts them, and a fix from the spare cells needs 35 ps
+of setup there (plan, "Spare cells"). The stage reads each control
+register's setup slack before its first round, and keeps every cell on a
+path into a control register whose own slack is below 40 ps in its flavour.
+After each round, a control register that has fallen below its slack before
+the swap, or below 40 ps if that is less, gets the round's swaps taken back
+on its worst path and on the drivers of that path's side inputs. If none of
+them was swapped in the round, the round's swaps in its whole fan-in cone
+are taken back, because the timer passes the worst input slew of a cell on
+to its output, so a swap off the path still slows it. Each control register
+thus ends the swap with at least its slack before it or 40 ps, whichever is
+less, and a register with 35 ps or more keeps at least 35 ps. The stage
+writes both slacks of every control register to ``vt_swap.control.tsv``.
+
+The 5 ps between a fix's 35 ps and the swap's 40 ps are about what one
+flavour step adds to a small gate at SS: at a 20 ps input slew and 2.9 fF,
+``INVx1`` goes from 23.7 ps in LVT to 29.3 ps in RVT, ``NAND2x1`` from 27.9
+to 34.5 ps, and ``INVx1`` from 20.0 ps in SLVT to 23.7 ps in LVT (the kit's
+Liberty). A cell with less own slack than that would take its path below
+35 ps with its own swap, so it is kept out at once rather than swapped and
+taken back. The margin also covers the difference between the swap's
+timing and the check below, which reads the final DEF in a session of its
+own; in the trial of this stage on release 1.4's sources the two agreed
+within 0.2 ps at every control register.
+
+``make unit-slack`` runs ``scripts/unit_slack.tcl`` at SS twice: on
+``finish.def`` with the swap stage's extraction, before the swap, and on
+``final.def`` with the final extraction. Each run prints the percentiles of
+each unit's setup slack and lists every control register below 35 ps with
+its unit, slack and worst path (start point and end point), so that a run
+record can name the cause, and writes every control register to
+``unit_slack.finish.tsv`` or ``unit_slack.final.tsv``.
+``scripts/unit_slack_compare.py`` then counts the registers below 35 ps by
+unit before and after the swap, into ``unit_slack.log``, and fails on any
+register that is below 35 ps after the swap but was not before it.
+``make test-unit-slack`` shows the comparison failing on a copy of the
+report before the swap in which one register has 20 ps. ``make signoff``
+runs both targets.
+
 The project's scripts measure what sign-off does not: insertion and skew per
 region against 350 ps and 80 ps (``scripts/clock_report.tcl``, which writes
 the trunk plan's table), the gated share and every gate enable's setup
 against its own clock (``scripts/gating_share.tcl``), and the Vt mix and
-utilization (``scripts/vt_share.tcl``). ``make check-final`` runs them on the
-final DEF, and ``make test-final-checks`` shows each failing on a bad input.
+utilization (``scripts/vt_share.tcl``). The clock report also prints each
+memory clock pin's lead, the mean clock arrival of the flops of its branch
+less the pin's own, with the worst hold slack into the inputs that the pin
+clocks, and last the least lead with that hold path's start point, end point
+and slack. Hold is judged at FF, so read the leads in the log of the fast
+corner that ``make clock-table`` writes
+(``build/layout/clock_report.fast.log``). ``make check-final`` runs these
+scripts on the final DEF, and ``make test-final-checks`` shows each failing
+on a bad input.
 
 Checks
 ------

@@ -79,6 +79,62 @@ foreach inst [$block getInsts] {
 }
 puts "vt: [llength $candidates] cells may change flavour, $kept keep theirs"
 
+# Find the control registers that make unit-slack counts: the scan flops of the control units.
+# A metal fix needs 35 ps of setup at such a register (plan, "Spare cells"), and the swap keeps
+# 5 ps more.
+set metal_fix_least 35.0
+set control_least [expr {$metal_fix_least + 5.0}]
+set control_pins {}
+set control_slack {}
+set control_inputs {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string first $spare_prefix $name] == 0} continue
+  set unit ""
+  foreach {candidate prefix} $spare_units {
+    if {[string first $prefix $name] == 0} {
+      set unit $candidate
+      break
+    }
+  }
+  if {$unit eq ""} continue
+  set pin [sta::db_to_sta_pin [$inst findITerm D]]
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || $slack > 1e6} continue
+  lappend control_pins $pin
+  lappend control_inputs [$inst findITerm D]
+  dict set control_slack $name [list $unit $pin $slack]
+}
+
+# Cells in the fan-in cone of register inputs, back to the launching flops, ports and memories,
+# the registers included
+proc fanin_cone {inputs} {
+  set cone {}
+  set queue $inputs
+  foreach iterm $inputs {
+    dict set cone [[$iterm getInst] getName] 1
+  }
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    set net [[lindex $queue $index] getNet]
+    if {$net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [dict exists $cone [$inst getName]]} continue
+      dict set cone [$inst getName] 1
+      if {[regexp {^(ASYNC_DFF|SDF|DFF|DHL|DLL|ICG)} [$master getName]]} continue
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ![$iterm isSpecial]} {
+          lappend queue $iterm
+        }
+      }
+    }
+  }
+  return $cone
+}
+set cone [fanin_cone $control_inputs]
+
 # Worst setup slack through a cell, over its signal pins
 proc cell_slack {inst} {
   set slack 1e30
@@ -91,6 +147,42 @@ proc cell_slack {inst} {
     }
   }
   return $slack
+}
+
+# Keep out of the swap every cell on a path into a control register whose own slack is below the
+# control registers' least; the take-back below holds the rest
+set free {}
+foreach inst $candidates {
+  if {![dict exists $cone [$inst getName]] || [cell_slack $inst] >= $control_least} {
+    lappend free $inst
+  }
+}
+set tight 0
+foreach entry [dict values $control_slack] {
+  incr tight [expr {[lindex $entry 2] < $control_least}]
+}
+puts [format "vt: %d of %d control registers below %.0f ps; %d cells on paths into control registers, %d of them kept from the swap" \
+  $tight [llength $control_pins] $control_least [dict size $cone] [expr {[llength $candidates] - [llength $free]}]]
+set candidates $free
+
+# Cells that set the delay of a path: its own cells and the drivers of their other inputs, whose
+# slew a cell passes on
+proc path_cells {path} {
+  set names {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[$pin is_top_level_port]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    dict set names [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set names [[$driver getInst] getName] 1
+      }
+    }
+  }
+  return $names
 }
 
 # Swap a cell and remember the flavours that it had, and which cells the current round swapped
@@ -126,9 +218,12 @@ proc take_back {inst} {
 
 # Take back the current round's swaps on every path below its margin, and on every driver beyond a
 # slew or capacitance limit, until none is left. The rounds before have left every path within its
-# margin, so a miss comes from this round's swaps.
+# margin, so a miss comes from this round's swaps. A control register must also keep its slack
+# before the swap or the control registers' least, whichever is less: below it, the round's swaps
+# on its worst path and its side inputs are taken back, and if none is left there, those of its
+# whole fan-in cone, since a swap further off the path still reaches it through the slews.
 proc take_back_misses {} {
-  global swapped_now timer_names vt_setup_margin vt_hold_margin
+  global swapped_now timer_names vt_setup_margin vt_hold_margin control_pins control_least control_slack
   set taken 0
   for {set round 0} {$round < 40} {incr round} {
     set cells {}
@@ -139,6 +234,28 @@ proc take_back_misses {} {
           if {[$pin is_top_level_port]} continue
           dict set cells [[sta::sta_to_db_inst [$pin instance]] getName] 1
         }
+      }
+    }
+    foreach path [find_timing_paths -path_delay max -to $control_pins -slack_max $control_least \
+        -group_path_count 2000 -endpoint_path_count 1] {
+      set register [sta::sta_to_db_inst [[get_property $path endpoint] instance]]
+      set least [expr {min([lindex [dict get $control_slack [$register getName]] 2], $control_least)}]
+      if {[get_property $path slack] >= $least} continue
+      set near {}
+      foreach name [dict keys [path_cells $path]] {
+        if {[dict exists $swapped_now $name]} {
+          lappend near $name
+        }
+      }
+      if {![llength $near]} {
+        foreach name [dict keys [fanin_cone [list [$register findITerm D]]]] {
+          if {[dict exists $swapped_now $name]} {
+            lappend near $name
+          }
+        }
+      }
+      foreach name $near {
+        dict set cells $name 1
       }
     }
     sta::with_output_to_variable limits {report_check_types -violators -max_slew -max_capacitance}
@@ -220,6 +337,20 @@ foreach name [lsort [dict keys $history]] {
   }
 }
 close $file
+
+# Write each control register's setup slack before and after the swap
+set file [open $out/vt_swap.control.tsv w]
+puts $file "register\tunit\tbefore_ps\tafter_ps"
+set below {0 0}
+dict for {name entry} $control_slack {
+  lassign $entry unit pin before
+  set after [get_property $pin slack_max]
+  puts $file [format "%s\t%s\t%.1f\t%.1f" $name $unit $before $after]
+  lset below 0 [expr {[lindex $below 0] + ($before < $metal_fix_least)}]
+  lset below 1 [expr {[lindex $below 1] + ($after < $metal_fix_least)}]
+}
+close $file
+puts [format "vt: control registers below %.0f ps: %d before the swap, %d after it" $metal_fix_least {*}$below]
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $out/vt_swap.timing.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 >> $out/vt_swap.timing.rpt
 set setup [worst $slow max]

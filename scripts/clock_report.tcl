@@ -93,6 +93,7 @@ proc arrival {pin clock} {
 
 # Collect every register and memory of each clock with its region and arrival
 set rows {}
+set memory_pins {}
 set failures 0
 foreach clock $table_clocks {
   set clock_object [get_clocks $clock]
@@ -122,9 +123,52 @@ foreach inst [$block getInsts] {
       set times [arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $clock]
       if {![llength $times]} continue
       lassign $times early late
-      dict lappend rows $clock [list [region_of $iterm] memory $early $late [expr {($early + $late) / 2}]]
+      set region [region_of $iterm]
+      dict lappend rows $clock [list $region memory $early $late [expr {($early + $late) / 2}]]
+      lappend memory_pins [list $clock $region $inst [[$iterm getMTerm] getName] [expr {($early + $late) / 2}]]
     }
   }
+}
+
+# Lead of each memory clock pin ahead of the mean arrival of its branch's flops, and the worst hold
+# path at this corner into the inputs that the pin clocks
+set least {}
+foreach entry $memory_pins {
+  lassign $entry clock region inst clock_pin arrival
+  set flops [lsearch -all -inline -index 1 [lsearch -all -inline -index 0 [dict get $rows $clock] $region] flop]
+  if {![llength $flops]} continue
+  set mean [expr {[tcl::mathop::+ {*}[lmap flop $flops { lindex $flop 4 }]] / [llength $flops]}]
+  set lead [expr {$mean - $arrival}]
+  set pin_name [$inst getName]/$clock_pin
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ni {clk wclk rclk}} {
+      lappend inputs [sta::db_to_sta_pin $iterm]
+    }
+  }
+  set hold ""
+  foreach path [find_timing_paths -path_delay min -to $inputs -group_path_count 200 -endpoint_path_count 1] {
+    if {[get_full_name [get_property $path endpoint_clock_pin]] eq [string map {\\ {}} $pin_name]} {
+      set hold [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+      break
+    }
+  }
+  if {$hold eq ""} {
+    puts "FAIL memory/hold          no hold path into the inputs that $pin_name clocks"
+    incr failures
+    continue
+  }
+  puts [format "memory lead: %-44s %6.1f ps, %5.1f ps ahead of its %d registers (%s %s), worst hold %.1f ps" \
+    $pin_name $arrival $lead [llength $flops] $clock $region [lindex $hold 0]]
+  if {$least eq "" || $lead < [lindex $least 0]} {
+    set least [list $lead $pin_name {*}$hold]
+  }
+}
+if {[llength $least]} {
+  lassign $least lead pin_name slack start end
+  puts [format "memory lead: least %.1f ps at %s; its worst hold path %s -> %s, slack %.1f ps at the %s corner" \
+    $lead $pin_name $start $end $slack $corner]
 }
 
 proc stats {entries} {

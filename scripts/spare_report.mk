@@ -1,7 +1,7 @@
 # Spare cells of the final layout
 
-.PHONY: spare-report test-spare-report eco-spare-report test-eco-spare-report spare-mapping unit-slack spare-image \
-  spare-trial
+.PHONY: spare-report test-spare-report eco-spare-report test-eco-spare-report spare-mapping unit-slack test-unit-slack \
+  spare-image spare-trial
 SPARE_TESTS_DIR = $(TESTS_DIR)/spares
 SPARE_PREFIX = $(shell echo 'source flow/settings.tcl; puts $$spare_prefix' | tclsh)
 
@@ -58,9 +58,33 @@ test-spare-report: $(LAYOUT_DIR)/final.odb
 spare-mapping:
 	python3 scripts/spare_mapping.py --work $(BUILD_DIR)/spare_mapping
 
-# Setup slack of each control unit's flops on the final layout, for the plan's distance rule
+# Setup slack of each control unit's flops, for the plan's distance rule: on the routed database before the
+# flavour swap, with the swap stage's extraction, and on the final layout. The swap must leave no control
+# register without a metal fix that had one before it.
+unit_slack = SLACK_SPEF=$(2) SLACK_TABLE=$(LAYOUT_DIR)/unit_slack.$(3).tsv \
+  $(call script_check,unit_slack,$(1),$(LAYOUT_DIR)/unit_slack.$(3).log)
+unit_slack_compare = python3 scripts/unit_slack_compare.py $(1) $(2) 2>&1 | tee $(3)
+
 unit-slack: $(LAYOUT_DIR)/final.odb
-	SLACK_SPEF=$(LAYOUT_DIR)/final.spef $(call script_check,unit_slack,$(FINAL_DEF),$(LAYOUT_DIR)/unit_slack.log)
+	$(call unit_slack,$(LAYOUT_DIR)/finish.def,$(LAYOUT_DIR)/vt_swap.spef,finish)
+	$(call unit_slack,$(FINAL_DEF),$(LAYOUT_DIR)/final.spef,final)
+	$(call unit_slack_compare,$(LAYOUT_DIR)/unit_slack.finish.tsv,$(LAYOUT_DIR)/unit_slack.final.tsv,$(LAYOUT_DIR)/unit_slack.log)
+
+# The comparison must fail on a copy of the report before the swap in which one register with a metal fix
+# has lost it
+UNIT_SLACK_BAD = $(TESTS_DIR)/unit_slack_lost.tsv
+
+test-unit-slack:
+	@test -s $(LAYOUT_DIR)/unit_slack.finish.tsv || { echo "test-unit-slack: no report before the swap; run make unit-slack"; exit 1; }
+	@mkdir -p $(TESTS_DIR)
+	awk -F '\t' -v OFS='\t' 'NR > 1 && $$4 == "metal" && !done { $$3 = "20.0"; $$4 = "base"; $$5 = "hand-made"; done = 1 } \
+	  { print } END { exit !done }' $(LAYOUT_DIR)/unit_slack.finish.tsv > $(UNIT_SLACK_BAD)
+	@if $(call unit_slack_compare,$(LAYOUT_DIR)/unit_slack.finish.tsv,$(UNIT_SLACK_BAD),$(TESTS_DIR)/unit_slack_lost.log) \
+	  > /dev/null; then echo "test-unit-slack: the comparison passed a register that lost its metal fix"; exit 1; fi
+	@grep -q "^FAIL unit slack: control registers that the swap took below a metal fix's slack: 1$$" $(TESTS_DIR)/unit_slack_lost.log || \
+	  { echo "test-unit-slack: the comparison stopped without a verdict"; exit 1; }
+	@echo "test-unit-slack: $$(grep -m 1 '^FAIL' $(TESTS_DIR)/unit_slack_lost.log)"
+	@echo "test-unit-slack: the comparison fails on a register that lost its metal fix, as it must"
 
 # Picture of the final layout with the spare cells and decaps marked
 SPARE_IMAGE ?= $(LAYOUT_DIR)/spares.png

@@ -21,6 +21,8 @@ puts "unit slack: [file tail $::env(CHECK_DEF)] with [file tail $::env(SLACK_SPE
 set metal_fix_least 35.0
 set base_only {}
 array set slacks {}
+set table [open $::env(SLACK_TABLE) w]
+puts $table "unit\tregister\tslack_ps\tfix\tstart"
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -41,10 +43,17 @@ foreach inst [$block getInsts] {
   set slack [expr {min([get_property $pin slack_max_rise], [get_property $pin slack_max_fall])}]
   if {$slack > 1e6} continue
   lappend slacks($unit) $slack
-  if {$unit ne "other" && $slack < $metal_fix_least} {
-    lappend base_only [format "%-16s %8.1f  %s" $unit $slack $name]
+  if {$unit eq "other"} continue
+  if {$slack < $metal_fix_least} {
+    set path [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+    set start [get_full_name [get_property $path startpoint]]
+    lappend base_only [format "%-16s %8.1f  %s -> %s" $unit $slack $start [get_full_name $pin]]
+    puts $table [format "%s\t%s\t%.1f\tbase\t%s" $unit $name $slack $start]
+  } else {
+    puts $table [format "%s\t%s\t%.1f\tmetal\t-" $unit $name $slack]
   }
 }
+close $table
 
 # Percentiles of each unit, in ps
 puts [format "%-16s %6s %8s %8s %8s %8s %8s" unit flops worst "1%" "10%" "25%" median]
@@ -61,7 +70,7 @@ foreach unit [concat [dict keys $spare_units] other] {
   }
   puts [format "%-16s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" {*}$row]
 }
-puts "control flops with less than $metal_fix_least ps, which take no metal fix: [llength $base_only]"
+puts "control flops with less than $metal_fix_least ps, which take no metal fix: [llength $base_only] (unit, slack, worst path)"
 foreach line [lsort $base_only] {
   puts "  $line"
 }
