@@ -29,8 +29,17 @@ max = 0
 figure = "bench_link_drop_lost"
 max = 0
 
-# release 1.4's power goal: 10% below release 1.3's 84.6 mW on the workload (run r009), which is
-# about 15% of the part above the memories' fixed figure
+# release 1.5's goal: a partner reset with HOLD_INIT set loses no packet and delivers none twice
+# (design review R7-7)
+[[goal]]
+figure = "bench_partner_reset_lost"
+max = 0
+
+[[goal]]
+figure = "bench_partner_reset_delivered_twice"
+max = 0
+
+# power goal since release 1.5: release 1.4's 60.5 mW on the workload (run r010) plus 2.5%
 [[goal]]
 figure = "power_mw"
-max = 76.1
+max = 62.0
