@@ -1131,6 +1131,18 @@ spare and RVT could take more than that. The spare cells stay LVT for the
 fixes that they serve, and the synchronizer flops keep their flavour, because
 a slower flop resolves metastability more slowly.
 
+From release 1.5 on, the swap also keeps the slack that a metal fix needs in
+the control units (design review R8-17). Every register that ``make
+unit-slack`` counts keeps at least its slack before the swap, or 40 ps where
+that is less: the spare plan's 35 ps plus 5 ps, about what one flavour step
+adds to a small gate at SS. A cell on a path into such a register is not
+swapped while its own slack is below 40 ps, and a round that still takes a
+register below that level has its swaps on that register's worst path, and
+else in its cone, taken back. ``make unit-slack`` times the layout before and
+after the swap and fails when a register is below 35 ps after the swap that
+was not below it before. In release 1.4, which had no such rule, 157 control
+registers ended below 35 ps.
+
 RTL freeze
 ----------
 
