@@ -3,6 +3,7 @@
 module srio_cfg_cdc (
   input  logic        ring_clk,
   input  logic        ring_rst,
+  input  logic        ring_hold_init,
   input  logic        ring_dest_check,
   input  logic [15:0] ring_device_id,
   input  logic [15:0] ring_timeout,
@@ -16,6 +17,7 @@ module srio_cfg_cdc (
 
   input  logic        link_clk,
   input  logic        link_rst,
+  output logic        cfg_hold_init,
   output logic        cfg_dest_check,
   output logic [15:0] cfg_device_id,
   output logic [15:0] cfg_timeout,
@@ -26,8 +28,8 @@ module srio_cfg_cdc (
   output logic        cmd_clear_counters
 );
 
-  localparam int CONFIG_BITS = 47;
-  localparam logic [CONFIG_BITS-1:0] CONFIG_DEFAULT = {1'b1, 16'h0000, 16'h0100, 14'd5000};
+  localparam int CONFIG_BITS = 48;
+  localparam logic [CONFIG_BITS-1:0] CONFIG_DEFAULT = {1'b0, 1'b1, 16'h0000, 16'h0100, 14'd5000};
   localparam logic [13:0] CLOCK_COMP_MIN = 14'd64;
   localparam logic [13:0] CLOCK_COMP_MAX = 14'd10000;
 
@@ -103,7 +105,7 @@ module srio_cfg_cdc (
 
   always_ff @(posedge ring_clk) begin
     if (config_load) begin
-      config_transfer_q <= {ring_dest_check, ring_device_id, timeout_taken, clock_comp_taken};
+      config_transfer_q <= {ring_hold_init, ring_dest_check, ring_device_id, timeout_taken, clock_comp_taken};
     end
   end
 
@@ -134,6 +136,7 @@ module srio_cfg_cdc (
     end
   end
 
+  assign cfg_hold_init = config_shadow_q[47];
   assign cfg_dest_check = config_shadow_q[46];
   assign cfg_device_id = config_shadow_q[45:30];
   assign cfg_timeout = config_shadow_q[29:14];

@@ -19,6 +19,7 @@ module srio_ring_node
   output logic [31:0] ring_out_data,
 
   output logic        dest_check,
+  output logic        hold_init,
   output logic [15:0] device_id,
   output logic [15:0] timeout,
   output logic [13:0] clock_comp,
@@ -40,7 +41,7 @@ module srio_ring_node
   input  logic [15:0] tx_drops
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h5352_0005;
+  localparam logic [31:0] BLOCK_ID = 32'h5352_0006;
 
   localparam logic [5:0] WORD_ID = 6'h00;
   localparam logic [5:0] WORD_CONTROL = 6'h01;
@@ -63,6 +64,7 @@ module srio_ring_node
   logic [5:0]  word;
   logic [31:0] read_value;
   logic        dest_check_q;
+  logic        hold_init_q;
   logic [15:0] device_id_q;
   logic [15:0] timeout_q;
   logic [13:0] clock_comp_q;
@@ -83,12 +85,14 @@ module srio_ring_node
   always_ff @(posedge clk) begin
     if (rst) begin
       dest_check_q <= 1'b1;
+      hold_init_q <= 1'b0;
       device_id_q <= 16'h0000;
       timeout_q <= 16'h0100;
       clock_comp_q <= 14'd5000;
     end else if (claim_write) begin
       if (word == WORD_CONTROL) begin
         dest_check_q <= ring_in_data[0];
+        hold_init_q <= ring_in_data[1];
       end
       if (word == WORD_DEVICE_ID) begin
         device_id_q <= ring_in_data[15:0];
@@ -113,7 +117,7 @@ module srio_ring_node
   always_comb begin
     case (word)
       WORD_ID: read_value = BLOCK_ID;
-      WORD_CONTROL: read_value = {31'd0, dest_check_q};
+      WORD_CONTROL: read_value = {30'd0, hold_init_q, dest_check_q};
       WORD_DEVICE_ID: read_value = {16'd0, device_id_q};
       WORD_TIMEOUT: read_value = {16'd0, timeout_q};
       WORD_CLOCK_COMP: read_value = {18'd0, clock_comp_q};
@@ -155,6 +159,7 @@ module srio_ring_node
   assign ring_out_data = out_data_q;
 
   assign dest_check = dest_check_q;
+  assign hold_init = hold_init_q;
   assign device_id = device_id_q;
   assign timeout = timeout_q;
   assign clock_comp = clock_comp_q;
