@@ -14,6 +14,7 @@ module srio_link_ctrl
   input  logic        rx_sym_error,
 
   input  logic [15:0] cfg_timeout,
+  input  logic        cfg_hold_init,
   input  logic        cmd_link_request,
 
   input  logic [4:0]  oldest_ackid,
@@ -36,6 +37,7 @@ module srio_link_ctrl
   input  logic        status_sent,
 
   output logic        link_initialized,
+  output logic        link_drop,
   output logic [1:0]  output_state,
   output logic        ev_tx_retry,
   output logic        ev_tx_error
@@ -334,7 +336,8 @@ module srio_link_ctrl
     end else begin
       unique case (state_q)
         STATE_DOWN: begin
-          if (initialized_q) begin
+          // hold the link-request while HOLD_INIT is set
+          if (initialized_q && (!cfg_hold_init || command_pending_q)) begin
             state_d = STATE_FIRST_REQUEST;
           end
         end
@@ -408,9 +411,11 @@ module srio_link_ctrl
       retry_count_q <= count_retry;
       error_count_q <= count_error | request_timeout;
 
-      if (cmd_link_request) begin
+      if (!link_up) begin
+        command_pending_q <= 1'b0;
+      end else if (cmd_link_request) begin
         command_pending_q <= 1'b1;
-      end else if (command_done || !link_up) begin
+      end else if (command_done) begin
         command_pending_q <= 1'b0;
       end
 
@@ -454,6 +459,10 @@ module srio_link_ctrl
   assign link_initialized = initialized_q;
   assign ev_tx_retry = retry_count_q;
   assign ev_tx_error = error_count_q;
+
+  // The cycle in which a drop of an initialized link is first seen. The input
+  // side opens its gate and ends a packet in reception on it.
+  assign link_drop = initialized_q & ~link_up;
 
   always_comb begin
     unique case (state_q)

@@ -43,10 +43,12 @@ module srio_tx
   input  logic         pcs_link_up,
 
   input  logic [15:0]  cfg_timeout,
+  input  logic         cfg_hold_init,
   input  logic [13:0]  cfg_clock_comp,
   input  logic         cmd_link_request,
 
   output logic         link_initialized,
+  output logic         link_drop,
   output logic [1:0]   tx_output_state,
   output logic [4:0]   tx_next_ackid,
   output logic [5:0]   tx_outstanding,
@@ -101,6 +103,7 @@ module srio_tx
     .rx_cs_param0     (rx_cs_param0),
     .rx_sym_error     (rx_sym_error),
     .cfg_timeout      (cfg_timeout),
+    .cfg_hold_init    (cfg_hold_init),
     .cmd_link_request (cmd_link_request),
     .oldest_ackid     (oldest_ackid),
     .outstanding      (outstanding),
@@ -119,6 +122,7 @@ module srio_tx
     .special_done     (special_done),
     .status_sent      (status_sent),
     .link_initialized (link_initialized),
+    .link_drop        (link_drop),
     .output_state     (tx_output_state),
     .ev_tx_retry      (ev_tx_retry),
     .ev_tx_error      (ev_tx_error)
