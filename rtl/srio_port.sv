@@ -212,6 +212,7 @@ module srio_port (
   logic         ofifo_read_stop;
   logic [11:0]  ofifo_credit_gray;
 
+  logic         cfg_hold_init;
   logic         cfg_dest_check;
   logic [15:0]  cfg_device_id;
   logic [15:0]  cfg_timeout;
@@ -222,6 +223,7 @@ module srio_port (
   logic         cmd_clear_counters;
 
   logic         link_initialized;
+  logic         link_drop;
   logic [1:0]   tx_output_state;
   logic [4:0]   tx_next_ackid;
   logic [5:0]   tx_outstanding;
@@ -265,6 +267,7 @@ module srio_port (
     .cmd_set_inbound_ackid (cmd_set_inbound_ackid),
     .cmd_inbound_ackid     (cmd_inbound_ackid),
     .link_initialized      (link_initialized),
+    .link_drop             (link_drop),
     .ev_rx_accepted        (ev_rx_accepted),
     .ev_rx_not_accepted    (ev_rx_not_accepted),
     .ev_rx_retry           (ev_rx_retry),
@@ -328,9 +331,11 @@ module srio_port (
     .ofifo_stop        (ofifo_read_stop),
     .credit_gray       (ofifo_credit_gray),
     .cfg_timeout       (cfg_timeout),
+    .cfg_hold_init     (cfg_hold_init),
     .cfg_clock_comp    (cfg_clock_comp),
     .cmd_link_request  (cmd_link_request),
     .link_initialized  (link_initialized),
+    .link_drop         (link_drop),
     .tx_output_state   (tx_output_state),
     .tx_next_ackid     (tx_next_ackid),
     .tx_outstanding    (tx_outstanding),
@@ -510,6 +515,7 @@ module srio_port (
 
   // register ring
 
+  logic         ring_hold_init;
   logic         ring_dest_check;
   logic [15:0]  ring_device_id;
   logic [15:0]  ring_timeout;
@@ -597,6 +603,7 @@ module srio_port (
     .ring_out_addr             (ring_out_addr),
     .ring_out_data             (ring_out_data),
     .dest_check                (ring_dest_check),
+    .hold_init                 (ring_hold_init),
     .device_id                 (ring_device_id),
     .timeout                   (ring_timeout),
     .clock_comp                (ring_clock_comp),
@@ -620,6 +627,7 @@ module srio_port (
   srio_cfg_cdc u_cfg (
     .ring_clk                       (rclk),
     .ring_rst                       (ring_rst),
+    .ring_hold_init                 (ring_hold_init),
     .ring_dest_check                (ring_dest_check),
     .ring_device_id                 (ring_device_id),
     .ring_timeout                   (ring_timeout),
@@ -632,6 +640,7 @@ module srio_port (
     .ring_command_clear_counters    (ring_command_clear_counters),
     .link_clk                       (lclk),
     .link_rst                       (link_rst),
+    .cfg_hold_init                  (cfg_hold_init),
     .cfg_dest_check                 (cfg_dest_check),
     .cfg_device_id                  (cfg_device_id),
     .cfg_timeout                    (cfg_timeout),

@@ -16,6 +16,7 @@ module srio_rx
   input  logic [4:0]  cmd_inbound_ackid,
   // link state from the transmit unit
   input  logic        link_initialized,
+  input  logic        link_drop,
   // control symbols toward the transmit unit
   output logic [1:0]  rx_cs_valid,
   output logic [5:0]  rx_cs_stype0,
@@ -80,6 +81,7 @@ module srio_rx
     .rst           (rst),
     .pcs_rx_data   (pcs_rx_data),
     .pcs_rx_kind   (pcs_rx_kind),
+    .link_drop     (link_drop),
     .gate_rx_en    (gate_rx_en),
     .retime_data_q (retime_data),
     .retime_kind_q (retime_kind)
@@ -129,6 +131,7 @@ module srio_rx
     .cmd_inbound_ackid     (cmd_inbound_ackid),
     .iq_room               (iq_room),
     .link_initialized      (link_initialized),
+    .link_drop             (link_drop),
     .response_valid        (response_valid),
     .response0             (response0),
     .response1             (response1),

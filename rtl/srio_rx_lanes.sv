@@ -10,6 +10,7 @@ module srio_rx_lanes
   input  logic        rst,
   input  logic [63:0] pcs_rx_data,
   input  logic [3:0]  pcs_rx_kind,
+  input  logic        link_drop,
   output logic        gate_rx_en,
   output logic [63:0] retime_data_q,
   output logic [3:0]  retime_kind_q
@@ -36,11 +37,14 @@ module srio_rx_lanes
   // open the receive gate on any non-idle kind
   assign lane_busy = |lane_kind_q;
 
-  // keep the gate open until the pipeline has drained
+  // Keep the gate open until the pipeline has drained. A link drop loads the
+  // counter too, so that a packet cut by the drop is aborted in the queue even
+  // when the lanes went idle first. The drop stays off the enable, whose path
+  // from the lane registers is one of the architecture's single-cycle paths.
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_q <= '0;
-    end else if (lane_busy) begin
+    end else if (lane_busy | link_drop) begin
       drain_q <= 3'(DRAIN_CYCLES);
     end else if (drain_q != '0) begin
       drain_q <= drain_q - 3'd1;

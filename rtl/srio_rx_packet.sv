@@ -25,6 +25,7 @@ module srio_rx_packet
   input  logic [4:0]  cmd_inbound_ackid,
   input  logic [3:0]  iq_room,
   input  logic        link_initialized,
+  input  logic        link_drop,
   // responses, up to two a cycle in slot order
   output logic [1:0]  response_valid,
   output logic [12:0] response0,
@@ -72,6 +73,7 @@ module srio_rx_packet
   logic [1:0]  prio_q;
   logic        icrc_bad_q;
   logic        icrc_pending_q;
+  logic        link_drop_q;
 
   // CRC state, gated
   logic [15:0] crc_q;
@@ -193,6 +195,16 @@ module srio_rx_packet
     crc_good = 1'b0;
     length_ok = 1'b0;
 
+    // Cut the packet in reception at a link drop, ahead of this cycle's
+    // symbols, which are the first taken after the drop. Its written words
+    // are aborted as for any packet that ends without a commit.
+    if (link_drop_q) begin
+      in_packet = 1'b0;
+      writing = 1'b0;
+      end_valid = writing_q;
+      end_drop = count_q < 7'(MIN_SYMBOLS);
+    end
+
     for (int s = 0; s < 2; s++) begin
       if (slot_data[s]) begin
         if (in_packet) begin
@@ -283,8 +295,13 @@ module srio_rx_packet
           in_packet = 1'b0;
           writing = 1'b0;
         end
-        if (slot_link_request[s] & ackid_set_q) begin
-          response[responses[0]] = {STYPE0_LINK_RESPONSE, expected, PORT_STATUS_OK};
+        // A command taking effect in this cycle already answers the link-request,
+        // also as the first after a reset. No packet is accepted in that cycle, so
+        // the command's ackID is the expected one.
+        if (slot_link_request[s] & (ackid_set_q | cmd_set_inbound_ackid)) begin
+          response[responses[0]] = {STYPE0_LINK_RESPONSE,
+                                    cmd_set_inbound_ackid ? cmd_inbound_ackid : expected,
+                                    PORT_STATUS_OK};
           responses = responses + 2'd1;
           state = INPUT_NORMAL;
         end
@@ -335,6 +352,7 @@ module srio_rx_packet
       prio_q <= '0;
       icrc_bad_q <= 1'b0;
       icrc_pending_q <= 1'b0;
+      link_drop_q <= 1'b0;
       ev_rx_accepted <= 1'b0;
       ev_rx_not_accepted <= 1'b0;
       ev_rx_retry <= 1'b0;
@@ -353,6 +371,7 @@ module srio_rx_packet
       prio_q <= prio;
       icrc_bad_q <= icrc_bad;
       icrc_pending_q <= icrc_pending;
+      link_drop_q <= link_drop;
       ev_rx_accepted <= accepted;
       ev_rx_not_accepted <= not_accepted;
       ev_rx_retry <= retried;
