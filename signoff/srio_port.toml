@@ -9,6 +9,17 @@ synth = "build/synth/srio_port.synth.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
 
+# Clock activity and the replay buffer's write rule (design review R8-16, R8-2): checkers bound to
+# every clock gate, memory macro and the replay buffer, which the design's own bench may not do,
+# since it never reaches inside the design. Sign-off counts this bench for coverage and mutants
+# outside a release run.
+[[extra_bench]]
+top = "srio_tb"
+files = ["tb/srio_tb_pkg.sv", "tb/srio_scoreboard_pkg.sv", "tb/srio_tb.sv", "tb/srio_tb_binds.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=random +seed=1 +clock_watch", "+test=errors +clock_watch"]
+
 # release 1.1's goals, kept since: short packets of one priority at 95% of the four-priority rates
 # of release 1.0, from the FIGURE lines of the bench's workload run
 [[goal]]
