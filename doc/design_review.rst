@@ -1107,7 +1107,8 @@ review from the reviewed rows, while the page text was corrected.
      - Page: the procedure waits for output state 3 after the partner's
        reset, with bit 0 set or clear. While held, the output side takes no
        link event from the drop on.
-     - LP-19
+     - page text; ``lreset``'s held partner reset (R7-7) has a partner
+       that sends status, so a silent partner is not tested
    * - R9-2
      - The output side's cut-off at a drop had no edge, so an
        acknowledgement shortly before the drop had no stated outcome.
@@ -1115,7 +1116,7 @@ review from the reviewed rows, while the page text was corrected.
      - Page: a symbol sampled at edge D - 4 or earlier acts if the queue
        has taken it by the cycle that begins at D - 1, and one sampled at
        D - 3 or later is never taken (release 1.4's pipeline).
-     - LP-21
+     - page text; LP-21 has no bench case
    * - R9-3
      - A stale acknowledgement in slot 1 of the link-response's cycle: the
        interface page gave a recovery, the link-protocol page's event order
@@ -1124,14 +1125,15 @@ review from the reviewed rows, while the page text was corrected.
      - Page: an acknowledgement in slot 1 of that cycle, or later, is
        judged against the window after the rewind. The model's abstraction
        is described and hides no loss for a partner that keeps the rules.
-     - LP-22
+     - page text; no bench case puts a symbol in slot 1 of that cycle
    * - R9-4
      - After an lclk reset, a link-request taken before the first
        ``SET_INBOUND_ACKID`` is not answered; the row said it was answered
        with the old ackID.
      - minor
      - Page: the outcome added to the row and to "Telling releases apart".
-     - LP-24
+     - ``ring`` (R7-14, the cycles before, of and after the command); the
+       case after an lclk reset has no bench case
    * - R9-5
      - ``TX_RETRIES`` and ``TX_ERRORS`` counted from "link-request queued",
        an internal event, so a bench could not know the count.
@@ -1139,7 +1141,7 @@ review from the reviewed rows, while the page text was corrected.
      - Page: the order is free between initialization and the
        link-request's first symbol on ``pcs_tx``; counted from there until
        the link-response.
-     - LP-22
+     - page text; no bench case
    * - R9-6
      - A packet ended two cycles before the drop is "answered as usual",
        but its packet-accepted may be cleared at the drop.
@@ -1147,21 +1149,21 @@ review from the reviewed rows, while the page text was corrected.
      - Page: its packet-accepted leaves only by edge D + 2; the packet is
        still accepted, counted and delivered, and the next link-response
        names the next ackID.
-     - LP-23
+     - ``lreset`` (R7-10, end-of-packet at D - 2 and D - 1)
    * - R9-7
      - The receive gate's rule counted symbols presented during reset and
        scan, which the block does not take.
      - minor
      - Page: only slots from the fifth edge after the reset's release
        count, and the gate is free for seven edges after ``scan_en`` falls.
-     - clock-activity check in the bench
+     - the clock-activity checks of the extra bench (``+clock_watch``)
    * - R9-8
      - "The window takes no event while held" contradicted assembly and
        credit grants, which go on.
      - minor
      - Page: no link event (release, rewind, send, timeout); ``STATUS``
        bits 20:16 and 29:24 do not change.
-     - LP-19
+     - ``lreset`` (R7-7: no link-request and no packet while held)
    * - R9-9
      - Software for release 1.4 that writes ``CONTROL`` with all ones holds
        every initialization on release 1.5.
@@ -1192,4 +1194,4 @@ review from the reviewed rows, while the page text was corrected.
      - Page: the memory rule is stated at the macro's clock and enable
        pins, those two gates are free from a reset until the flush has
        ended, and a configuration copy opens no gate.
-     - clock-activity check in the bench
+     - the clock-activity checks of the extra bench (``+clock_watch``)
