@@ -12,15 +12,28 @@ supply connections, SPEF and the SDC of both modes, all written by
 of srio_port*, and the clock trees are described in *Plan of srio_port*,
 section Clock trunks.
 
-This page describes release 1.4, a new implementation of release 1.3's
-function at lower power. Its outline, pins and their order, and the places
-of its memories are those of release 1.2, which are those of release 1.0.
-Its cells, their places, the clock trees and every mask layer are new: a
-clock gate stands at each memory clock pin, and most cells are RVT where
-release 1.3 had LVT (see Power). At its ports and registers release 1.4
-behaves exactly as release 1.3, whose function differs from release 1.2 in
-five corrections of the link layer, listed in *Interface of srio_port*,
-section Telling releases apart.
+This page describes release 1.5, a functional revision on new base layers.
+It adds the control ``HOLD_INIT``, which holds the link-request of each
+link initialization so that software can bring a reset partner back without
+loss, ends a packet cut by a link drop without an error, and answers a
+link-request in the cycle of ``SET_INBOUND_ACKID`` with the command's ackID.
+Everything else behaves as in release 1.4, and *Interface of srio_port*,
+section Telling releases apart, lists each change. Its outline, pins and
+their order, and the places of its memories are those of release 1.2, which
+are those of release 1.0, and it keeps release 1.4's power cuts: a clock
+gate at each memory clock pin and most cells in RVT (see Power). Its cells,
+their places, the clock trees and every mask layer are new.
+
+Telling release 1.5 from release 1.4
+------------------------------------
+
+Release 1.5 reads ``32'h5352_0006`` in ``ID``, and release 1.4
+``32'h5352_0005``. Software reads ``ID`` once after reset and takes the
+behaviour from it. Software written for release 1.4 runs unchanged on
+release 1.5 as long as it writes ``CONTROL`` bit 1 as zero, since every new
+control then stays at its reset value and an initialization runs as in
+release 1.4. The views of release 1.5 come from the commit that its run
+record names or later.
 
 Telling release 1.3 and release 1.4 apart
 -----------------------------------------
@@ -430,20 +443,21 @@ section Fabric streams.
 Link partner
 ------------
 
-Release 1.3 asks two things of the port at the other end of the link
+Release 1.5 asks two things of the port at the other end of the link
 (*Interface of srio_port*, section Link operation):
 
 - When its lanes are lost, it clears the control symbols that it had
   queued, as this block does. A packet-accepted sent after the link-response
   of the next initialization is taken against the new window and can release
   packets that were never accepted.
-- When it is reset while this block is not, its software keeps its port from
-  initializing until it has set the partner's inbound ackID from this
-  block's ``STATUS`` and this block's inbound ackID by
-  ``SET_INBOUND_ACKID``, while ``STATUS`` shows output state 3. Otherwise
+- When it is reset while this block is not, software sets ``HOLD_INIT``
+  before the reset, sets the partner's inbound ackID from this block's
+  ``STATUS`` and this block's inbound ackID by ``SET_INBOUND_ACKID`` while
+  ``STATUS`` shows output state 3, and then releases the link
+  (*Interface of srio_port*, section Resetting the partner). The partner's
+  port must not send its own link-request or a packet before this block's
+  inbound ackID is set. With ``HOLD_INIT`` at 0, as in release 1.4,
   packets are released without being delivered, and no register shows it.
-  This block cannot hold its own initialization back; a control bit for that
-  is left to a later base-layer revision.
 
 A partner that was not reset needs no action: after a link drop each packet
 reaches its fabric once.
@@ -767,14 +781,9 @@ release 1.4, r009 that of release 1.3 and r008 that of release 1.2. Those of
 releases 1.0 and 1.1 are r006 (``runs/r006_release_1_0.rst``) and r007
 (``runs/r007_release_1_1.rst``).
 
-- Release 1.4, like release 1.3, cannot hold its own initialization back when the partner was
-  reset, so software must hold the partner's port (Link partner). A control
-  bit for this needs a base-layer revision.
-- A packet in reception when the link drops is ended by the next
-  start-of-packet and costs one error and one recovery; a
-  ``SET_INBOUND_ACKID`` in the cycle of a link-request is answered with the
-  old ackID. Both need a base-layer revision (*Interface of srio_port*,
-  section Link operation).
+- A packet-accepted that the partner kept across a link drop and sends
+  after the next initialization's link-response can release packets that
+  it never accepted (Link partner).
 
 - Sign-off's DRC checks 85 of the die's 425 windows in its default draw.
   r010 records the two further draws that ran on release 1.4.
