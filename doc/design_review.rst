@@ -1195,3 +1195,95 @@ review from the reviewed rows, while the page text was corrected.
        pins, those two gates are free from a reset until the flush has
        ended, and a configuration copy opens no gate.
      - the clock-activity checks of the extra bench (``+clock_watch``)
+
+Writing the RTL and the bench of release 1.5, and sign-off's mutation run on
+them (run r011), then gave R9-13 to R9-16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R9-13
+     - A start-of-packet followed by a stomp or an end-of-packet in the same
+       cycle as ``SET_INBOUND_ACKID`` still gets a packet-retry or a
+       packet-not-accepted, where the row "``SET_INBOUND_ACKID`` and a
+       start-of-packet" says that the packet is discarded. Found by reading
+       the receive parser while writing R7-14; release 1.4 behaves the same.
+     - minor
+     - Open: not among release 1.5's changes. The fix is one term on the
+       start-of-packet branch of ``srio_rx_packet``; it needs a bench case
+       and a functional release.
+     - none yet
+   * - R9-14
+     - The design's own bench may not bind checkers into the design
+       (sign-off's design check refuses a bind as a reach inside it), so the
+       clock-activity checks (R8-16) and the replay buffer's write rule
+       (R8-2) run in an extra bench, which sign-off builds and runs for
+       coverage and mutants, but not in a release run.
+     - minor
+     - No design change. The extra bench (``tb/srio_tb_binds.sv`` with the
+       design's bench, runs ``random`` seed 1 and ``errors`` with
+       ``+clock_watch``) catches the three gate mutants of r010 (15, 26 and
+       28, drawn again); the mutation bars hold on the design's own bench
+       alone (26 of 30 and 19 of 20).
+     - sign-off's ``coverage`` and ``mutants``; run r011
+   * - R9-15
+     - Control mutant 93 survives again: the replay buffer's write rule
+       makes it equivalent (R7-18), and sign-off's mutation builds flatten
+       ``srio_tx_replay``, so the bound write-rule checker has nothing to
+       attach to in them.
+     - minor
+     - No design change: equivalent under the rule, which the extra bench
+       holds on the RTL (44,676 writes from slot 0 in the ``ring`` run, and
+       it fired on a copy with the rule broken).
+     - the extra bench; run r011
+   * - R9-16
+     - Mutant 7 survives: bit 1 of the count of waiting descriptors stuck at
+       0 in ``avail_two`` (``srio_iq_control``). It only stops a second
+       packet from sharing a line read when two or three descriptors wait,
+       so the same packets leave in the same order and only the cycle in
+       which they reach the inbound FIFO changes.
+     - minor
+     - No design change, and no test from the pages can see it: the
+       interface page fixes no ``m_axis`` timing beyond packets without
+       gaps, which the minimum-stream case checks. It is a loss of
+       read-sharing, not of function.
+     - sign-off's ``mutants`` (survivor); run r011
+
+The items carried open from release 1.4 stand as follows after release 1.5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - State in release 1.5
+     - Test or run
+   * - R8-1
+     - open until the next metal-only ECO
+     - the next metal-only ECO
+   * - R8-2
+     - closed: the write rule is held by a checker that sign-off's extra
+       bench builds and runs on the RTL; mutant 93 stays listed as
+       equivalent under it (R9-15), and a release run does not run the
+       extra bench (R9-14)
+     - run r011
+   * - R8-3
+     - closed: R7-7, R7-10 and R7-14 changed, and R7-9, R7-10 and R7-11
+       have bench cases that fail on release 1.4's RTL or on a copy with
+       the rule removed
+     - ``lreset``, ``ring``, ``timeout``; run r011
+   * - R8-16
+     - closed: the extra bench's clock checks catch a regional enable
+       stuck at 1 and an inverted test enable (mutants 15, 26 and 28)
+     - sign-off's ``mutants``; run r011
+   * - R8-17
+     - closed: the flavour swap keeps the control units' slack, and ``make
+       unit-slack`` fails on a register below 35 ps after the swap that was
+       not below it before; 73 control registers are below 35 ps before the
+       swap and 71 after it
+     - ``make unit-slack``; run r011
