@@ -1239,8 +1239,9 @@ them (run r011), then gave R9-13 to R9-16.
        attach to in them.
      - minor
      - No design change: equivalent under the rule, which the extra bench
-       holds on the RTL (44,676 writes from slot 0 in the ``ring`` run, and
-       it fired on a copy with the rule broken).
+       holds on the RTL (a build of the ``ring`` run with the checkers held
+       it over 44,676 writes from slot 0, and it fired on a copy with the
+       rule broken).
      - the extra bench; run r011
    * - R9-16
      - Mutant 7 survives: bit 1 of the count of waiting descriptors stuck at
