@@ -3,22 +3,24 @@ srio_port,bench_accept_latency_cycles,8
 srio_port,bench_credit_round_trip_cycles,15
 srio_port,bench_link_drop_delivered_twice,0
 srio_port,bench_link_drop_lost,0
+srio_port,bench_partner_reset_delivered_twice,0
+srio_port,bench_partner_reset_lost,0
 srio_port,bench_rx_packet_cycles,35
 srio_port,bench_tx_packet_cycles,35
 srio_port,bench_tx_short64_four_priorities_per_kcycle,111
 srio_port,bench_tx_short64_one_priority_per_kcycle,111
 srio_port,bench_tx_short8_four_priorities_per_kcycle,250
 srio_port,bench_tx_short8_one_priority_per_kcycle,250
-srio_port,cell_area_um2,9095.78
+srio_port,cell_area_um2,9151.62
 srio_port,core_area_um2,40422.8
 srio_port,die_area_um2,40422.8
-srio_port,excepted_endpoints,1344
+srio_port,excepted_endpoints,1348
 srio_port,exceptions,21
-srio_port,hold_slack_ns,0.010857
+srio_port,hold_slack_ns,0.011277
 srio_port,max_delays_ns,1.8
 srio_port,period_ns,0.8
-srio_port,power_mw,60.5066
-srio_port,setup_slack_ns,0.022406
-srio_port,synth_cells,47240
-srio_port,timed_endpoints,47904
-srio_port,wire_length_um,390956
+srio_port,power_mw,60.5237
+srio_port,setup_slack_ns,0.019481
+srio_port,synth_cells,47052
+srio_port,timed_endpoints,47920
+srio_port,wire_length_um,385476
