@@ -472,7 +472,7 @@ assembler trunk runs north on M7 to the centre of its flops below the outbound
 FIFO. The transmit trunk climbs on M7 beside the notch's right edge and turns
 west on M6 into the transmit arm. The window trunk runs south on M7 and east
 on M6, and the ungated one east and south to its tap beside the column. The
-table below was read from the routed layout of release 1.4 (run r010) by
+table below was read from the routed layout of release 1.5 (run r011) by
 ``make trunk-table`` (``scripts/trunk_routes.py``).
 
 .. include:: trunk_routes.rst
@@ -487,7 +487,10 @@ the window branch the earliest of the gated ones (236.3 ps), and the worst
 gate enable meets setup against its own gate's clock with 45.5 ps to spare
 (window gate). In r010 (release 1.4) the receive branch is the latest (mean
 265.3 ps), the transmit branch the earliest (252.9 ps), and the worst
-regional gate enable keeps 27.0 ps (queue gate).
+regional gate enable keeps 27.0 ps (queue gate). In r011 (release 1.5) the
+transmit branch is the latest (mean 269.3 ps), the window branch the
+earliest (255.5 ps), and the worst regional gate enable keeps 22.2 ps
+(queue gate).
 
 The ungated branch clocks the lane registers, the control-symbol merge, the
 link-maintenance controller, the counters, the status mirror, the
@@ -502,7 +505,9 @@ it (from release 1.4 the memory's clock gate, see Power). When the tree is
 built, delay cells set each memory's clock about 60 ps ahead of the mean of
 its registers, which pays for the memories' long hold times out of their
 setup slack. In r008 the clock tree stage reports leads of 43 to 65 ps at SS,
-and in r010, with the gates, 13 to 62 ps. The fclk
+and in r010, with the gates, 13 to 62 ps. On the routed layout of r011,
+with extracted wires, ``make clock-table`` gives leads of 17.2 to 55.9 ps at
+SS and 9.1 to 38.8 ps at FF. The fclk
 memory tap is meant to stand at the fclk pin, but no row is left between the
 two FIFO pairs there, so placement moves it to the first free site east of the
 inbound FIFO.
@@ -515,7 +520,7 @@ builder under the same skew bound.
 .. figure:: images/clock_trunks.png
    :width: 720
 
-   Routed layout of r010 (release 1.4), drawn by ``make clock-image``. The flops of each
+   Routed layout of r011 (release 1.5), drawn by ``make clock-image``. The flops of each
    branch are coloured (receive green, queue yellow, assembler blue, transmit
    magenta, window red, ungated dark green, fclk and rclk purple). The gates,
    taps and trunks are cyan, and each label stands at its branch's tap.
@@ -528,7 +533,7 @@ flop, which is judged against the limit of 350 ps. The limits of
 350 ps and 80 ps hold for lclk and fclk over all of their flops, gated or
 not. ``make clock-table`` writes the table with ``scripts/clock_report.tcl``,
 one corner in a session of its own, from the routed DEF that ``CLOCK_DEF``
-names. Its figures come from the release run r010 of release 1.4, as its
+names. Its figures come from the release run r011 of release 1.5, as its
 header says.
 
 .. include:: clock_table.rst
