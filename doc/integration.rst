@@ -32,8 +32,8 @@ Release 1.5 reads ``32'h5352_0006`` in ``ID``, and release 1.4
 behaviour from it. Software written for release 1.4 runs unchanged on
 release 1.5 as long as it writes ``CONTROL`` bit 1 as zero, since every new
 control then stays at its reset value and an initialization runs as in
-release 1.4. The views of release 1.5 come from the commit that its run
-record names or later.
+release 1.4. The views of release 1.5 come from commit ``82deb74`` or
+later.
 
 Telling release 1.3 and release 1.4 apart
 -----------------------------------------
@@ -48,11 +48,12 @@ them apart, such as its mask revision or a revision register of the chip,
 so record the release of the block in the chip's revision table when the
 GDS is taken in.
 
-Figures marked r010 were measured on the routed layout of the release run
-r010 of release 1.4. Those marked r009, r008 and r006 come from the
-layouts of releases 1.3, 1.2 and 1.0 and were not measured again on release
-1.4; they describe what release 1.4 keeps from them (outline, pins, memory
-places, chains by clock) or are marked where they differ. The one marked
+Figures marked r011 were measured on the routed layout of the release run
+r011 of release 1.5, and those marked r010 on that of release 1.4. Those
+marked r009, r008 and r006 come from the layouts of releases 1.3, 1.2 and
+1.0 and were not measured again; they describe what release 1.5 keeps from
+them (outline, pins, memory places, chains by clock) or are marked where
+they differ. The one marked
 r004 comes from an earlier layout of release 1.0.
 
 Outline
@@ -290,8 +291,12 @@ at 100 MHz.
 regional gates stand in a column beside that pin, where the trunks start.
 The insertion delay from each clock pin to the block's registers is given
 per branch in the trunk plan's table (*Plan of srio_port*, section Clock
-trunks), measured on release 1.4 (r010). The mean arrivals of release 1.4
-(r010, sign-off's figures), which the port budgets below count from, are:
+trunks), measured on release 1.5 (r011). The mean arrivals of release 1.4
+(r010, sign-off's figures), which the port budgets below count from, are
+below. In release 1.5 the trunk plan's table gives means over every flop of
+263.0 ps (lclk), 142.7 ps (fclk) and 125.9 ps (rclk) at SS, and 150.4, 81.1
+and 73.2 ps at FF (r011, ``make clock-table``), each within 9 ps of release
+1.4's figures from the same table.
 
 .. list-table::
    :header-rows: 1
@@ -489,9 +494,9 @@ Scan
 
 The block has twelve scan chains, each on one clock, stitched by location
 after placement. Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. The
-lengths below are traced from the final netlist of r010, and are those of
-r008. A chain marked inverted returns the complement of the bits that you
-shift in.
+lengths below are traced from the final netlist of r011 by the scan shift
+simulation. A chain marked inverted returns the complement of the bits that
+you shift in.
 
 .. list-table::
    :header-rows: 1
@@ -500,14 +505,14 @@ shift in.
      - Clock
      - Flops in each
      - Output
-   * - 0, 2, 4, 5, 7
-     - ``lclk``
-     - 1,235
-     - inverted
-   * - 1, 3, 6
+   * - 0, 2, 3, 5, 7
      - ``lclk``
      - 1,236
      - not inverted
+   * - 1, 4, 6
+     - ``lclk``
+     - 1,235
+     - inverted
    * - 8
      - ``fclk``
      - 658
@@ -518,11 +523,11 @@ shift in.
      - inverted
    * - 10, 11
      - ``rclk``
-     - 164
-     - not inverted
+     - 165
+     - inverted
 
-The chains hold 11,526 flops. The flops of the three reset synchronizers and
-the 207 spare flops stay out of them. Shift with all three clocks at
+The chains hold 11,530 flops (r011). The flops of the three reset
+synchronizers and the 245 spare flops stay out of them. Shift with all three clocks at
 100 MHz. A full load of the longest chain takes 1,236 cycles. The chains of
 release 1.0 held 11,521 flops, so its test patterns do not fit release 1.2.
 Release 1.3 uses no spare flop, so its chains are those of release 1.2, but
@@ -531,6 +536,9 @@ the expected responses of release 1.2's test patterns do not fit release 1.3
 and are written again from its final netlist. Release 1.4 is a new layout:
 its chains have release 1.2's lengths and clocks, but its flops and their
 order are new, so test patterns are written again from its final netlist.
+Release 1.5 adds four flops (``HOLD_INIT`` in the ring node and in both
+halves of the configuration copy, and the cut packet's drop register), and its chains and
+their order are new again.
 ``scan_in`` and ``scan_out`` each have a fifth of the period (2 ns) outside
 the block, from the mean arrival of the chain's clock.
 
@@ -541,7 +549,7 @@ at SS (r008), so change it only while the clocks are stopped, or early enough
 before the next rising edge of any clock that it has settled. The project's
 scan shift simulation shifts a pattern through every chain of the final
 netlist with the resets released, and passed on the final netlists of
-r008, r009 and r010.
+r008, r009, r010 and r011.
 
 Power grid
 ----------
@@ -619,26 +627,32 @@ per ``fakeram_256x64`` and 1.0 mW per ``fakeregfile_64x64``.
      - Limit
      - Release 1.0 (r006)
      - Release 1.4 (r010)
+     - Release 1.5 (r011)
    * - static IR drop, VDD
      - 3%
      - 2.22% (estimate)
+     - 1.05% (estimate)
      - 1.05% (estimate)
    * - static IR drop, VSS
      - 3%
      - 2.26% (estimate)
      - 1.07% (estimate)
+     - 1.07% (estimate)
    * - power, testbench ``workload`` run at TT
      -
      - 85.7 mW (estimate)
+     - 60.5 mW (estimate)
      - 60.5 mW (estimate)
    * - power of an idle link at TT (``make power-idle``)
      -
      -
      - 36.3 mW (estimate)
+     - 36.3 mW (estimate)
    * - standard-cell leakage at SS, 100 C
      -
      -
      - 0.41 mW
+     - 0.44 mW
 
 Of each power figure, 28 mW is the memories' assumed power. Release 1.4
 stops each memory's clock in cycles without an access, so its power follows
@@ -696,46 +710,51 @@ only once real memories take their place.
 Spare cells and decaps
 ----------------------
 
-Release 1.4 carries 4,140 spare cells in 207 groups (release 1.2: 3,800 in
-190), so that a fix found after tape-out can change metal only. Each group holds 15 gates and one scan
+Release 1.5 carries 4,900 spare cells in 245 groups (r011; release 1.4:
+4,140 in 207, release 1.2: 3,800 in 190), placed anew by the plan's rules,
+so that a fix found after tape-out can change metal only. Each group holds 15 gates and one scan
 flop (``SDFHx1``) of the kit's LVT cells, and four ``TIELOx1`` tie cells.
 Every input of a spare, the flop's clock, scan input and scan enable
 included, is tied low by a tie cell of its own group, and every output is
 left unconnected. The groups are spread over the whole block and stand
 closest together over the control units. They take 352 um\ :sup:`2`, 3.9% of
 the standard-cell area in release 1.2 (r008), and have no switching power.
-They keep the kit's LVT in release 1.4, where the swap by slack moved most
-other cells to RVT, so that a fix is as fast as in release 1.2.
+They keep the kit's LVT since release 1.4, where the swap by slack moved
+most other cells to RVT, so that a fix is as fast as in release 1.2. From
+release 1.5 the swap also leaves every control register at least its slack
+before the swap, or 40 ps, so that a spare gate still fits in front of it
+(71 control registers have less than 35 ps, all of them before the swap
+too, r011).
 
-Release 1.4 also places 4,510 decoupling cells (``DECAPx1`` to ``DECAPx10``,
+Release 1.5 places 5,014 decoupling cells (r011; release 1.4: 4,510) (``DECAPx1`` to ``DECAPx10``,
 LVT) in free sites of the rows, beside the clock drivers, along the memories
-and over the logic with the highest static drop. They take 692 um\ :sup:`2`
-(r010) and have supply pins only.
+and over the logic with the highest static drop. They take 774 um\ :sup:`2`
+(r011) and have supply pins only.
 
 .. list-table::
    :header-rows: 1
 
    * - Cells
      - Instance names
-     - Count (r010)
+     - Count (r011)
    * - spare gates and flops
      - ``spare_g<group>_<cell>_<index>`` (``spare_g042_ao21x1_3``)
-     - 3,312
+     - 3,920
    * - spare tie cells
      - ``spare_g<group>_tielo_<index>``
-     - 828
+     - 980
    * - spare tie nets
      - ``spare_g<group>_tielo_net_<index>``
-     - 828
+     - 980
    * - decaps beside the clock drivers
      - ``decap_clock_<index>``
-     - 2,323
+     - 2,806
    * - decaps along the memories
      - ``decap_macro_<index>``
-     - 213
+     - 203
    * - decaps over the highest drop
      - ``decap_logic_<index>``
-     - 1,974
+     - 2,005
 
 Keep every cell and net whose name starts with ``spare_`` as it is. A step of
 your flow that removes cells without a load or merges tie cells must leave
@@ -776,8 +795,8 @@ static drop analysis.
 Open items
 ----------
 
-The release run r010 (``runs/r010_release_1_4.rst``) is the record of
-release 1.4, r009 that of release 1.3 and r008 that of release 1.2. Those of
+The release run r011 (``runs/r011_release_1_5.rst``) is the record of
+release 1.5, r010 that of release 1.4, r009 that of release 1.3 and r008 that of release 1.2. Those of
 releases 1.0 and 1.1 are r006 (``runs/r006_release_1_0.rst``) and r007
 (``runs/r007_release_1_1.rst``).
 
@@ -786,7 +805,7 @@ releases 1.0 and 1.1 are r006 (``runs/r006_release_1_0.rst``) and r007
   it never accepted (Link partner).
 
 - Sign-off's DRC checks 85 of the die's 425 windows in its default draw.
-  r010 records the two further draws that ran on release 1.4.
+  r011 records the two further draws that ran on release 1.5.
 - IR drop and power are estimates, as above.
 - Four credits per priority give one priority of 8-byte packets the
   four-priority rate with no margin. With the acknowledgements held, one
