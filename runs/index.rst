@@ -102,3 +102,14 @@ uncertainties. The record of each run is the file named in its first column.
      - 0
      - 0
      - 9,096
+   * - ``r011_release_1_5``
+     - functional revision (``HOLD_INIT``, a packet cut at a drop, R7-14) on
+       new base layers, the swap keeping the control units' slack, routed
+       GDS, whole sign-off from a clean checkout, recorded, release; one
+       trial layout before it
+     - +19.5 ps
+     - 0
+     - +11.3 ps
+     - 0
+     - 0
+     - 9,152
