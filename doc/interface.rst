@@ -8,12 +8,15 @@ layer (ackIDs, acknowledgement, replay, recovery) itself, and takes its
 configuration from a register ring. This page gives everything that is seen at
 the ports and registers, so that you can verify the block from it.
 
-The page describes release 1.5, a functional revision on new base layers. It
-adds a control bit that holds the link-request of each initialization
-(``HOLD_INIT``), ends a packet cut by a link drop without an error, and
-answers a link-request in the cycle of ``SET_INBOUND_ACKID`` with the new
-ackID. Everything else behaves as in releases 1.3 and 1.4, which behave
-alike. "Telling releases apart" lists what each release changes. Releases
+The page describes release 1.6, a corrective revision of release 1.5 on new
+base layers. It sends and checks RapidIO's control-symbol CRC-5, keeps the
+last word of a packet that is followed at once by a refused one, and takes no
+command or configuration in ``lclk`` at power-up that was not written.
+Release 1.5 added a control bit that holds the link-request of each
+initialization (``HOLD_INIT``), ended a packet cut by a link drop without an
+error, and answered a link-request in the cycle of ``SET_INBOUND_ACKID`` with
+the new ackID. Everything else behaves as in releases 1.3 and 1.4, which
+behave alike. "Telling releases apart" lists what each release changes. Releases
 1.1 and 1.2 differ from release 1.0 only in the number of fabric credits per
 priority (four, where 1.0 has two) and in the value of ``ID``. Each rule that
 the credit count moves is given below with the value of release 1.0 beside
@@ -158,9 +161,11 @@ with parallel symbols:
    * - 7:0
      - zero when sent, ignored when received
 
-The CRC-5 is computed over bits 31:13, most significant bit first, with the
-polynomial x^5 + x^4 + x^2 + 1 and the register preset to ``5'b11111``. No final
-inversion is applied. The encodings of stype0, stype1, cmd and port status are the
+The CRC-5 is RapidIO's. It uses the polynomial x^5 + x^4 + x^2 + 1 with the
+register preset to ``5'b11111``, is run over bits 31:13, most significant bit
+first, and then over one more zero bit, and has no final inversion. Bit 12 is
+its most significant bit. A status symbol with ackID 0, buffer status
+``5'b11111`` and stype1 NOP, for example, is ``32'h80FF_0F00``. The encodings of stype0, stype1, cmd and port status are the
 RapidIO ones and stand in ``rtl/srio_pkg.sv``. The packet-not-accepted causes
 are RapidIO's too (Receiving packets gives each); the receive side codes
 three of them its own way, and the transmit side translates them as it builds
@@ -812,11 +817,12 @@ writes nothing, and is acknowledged.
    * - ``8'h00``
      - ``ID``
      - read
-     - ``32'h5352_0006``
+     - ``32'h5352_0007``
      - block identifier: bits 31:16 ``16'h5352``, bits 15:0 a release number
-       (``16'h0006`` for release 1.5, ``16'h0005`` for releases 1.3 and
-       1.4, ``16'h0004`` for release 1.2, ``16'h0003`` for release 1.1,
-       ``16'h0002`` for release 1.0); see "Telling releases apart" below
+       (``16'h0007`` for release 1.6, ``16'h0006`` for release 1.5,
+       ``16'h0005`` for releases 1.3 and 1.4, ``16'h0004`` for release 1.2,
+       ``16'h0003`` for release 1.1, ``16'h0002`` for release 1.0); see
+       "Telling releases apart" below
    * - ``8'h04``
      - ``CONTROL``
      - read/write
@@ -1029,6 +1035,10 @@ from its low half, never from anything else it can observe:
      - 1.5
      - four
      - new base layers with the changes listed below
+   * - ``16'h0007``
+     - 1.6
+     - four
+     - new base layers with the corrections listed below
 
 Releases 1.1 and 1.2 behave alike at every port and register. ``ID`` still
 changes with release 1.2, since a new base-layer revision can carry its own
@@ -1045,7 +1055,28 @@ as release 1.3, ``ID`` included, and differs from it in power and layout
 only, so software has nothing to tell apart and cannot do so. The
 integration notes say how a chip identifies which of the two it carries.
 
-Release 1.5 changes these points of 1.4, which software or a partner may see:
+Release 1.6 corrects three faults of 1.5, which software or a partner may see:
+
+- Releases up to 1.5 run the CRC-5 over bits 31:13 only, without the
+  closing zero bit. A RapidIO partner refuses every control symbol that
+  they send and they refuse every one of its own, so the link never
+  initializes. A status symbol with ackID 0, buffer status ``5'b11111`` and
+  NOP reads ``32'h80FF_1D00`` from 1.5 and ``32'h80FF_0F00`` from 1.6. Each
+  release links with a partner that uses its own form of the CRC-5 only.
+- In 1.5, when a packet ends at the start-of-packet of the next one and that
+  next packet is refused or otherwise discarded, the first packet is still
+  accepted, counted and acknowledged, but its last 64-bit word on
+  ``m_axis`` can hold stale queue memory for some lengths. 1.6 delivers it
+  unchanged.
+- In 1.5 a power-up reset as short as one ``rclk`` cycle can leave ``lclk``
+  taking a command or a configuration that was never written (for example
+  ``SET_INBOUND_ACKID`` with an arbitrary ackID). 1.6 takes neither
+  (Register ring).
+- ``ID`` reads ``32'h5352_0007``.
+
+Software written for 1.5 runs unchanged on 1.6.
+
+Release 1.5 changed these points of 1.4, which software or a partner may see:
 
 - ``CONTROL`` bit 1 is ``HOLD_INIT`` (Holding the initialization). In 1.4 the
   bit reads 0 and a write to it has no effect.
