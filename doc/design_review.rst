@@ -1146,7 +1146,7 @@ review from the reviewed rows, while the page text was corrected.
      - A packet ended two cycles before the drop is "answered as usual",
        but its packet-accepted may be cleared at the drop.
      - minor
-     - Page: its packet-accepted leaves only by edge D + 2; the packet is
+     - Page: its packet-accepted leaves only if on ``pcs_tx`` by edge D + 3; the packet is
        still accepted, counted and delivered, and the next link-response
        names the next ackID.
      - ``lreset`` (R7-10, end-of-packet at D - 2 and D - 1)

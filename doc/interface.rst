@@ -116,7 +116,10 @@ Symbols at the PCS
 ------------------
 
 Each 64-bit PCS bus carries two symbol slots per ``lclk`` cycle. The kind of
-slot ``s`` is ``pcs_*_kind[2s+1:2s]``.
+slot ``s`` is ``pcs_*_kind[2s+1:2s]``. Cycle counts at the PCS name the
+rising ``lclk`` edge at which a symbol is sampled: a symbol is on ``pcs_tx``
+at edge n when the PCS samples it at edge n, and it is sampled at
+``pcs_rx`` at edge n when the block samples it at edge n.
 
 .. list-table::
    :header-rows: 1
@@ -199,7 +202,9 @@ and as stype1: start-of-packet, end-of-packet, stomp, restart-from-retry,
 link-request with cmd input-status, and NOP. An acknowledgement and a delimiter
 may share one control symbol. Control symbols can be placed in either slot and
 may be embedded in a packet, between two of its data symbols. Idle slots may
-also fall inside a packet. The receiver accepts all of these.
+also fall inside a packet. The receiver accepts all of these. Received
+multicast-event, VC-status and reserved stype0 and stype1 values are ignored,
+inside a packet or not.
 
 Packets
 -------
@@ -212,7 +217,9 @@ beats but the last are full. The length is even and lies between 8 and 272
 bytes (one to 17 beats).
 
 The first two header bytes are laid out as follows. Byte 0 holds the ackID in
-bits 7:3 and a reserved bit in bit 2. Bits 1:0 are carried unchanged. Byte 1
+bits 7:3 and a reserved bit in bit 2. The block sends the reserved bit as
+the fabric gives it, so the fabric sets it to zero, and ``m_axis`` shows it as
+zero with the ackID field. Bits 1:0 are carried unchanged. Byte 1
 holds the priority in bits 7:6, the transport type ``tt`` in bits 5:4 and the
 format type in bits 3:0. The destination ID is byte 2 when ``tt`` is
 ``2'b00`` and bytes 2 (high) and 3 (low) when ``tt`` is ``2'b01``.
@@ -238,7 +245,8 @@ in the CRC (two data bytes, then the CRC) or holds the CRC and two zero bytes of
 pad. The receiver takes the padded form when the last two bytes are zero and
 the CRC checks at the half-symbol boundary, and the unpadded form otherwise. A
 received packet must hold 8 to 272 bytes without CRC and pad and an even
-number of bytes, or it is not accepted (cause: general error).
+number of bytes, or it is not accepted (cause: general error). A packet ended
+by a link-request or a restart-from-retry is discarded without a response.
 
 Link operation
 --------------
@@ -285,8 +293,9 @@ packet that it has not accepted. The window and both ackIDs are kept while
 
 A link-request is answered as soon as the inbound expected ackID is known,
 even before the link is initialized, so that a partner that initializes first
-can learn it. When ``pcs_link_up`` falls, ``pcs_tx_kind`` shows idle from the
-fourth cycle on.
+can learn it. When ``pcs_link_up`` falls, ``pcs_tx_kind`` shows idle from
+edge D + 4 on, where edge D is the first rising ``lclk`` edge at which
+``pcs_link_up`` is sampled low.
 
 The input side accepts no packet and answers no link-request until its
 expected ackID is known, which is set by the ``SET_INBOUND_ACKID`` command
@@ -514,8 +523,8 @@ D - 1 are the first that it takes after the drop:
 - A packet ended by a delimiter sampled at edge D - 2 or earlier is checked
   and counted as usual, and when accepted it is counted in ``RX_PACKETS``
   and delivered. Its response leaves only if it is on ``pcs_tx`` by edge
-  D + 2, and otherwise it is cleared with the other queued control symbols.
-  A response reaches ``pcs_tx`` six edges after its delimiter is sampled at
+  D + 3, and otherwise it is cleared with the other queued control symbols.
+  A response is on ``pcs_tx`` seven edges after its delimiter is sampled at
   the earliest, so the response to a delimiter sampled at edge D - 3 or
   D - 2 never leaves. The link-response of the next initialization names the
   inbound expected ackID, which is the next one after an accepted packet.
@@ -553,7 +562,9 @@ RapidIO serial testbench with parallel symbols checks two of them in test
 case TC3: ``0b00010`` for a corrupted control symbol (step 12) and
 ``0b00100`` for a corrupted packet (step 13). When a packet fails more than
 one check, the first of length, CRC-16 and ackID gives the cause: a packet
-with a wrong ackID and a bad CRC-16 gets ``0b00100``.
+with a wrong ackID and a bad CRC-16 gets ``0b00100``. A last data symbol
+that fits neither form (82 bytes before the final CRC) is refused with cause
+``0b00100``.
 
 .. list-table::
    :header-rows: 1
@@ -586,7 +597,9 @@ with a wrong ackID and a bad CRC-16 gets ``0b00100``.
      - packet-not-accepted, cause ``0b11111`` (general error: unexpected control symbol)
      - error-stopped
    * - destination ID differs from ``DEVICE_ID`` while ``DEST_CHECK`` is set
-     - packet-accepted, packet dropped and counted in ``DEST_DROPS``
+     - packet-accepted, packet dropped and counted in ``DEST_DROPS``. With
+       ``DEST_CHECK`` set, a packet with ``tt`` ``2'b10`` or ``2'b11`` is
+       dropped and counted in ``DEST_DROPS``
      - normal
 
 In retry-stopped every received packet is discarded without response until a
@@ -601,7 +614,13 @@ command is ignored.
 An accepted packet is filed into the queue of its priority (byte 1, bits 7:6)
 and reaches ``m_axis`` whole, with ``m_axis_tuser`` equal to that priority.
 Complete packets leave the queues highest priority first and in arrival order
-within a priority. With ``m_axis_tready`` held high the queues keep up with
+within a priority. The next packet is chosen when the packet before it starts
+to move into the inbound crossing FIFO, so after an ``m_axis`` stall a
+lower-priority packet chosen then leaves ahead of a higher-priority one
+completed later. A delivered packet stops counting toward its queue's 12 and
+16 packets at the fourth ``lclk`` edge after the ``fclk`` edge at which its
+``tlast`` is taken on ``m_axis``, or at the fifth when that edge falls just
+before an ``lclk`` edge. With ``m_axis_tready`` held high the queues keep up with
 the line: a stream of minimum packets at one priority, back to back at the
 line's full rate, is accepted without a packet-retry.
 
@@ -654,8 +673,12 @@ The responses from the partner are handled as follows.
      - ignored
 
 The timeout is ``TIMEOUT`` x 64 lclk cycles, counted for the oldest outstanding
-packet from its (latest) transmission. When an acknowledgement and the timeout
-of the same packet fall in one cycle, the acknowledgement wins.
+packet from its (latest) transmission. With nothing else due on the line, the
+link-request of a packet timeout is on ``pcs_tx`` ``TIMEOUT`` x 64 + 8 or
++ 9 lclk cycles after the packet's start-of-packet, and a link-request that
+gets no link-response is sent again ``TIMEOUT`` x 64 + 17 cycles after the
+one before. When an acknowledgement and the timeout of the same packet fall
+in one cycle, the acknowledgement wins.
 
 Clock compensation
 ~~~~~~~~~~~~~~~~~~
@@ -681,8 +704,9 @@ follow these rules:
 - start a packet of priority p (offer its first beat) in a cycle only if
   ``s_axis_credit[p]`` was high in the cycle before, that is, at the clock
   edge that begins the cycle;
-- once a packet has started, keep it offered through ``tlast``, as
-  AXI4-Stream requires, with every beat but the last full;
+- once a packet has started, send its beats through ``tlast``, every beat
+  but the last full. ``s_axis_tvalid`` may fall between the beats of a
+  started packet;
 - set ``tuser`` to the priority in the packet's header (byte 1, bits 7:6).
   The block orders, reserves and counts by ``tuser`` and sends the header
   unchanged.
@@ -751,7 +775,7 @@ limits, and they help you size the fabric.
      - 111
 
 Without contention (no clock-compensation gap and no status symbol due), the
-first symbol of a packet reaches ``pcs_tx_*`` 26 to 28 lclk cycles after the
+first symbol of a packet is on ``pcs_tx_*`` 26 to 28 lclk edges after the
 lclk edge that follows its first beat on ``s_axis`` for 8 bytes, 36 to 38 for
 64 bytes and 78 to 80 for 272 bytes, depending on the phase of the two
 clocks.
@@ -854,12 +878,21 @@ writes nothing, and is acknowledged.
      - ``STATUS``
      - read
      - 
-     - bit 0 link initialized, bit 1 inbound ackID set, bits 3:2 input state, bits 5:4 output state, bits 12:8 inbound expected ackID, bits 20:16 next outbound ackID, bits 29:24 outstanding packets
+     - bit 0 link initialized, bit 1 inbound ackID set, bits 3:2 input state, bits 5:4 output state, bits 12:8 inbound expected ackID, bits 20:16 next outbound ackID, bits 29:24 outstanding packets.
+       Bits 29:24 count a packet from its selection for sending, 12 or 13
+       cycles before its start-of-packet is on ``pcs_tx``, until its release,
+       so in a stream of minimum packets acknowledged at once they show 5
+       where 2 packets are on the line unacknowledged. A packet selected and
+       then cancelled while the output leaves normal keeps its ackID until
+       the rewind, so bits 20:16 can run up to four ahead of the last packet
+       on ``pcs_tx``. Bits 20:16 minus bits 29:24, the oldest outstanding
+       ackID, is exact
    * - ``8'h20``
      - ``RX_PACKETS``
      - read
      - 0
-     - bits 15:0 packets accepted from the link
+     - bits 15:0 packets accepted from the link, those dropped for their
+       destination included
    * - ``8'h24``
      - ``TX_PACKETS``
      - read
@@ -879,12 +912,15 @@ writes nothing, and is acknowledged.
      - ``TX_RETRIES``
      - read
      - 0
-     - bits 15:0 packet-retry received
+     - bits 15:0 every packet-retry taken, in any output state, with the
+       exceptions of Acknowledgements across a link drop
    * - ``8'h34``
      - ``TX_ERRORS``
      - read
      - 0
-     - bits 15:0 packet-not-accepted received, packet timeouts and link-request
+     - bits 15:0 every packet-not-accepted taken, in any output state, with
+       the exceptions of Acknowledgements across a link drop, packet timeouts
+       and link-request
        timeouts (each link-request sent again because no link-response came
        within the timeout). A partner that takes no symbol but status until it
        has initialized loses the block's first link-request, which adds one
@@ -913,7 +949,8 @@ domain. The copy takes at most 12 rclk cycles and 6 lclk cycles. Until it
 lands, lclk logic uses the previous set, never a mix, and after an lclk reset
 it uses the reset values. A command takes effect in lclk within the same bound
 after its access leaves the node. The clamps of ``TIMEOUT`` and ``CLOCK_COMP`` are
-applied to the copy, and a read returns the value written. ``STATUS`` and the
+applied to the copy, and a read returns the value written. Bits outside the
+fields read zero. ``STATUS`` and the
 counters are copied from lclk continuously, also while the lclk domain is in
 reset, so a read returns a value at most 16 rclk cycles old and never waits on
 another clock. After a reset of both rclk and lclk, as at power-up, a read
@@ -972,7 +1009,8 @@ command while the link is down or the partner idle.
        ``LINK_REQUEST`` command
      - see Holding the initialization
    * - a second command written before the first has reached lclk
-     - merged with it: the command bits are ORed and the later ackID is used
+     - merged with it: the command bits are ORed and the ackID of the later
+       ``SET_INBOUND_ACKID`` is used
 
 ``LINK_REQUEST`` acts by the output state in which it takes effect:
 

@@ -38,7 +38,7 @@ that ackID and increments the expected ackID. The other outcomes are:
      - packet-not-accepted, to error-stopped
      - discarded
      - discarded
-   * - stomp
+   * - stomp during a packet
      - packet-retry (expected ackID), to retry-stopped
      - discarded
      - discarded
@@ -54,6 +54,8 @@ that ackID and increments the expected ackID. The other outcomes are:
      - link-response, stays normal
      - link-response, to normal
      - link-response, to normal
+
+A stomp outside a packet is ignored.
 
 A link-response carries the inbound expected ackID and port status OK. Note
 that the RapidIO serial testbench with parallel symbols reports the input state
@@ -338,14 +340,20 @@ its entry, the ackID too, and the events find a sent packet by its ackID, so
 no position is held anywhere else. The registered selection moves down with
 its entry as well, so a send can follow a compaction in the next cycle, and
 sends are not held up while a release of many packets is compacted. After a
-link-response, the first packet starts on the line 19 lclk cycles after the
-link-response arrives, whether it releases one packet or twenty.
+link-response sampled at ``pcs_rx`` at edge e, the first packet's
+start-of-packet is on ``pcs_tx`` at edge e + 19 or e + 20, whether the
+link-response releases one packet or twenty.
 
-A descriptor selected in cycle n has its first symbol on the line in cycle
-n+2. Whenever the output leaves normal, every packet in the transmitter is
-cancelled if its first symbol has not left, or stomped if it has. Cancelling
-only in the cycle of the rewind is too late. A packet-not-accepted that
-arrives in the cycle a packet is selected lets the link-request leave first,
+The send event selects a packet, gives it its ackID and counts it as
+outstanding. With the send in the cycle that ends at edge n and the line
+free, the packet's start-of-packet is on ``pcs_tx`` at edge n + 12 or
+n + 13. Whenever the output leaves normal, every packet in the transmitter is
+cancelled if its start-of-packet has not yet been on ``pcs_tx``, or stomped
+if it has. For a packet-retry or packet-not-accepted sampled at ``pcs_rx``
+at edge e and taken without waiting, a packet whose start-of-packet is on
+``pcs_tx`` by edge e + 7 is sent and stomped, and a later one is cancelled
+and never reaches the line. Cancelling only in the cycle of the rewind is too
+late. A packet-not-accepted that arrives in the cycle a packet is selected lets the link-request leave first,
 and the selected packet would follow it, be accepted by the partner after its
 link-response and then be numbered again by the rewind. The link-request and
 restart-from-retry therefore wait until the transmitter is empty.

@@ -388,9 +388,10 @@ the room rule stops them.
 Latency of an acknowledgement
 -----------------------------
 
-A received packet's last data symbol is at ``pcs_rx_*`` in cycle 0. Its
-packet-accepted is at ``pcs_tx_*`` in cycle 8, one cycle inside the limit of
-nine. Each edge below is one register stage of the receive and transmit units.
+A received packet's last data symbol is sampled at ``pcs_rx_*`` at edge 1,
+and its packet-accepted is on ``pcs_tx_*`` at edge 9, where the PCS samples
+it, eight cycles later and one cycle inside the limit of nine. Each edge from
+1 to 8 below is one register stage of the receive and transmit units.
 
 .. list-table::
    :header-rows: 1
@@ -414,7 +415,7 @@ nine. Each edge below is one register stage of the receive and transmit units.
    * - 8
      - lane register at the pins
    * - 9
-     - spare
+     - the PCS samples the packet-accepted
 
 Regional clock gates
 --------------------
