@@ -955,11 +955,10 @@ counters are copied from lclk continuously, also while the lclk domain is in
 reset, so a read returns a value at most 16 rclk cycles old and never waits on
 another clock. After a reset of both rclk and lclk, as at power-up, a read
 before the first copy has landed returns the lclk reset values: ``STATUS``
-reads ``32'h0000_0030`` (output state 3) and the counters read zero. This
-holds also when lclk leaves reset first and its status has moved on while
-rclk is still in reset: no copy lands while the rclk domain is in reset, and
-reads up to the eighth rising rclk edge after its release return the reset
-values.
+reads ``32'h0000_0030`` (output state 3) and the counters read zero. When
+lclk leaves reset first and its status has moved on while rclk is still in
+reset, a read up to the eighth rising rclk edge after the release returns
+either the reset values or the current status, at most 16 rclk cycles old.
 
 Where requests meet on one resource, the outcomes are below. The input side
 takes the symbols that the PCS presents at a rising lclk edge in the cycle
