@@ -299,7 +299,7 @@ ci-early: $(LAYOUT_DIR)/place_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place_global.def --out $(BUILD_DIR)/signoff_early
 
 # The test command
-ci: ci-signoff ci-flow equiv-placed ci-early test-check-floorplan scan-sim test-scan-sim xcheck test-xcheck
+ci: ci-signoff ci-flow equiv-placed ci-early test-check-floorplan scan-sim test-scan-sim xcheck test-xcheck powerup
 	@echo "ci: every step passed"
 
 # A whole rebuild to GDS, then the sign-off command and the project's own checks
@@ -308,6 +308,7 @@ SIGNOFF_ARGS ?=
 signoff: gds check-final test-final-checks unit-slack test-unit-slack spare-report test-spare-report
 	$(MAKE) scan-sim SCAN_NETLIST=$(LAYOUT_DIR)/final.v
 	$(MAKE) xcheck
+	$(MAKE) powerup
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(DESIGN)
 
 include model/model.mk
@@ -384,6 +385,14 @@ test-xcheck:
 	@grep -q '^FAIL unknown outputs' $(XCHECK_DIR)/no_reset.log || \
 	  { echo "test-xcheck: the run stopped without a verdict"; exit 1; }
 	@echo "test-xcheck: the check fails on the RTL without the reset, as it must"
+
+# Power-up with a reset of one rclk cycle, from all ones and from POWERUP_STARTS random register states
+.PHONY: powerup
+POWERUP_STARTS ?= 200
+
+powerup:
+	bash tests/powerup/run_powerup.sh $(BUILD_DIR)/powerup $(POWERUP_STARTS) $(NUM_THREADS) \
+	  $(RTL_FILES) $(SIM_MODELS) tb/srio_tb_pkg.sv tests/powerup/powerup_tb.sv
 
 # ---------------------------------------------------------------------------
 # ECO on the routed database: the RTL and bench patches of eco/$(ECO)/ applied to a copy, their synthesis,

@@ -51,10 +51,11 @@ INTERMEDIATE_CRC_AFTER = 80
 
 
 def crc5(fields):
-    """CRC-5 over the 19 bits stype0..cmd, x^5+x^4+x^2+1, preset all ones."""
+    """RapidIO's CRC-5: x^5+x^4+x^2+1, preset all ones, over the 19 bits stype0..cmd and one more zero bit."""
     state = 0x1F
-    for bit in range(18, -1, -1):
-        feedback = ((fields >> bit) & 1) ^ (state >> 4)
+    bits = fields << 1
+    for bit in range(19, -1, -1):
+        feedback = ((bits >> bit) & 1) ^ (state >> 4)
         state = (state << 1) & 0x1F
         if feedback:
             state ^= 0x15
@@ -282,6 +283,8 @@ def write_crc5(path, generator):
     cases = [0, 0x7FFFF, 0x40000, 1]
     cases += [control_symbol(s0, p0, 0x1F, s1, 0) >> 13
               for s0 in (0, 1, 2, 4, 6) for p0 in (0, 5, 31) for s1 in (0, 2, 3, 4, 7)]
+    cases += [control_symbol(STATUS, 0, BUFFER_STATUS, LINK_REQUEST, CMD_INPUT_STATUS) >> 13,
+              control_symbol(LINK_RESPONSE, 7, PORT_STATUS_OK, NOP) >> 13]
     cases += [generator.randrange(1 << 19) for _ in range(64)]
     for fields in cases:
         lines.append(f"{fields:08x} {crc5(fields):08x}\n")
@@ -445,6 +448,7 @@ def self_check():
         # an unpadded packet whose CRC is zero reads as padded
         assert decoded == fabric or crc16(fabric) == 0, length
     symbol = control_symbol(STATUS, 0, BUFFER_STATUS, NOP)
+    assert symbol == 0x80FF0F00
     assert control_fields(symbol)[1]
     assert not control_fields(symbol ^ (1 << 20))[1]
 
