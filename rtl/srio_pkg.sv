@@ -53,12 +53,15 @@ package srio_pkg;
   parameter int INTERMEDIATE_CRC_AFTER = 80;
 
   // CRC-5 over stype0, param0, param1, stype1 and cmd (bits 31:13 of the symbol)
+  // RapidIO runs the register over one zero bit after the 19 field bits.
   function automatic logic [4:0] crc5(input logic [18:0] fields);
+    logic [19:0] bits;
     logic [4:0] state;
     logic feedback;
+    bits = {fields, 1'b0};
     state = 5'b11111;
-    for (int i = 18; i >= 0; i--) begin
-      feedback = fields[i] ^ state[4];
+    for (int i = 19; i >= 0; i--) begin
+      feedback = bits[i] ^ state[4];
       state = {state[3:0], 1'b0};
       if (feedback) begin
         state = state ^ 5'b10101;

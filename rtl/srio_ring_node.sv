@@ -41,7 +41,7 @@ module srio_ring_node
   input  logic [15:0] tx_drops
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h5352_0006;
+  localparam logic [31:0] BLOCK_ID = 32'h5352_0007;
 
   localparam logic [5:0] WORD_ID = 6'h00;
   localparam logic [5:0] WORD_CONTROL = 6'h01;
