@@ -12,6 +12,7 @@ module srio_iq_bank
   input  logic [8:0]   wr_half,
   input  logic [63:0]  wr_data,
   input  logic         wr_cancel,
+  input  logic         wr_commit,
   // line reads
   input  logic         rd_issue,
   input  logic [7:0]   rd_line,
@@ -21,6 +22,7 @@ module srio_iq_bank
 
   logic [1:0]  incoming;
   logic [1:0]  pending_q;
+  logic        pending_open_q;
   logic [7:0]  pending_line_q [2];
   logic [1:0]  ce_q;
   logic [1:0]  we_q;
@@ -44,6 +46,9 @@ module srio_iq_bank
         pending_line_q[m] <= wr_half[8:1];
       end
     end
+    if (wr_valid & ~write_phase) begin
+      pending_open_q <= ~wr_commit;
+    end
   end
 
   // load macro commands, writes and reads on alternate cycles
@@ -55,7 +60,9 @@ module srio_iq_bank
       returned_q <= '0;
     end else begin
       if (write_phase) begin
-        ce_q <= (incoming | pending_q) & {2{~wr_cancel}};
+        // A cancel drops the staged word only when it came without its packet's commit. One
+        // that came with the commit is the last word of the packet before, which is kept.
+        ce_q <= (incoming & {2{~wr_cancel}}) | (pending_q & {2{~(wr_cancel & pending_open_q)}});
         we_q <= 2'b11;
         pending_q <= '0;
       end else begin
