@@ -3,6 +3,7 @@
 module srio_cfg_cdc (
   input  logic        ring_clk,
   input  logic        ring_rst,
+  input  logic        ring_reset_n,
   input  logic        ring_hold_init,
   input  logic        ring_dest_check,
   input  logic [15:0] ring_device_id,
@@ -109,6 +110,36 @@ module srio_cfg_cdc (
     end
   end
 
+  // lclk waits for the ring side
+
+  logic ring_reset_seen;
+  logic ring_rst_seen;
+  logic ring_wait_q;
+
+  srio_sync u_ring_reset_link_sync (
+    .clk (link_clk),
+    .rst (1'b0),
+    .d   (~ring_reset_n),
+    .q   (ring_reset_seen)
+  );
+
+  srio_sync u_ring_rst_link_sync (
+    .clk (link_clk),
+    .rst (1'b0),
+    .d   (ring_rst),
+    .q   (ring_rst_seen)
+  );
+
+  // At power-up the rclk half of both handshakes holds random values until the
+  // ring reset has restarted it, which can be after lclk leaves reset. When the
+  // ring is in reset together with lclk, lclk takes no set and no command until
+  // the ring logic has left reset. The synchronizer output shows the ring reset
+  // from its assertion, and the retimed reset covers the rclk edges that
+  // restart the handshakes.
+  always_ff @(posedge link_clk) begin
+    ring_wait_q <= (ring_reset_seen | ring_rst_seen) & (link_rst | ring_wait_q);
+  end
+
   // configuration, lclk
 
   srio_sync u_config_send_sync (
@@ -118,13 +149,13 @@ module srio_cfg_cdc (
     .q   (config_send_seen)
   );
 
-  // Follow the toggle during the lclk reset too, so that lclk takes only sets
-  // sent after it.
+  // Follow the toggle during the lclk reset and the wait too, so that lclk
+  // takes only sets sent after them.
   always_ff @(posedge link_clk) begin
     config_received_q <= config_send_seen;
   end
 
-  assign config_take = ~link_rst & (config_send_seen != config_received_q);
+  assign config_take = ~link_rst & ~ring_wait_q & (config_send_seen != config_received_q);
 
   always_ff @(posedge link_clk) begin
     if (link_rst) begin
@@ -210,12 +241,13 @@ module srio_cfg_cdc (
     .q   (command_request_seen)
   );
 
-  // A request that rises during the lclk reset is acknowledged and lost.
+  // A request that rises during the lclk reset or the wait is acknowledged and
+  // lost.
   always_ff @(posedge link_clk) begin
     command_taken_q <= command_request_seen;
   end
 
-  assign command_take = command_request_seen & ~command_taken_q;
+  assign command_take = command_request_seen & ~command_taken_q & ~ring_wait_q;
 
   always_ff @(posedge link_clk) begin
     if (link_rst) begin

@@ -577,12 +577,13 @@ module srio_port (
     .WIDTH       (MIRROR_BITS),
     .RESET_VALUE (STATUS_AT_RESET)
   ) u_mirror (
-    .link_clk   (lclk),
-    .link_rst   (link_rst),
-    .link_value (link_status),
-    .ring_clk   (rclk),
-    .ring_rst   (ring_rst),
-    .ring_value (ring_status)
+    .link_clk     (lclk),
+    .link_rst     (link_rst),
+    .link_value   (link_status),
+    .ring_clk     (rclk),
+    .ring_rst     (ring_rst),
+    .ring_reset_n (ring_reset_n),
+    .ring_value   (ring_status)
   );
 
   assign status_word = {2'd0, ring_status[21:16], 3'd0, ring_status[15:11], 3'd0, ring_status[10:6],
@@ -627,6 +628,7 @@ module srio_port (
   srio_cfg_cdc u_cfg (
     .ring_clk                       (rclk),
     .ring_rst                       (ring_rst),
+    .ring_reset_n                   (ring_reset_n),
     .ring_hold_init                 (ring_hold_init),
     .ring_dest_check                (ring_dest_check),
     .ring_device_id                 (ring_device_id),

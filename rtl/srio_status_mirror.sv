@@ -10,6 +10,7 @@ module srio_status_mirror #(
 
   input  logic             ring_clk,
   input  logic             ring_rst,
+  input  logic             ring_reset_n,
   output logic [WIDTH-1:0] ring_value
 );
 
@@ -25,6 +26,8 @@ module srio_status_mirror #(
   logic             snapshot_arrived;
   logic             settled_q;
   logic [WIDTH-1:0] ring_value_q;
+  logic             ring_reset_seen;
+  logic             ring_rst_seen;
 
   // snapshots, lclk
 
@@ -51,11 +54,28 @@ module srio_status_mirror #(
     end
   end
 
-  // mark a step since the lclk reset
+  // see the ring reset in lclk
+  srio_sync u_ring_reset_link_sync (
+    .clk (link_clk),
+    .rst (1'b0),
+    .d   (~ring_reset_n),
+    .q   (ring_reset_seen)
+  );
+
+  srio_sync u_ring_rst_link_sync (
+    .clk (link_clk),
+    .rst (1'b0),
+    .d   (ring_rst),
+    .q   (ring_rst_seen)
+  );
+
+  // Mark a step since the lclk reset, and none while the ring logic is in
+  // reset. At power-up that keeps the mark clear until the ring side has
+  // restarted, however short the lclk reset was.
   always_ff @(posedge link_clk) begin
     if (link_rst) begin
       live_q <= 1'b0;
-    end else if (send_step) begin
+    end else if (send_step & ~ring_reset_seen & ~ring_rst_seen) begin
       live_q <= 1'b1;
     end
   end
@@ -76,7 +96,7 @@ module srio_status_mirror #(
     .q   (live_seen)
   );
 
-  // Restart the handshake only while rclk is in reset and lclk has taken no
+  // Restart the handshake only while rclk is in reset and lclk has marked no
   // step since its own reset, as at power-up. An rclk reset alone keeps
   // the copy running, so a read right after it is current.
   assign handshake_rst = ring_rst & ~live_seen;

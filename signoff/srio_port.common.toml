@@ -67,6 +67,11 @@ from = ["u_link_reset_sync.stage2_q", "u_fabric_reset_sync.stage2_q"]
 reason = "the lclk and fabric resets are each carried into the other clock by a two-flop synchronizer, so both sides of a crossing FIFO see either reset"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_ring_reset_sync.stage2_q"]
+reason = "the rclk reset is carried into lclk by a two-flop synchronizer in the configuration copy and in the status mirror, so lclk sees a ring reset that it shares from its own first reset cycle"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ofifo.read_gray_q", "u_ofifo.packet_gray_q", "u_ififo.read_gray_q", "u_ififo.packet_gray_q"]
 gated_by = ["u_ofifo.u_write_flush.request_q", "u_ofifo.u_write_flush.release_q", "u_ofifo.u_write_flush.acknowledge_q", "u_ofifo.u_read_flush.request_q", "u_ofifo.u_read_flush.release_q", "u_ofifo.u_read_flush.acknowledge_q", "u_ififo.u_write_flush.request_q", "u_ififo.u_write_flush.release_q", "u_ififo.u_write_flush.acknowledge_q", "u_ififo.u_read_flush.request_q", "u_ififo.u_read_flush.release_q", "u_ififo.u_read_flush.acknowledge_q"]
@@ -92,6 +97,11 @@ reason = "request and acknowledge levels of the crossing FIFOs' flush handshake"
 scheme = "synchroniser"
 from = ["u_cfg.config_send_q", "u_cfg.config_received_q", "u_cfg.config_valid_q", "u_cfg.command_request_q", "u_cfg.command_taken_q", "u_mirror.send_q", "u_mirror.received_q", "u_mirror.live_q"]
 reason = "toggles and levels of the configuration copy, the command handshake and the status mirror"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_rst_sync.stage2_q"]
+reason = "rclk logic reset level, seen in lclk so that after a reset of both domains the configuration copy, the command handshake and the status mirror wait until the ring logic has restarted its side"
 
 [[crossing]]
 scheme = "qualified"
