@@ -3,8 +3,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth equiv-synth floorplan pdn scan place ci-flow check-floorplan test-check-floorplan FORCE \
-  cts route finish vt-swap final gds image views test-views check-final test-final-checks clock-table clock-image
+.PHONY: synth equiv-synth floorplan pdn scan place ci-flow test-check-constraints check-floorplan test-check-floorplan FORCE \
+  cts route finish vt-swap shift-hold final gds image views test-views check-final test-final-checks clock-table clock-image
 
 DESIGN = srio_port
 NUM_THREADS ?= 4
@@ -19,7 +19,7 @@ SDC_FILES = $(sort $(wildcard constraints/*.sdc))
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).synth.v
 LAYOUT_SCRIPTS = flow/settings.tcl flow/load.tcl $(SDC_FILES)
 
-export NUM_THREADS SYNTH_DIR LAYOUT_DIR RTL_FILES SDC_FUNC SYNTH_NETLIST
+export NUM_THREADS SYNTH_DIR LAYOUT_DIR RTL_FILES SDC_FUNC SDC_SHIFT SYNTH_NETLIST
 
 include tools/tools.mk
 
@@ -76,9 +76,33 @@ $(LAYOUT_DIR)/place_detail.odb: $(LAYOUT_DIR)/place_detail.sha
 # Continuous integration: the flow through global placement, its constraints in both modes,
 # and the floorplan and scan targets
 ci-flow: $(LAYOUT_DIR)/place_global.odb
-	$(call constraint_check,func,$(SDC_FUNC),)
-	$(call constraint_check,shift,$(SDC_SHIFT),func)
+	$(call constraint_check,func,$(SDC_FUNC),,$(LAYOUT_DIR))
+	$(call constraint_check,shift,$(SDC_SHIFT),func,$(LAYOUT_DIR))
 	$(call floorplan_check,$(LAYOUT_DIR)/place_global.def,$(LAYOUT_DIR)/check_floorplan.log)
+
+# Constraint check of the placed netlist in one mode, in the timer that sign-off runs: the mode, its
+# constraints, the mode checked before it and the folder of the reports
+constraint_check = CHECK_MODE=$(1) CHECK_SDC=$(2) CHECK_OTHER=$(3) CHECK_DIR=$(4) \
+  sta -no_init -no_splash -threads $(NUM_THREADS) -exit flow/check_constraints.tcl 2>&1 | tee $(4)/check_constraints.$(1).log
+
+# The check must fail in shift mode on a copy of the constraints that holds scan_en at 1 on the port,
+# where the clock gates pass no rising edge and the scan inputs behind them go untimed
+CONSTRAINTS_BAD_DIR = $(BUILD_DIR)/tests/constraints
+
+test-check-constraints: $(LAYOUT_DIR)/place_global.v
+	rm -rf $(CONSTRAINTS_BAD_DIR)
+	mkdir -p $(CONSTRAINTS_BAD_DIR)
+	cp $(SDC_FILES) $(CONSTRAINTS_BAD_DIR)/
+	sed -i -e 's/^\( *set_case_analysis 1\) \[get_pins -of_objects $$scan_flops .*$$/\1 [get_ports scan_en]/' \
+	  $(CONSTRAINTS_BAD_DIR)/$(DESIGN).common.sdc
+	@if cmp -s constraints/$(DESIGN).common.sdc $(CONSTRAINTS_BAD_DIR)/$(DESIGN).common.sdc; then \
+	  echo "test-check-constraints: the case on the scan enables was not found"; exit 1; fi
+	@if $(call constraint_check,shift,$(CONSTRAINTS_BAD_DIR)/$(DESIGN).shift.sdc,,$(CONSTRAINTS_BAD_DIR)) > /dev/null; then \
+	  echo "test-check-constraints: the check passed scan_en held at 1 on the port"; exit 1; fi
+	@grep -q '^Error: .*shift mode leaves [0-9]* SI pins unconstrained' $(CONSTRAINTS_BAD_DIR)/check_constraints.shift.log || \
+	  { echo "test-check-constraints: the check stopped without a verdict"; exit 1; }
+	@grep -m 1 '^constraints: shift mode must time' $(CONSTRAINTS_BAD_DIR)/check_constraints.shift.log
+	@echo "test-check-constraints: the check fails on scan_en held at 1 on the port, as it must"
 
 check-floorplan: $(LAYOUT_DIR)/place_detail.odb
 	$(call floorplan_check,$(LAYOUT_DIR)/place_detail.def,$(LAYOUT_DIR)/check_floorplan.log)
@@ -107,6 +131,7 @@ cts: $(LAYOUT_DIR)/cts.odb
 route: $(LAYOUT_DIR)/route_detail.odb
 finish: $(LAYOUT_DIR)/finish.odb
 vt-swap: $(LAYOUT_DIR)/vt_swap.tsv
+shift-hold: $(LAYOUT_DIR)/shift_hold.odb
 final: $(LAYOUT_DIR)/final.odb
 gds: $(LAYOUT_DIR)/final.gds
 image: $(LAYOUT_DIR)/final.png
@@ -119,7 +144,9 @@ $(LAYOUT_DIR)/finish.sha: $(LAYOUT_DIR)/route_detail.odb flow/finish.tcl flow/cl
 	$(stamp)
 $(LAYOUT_DIR)/vt_swap.sha: $(LAYOUT_DIR)/finish.odb flow/vt_swap.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
-$(LAYOUT_DIR)/final.sha: $(LAYOUT_DIR)/finish.odb $(LAYOUT_DIR)/vt_swap.tsv flow/final.tcl $(LAYOUT_SCRIPTS) FORCE
+$(LAYOUT_DIR)/shift_hold.sha: $(LAYOUT_DIR)/finish.odb $(LAYOUT_DIR)/vt_swap.tsv flow/shift_hold.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(stamp)
+$(LAYOUT_DIR)/final.sha: $(LAYOUT_DIR)/shift_hold.odb flow/final.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(stamp)
 $(LAYOUT_DIR)/gds.sha: $(LAYOUT_DIR)/final.odb flow/stream_gds.py flow/settings.tcl FORCE
 	$(stamp)
@@ -132,6 +159,8 @@ $(LAYOUT_DIR)/finish.odb: $(LAYOUT_DIR)/finish.sha
 	$(call layout_step,finish)
 $(LAYOUT_DIR)/vt_swap.tsv: $(LAYOUT_DIR)/vt_swap.sha
 	$(call layout_step,vt_swap)
+$(LAYOUT_DIR)/shift_hold.odb: $(LAYOUT_DIR)/shift_hold.sha
+	$(call layout_step,shift_hold)
 $(LAYOUT_DIR)/final.odb: $(LAYOUT_DIR)/final.sha
 	$(call layout_step,final)
 
@@ -189,7 +218,8 @@ views-run:
 	@echo "views: every view of $(VIEWS_DIR) written and read back"
 
 # Each read-back must fail on a bad input: a truncated LEF, a netlist with a cell that the kit lacks, a model
-# with a syntax error, constraints that source another file, and a GDS whose top cell has another name
+# with a syntax error, constraints that source another file, shift constraints that hold scan_en at 1 on the
+# port, and a GDS whose top cell has another name
 BAD_VIEWS_DIR = $(TESTS_DIR)/views
 define expect_read_back_failure
 	@if ( $(call read_back,$(1),$(BAD_VIEWS_DIR)/$(2).log) ) > /dev/null; then \
@@ -202,7 +232,7 @@ test-views:
 	@for file in $(DESIGN).lef $(DESIGN).v $(DESIGN).slow.lib $(DESIGN).func.sdc $(DESIGN).gds; do \
 	  test -s $(VIEWS_DIR)/$$file || { echo "test-views: $(VIEWS_DIR)/$$file is missing; run make views"; exit 1; }; done
 	rm -rf $(BAD_VIEWS_DIR)
-	mkdir -p $(BAD_VIEWS_DIR)/liberty $(BAD_VIEWS_DIR)/sdc
+	mkdir -p $(BAD_VIEWS_DIR)/liberty $(BAD_VIEWS_DIR)/sdc $(BAD_VIEWS_DIR)/port_case
 	head -n 400 $(VIEWS_DIR)/$(DESIGN).lef > $(BAD_VIEWS_DIR)/truncated.lef
 	sed -e '0,/ BUFx2_ASAP7_75t_L /s// BUFx2_ASAP7_75t_MISSING /' $(VIEWS_DIR)/$(DESIGN).v > $(BAD_VIEWS_DIR)/unknown_cell.v
 	cmp -s $(VIEWS_DIR)/$(DESIGN).v $(BAD_VIEWS_DIR)/unknown_cell.v && { echo "test-views: no cell to rename"; exit 1; } || true
@@ -212,12 +242,17 @@ test-views:
 	ln -s $(abspath $(VIEWS_DIR))/* $(BAD_VIEWS_DIR)/sdc/
 	rm $(BAD_VIEWS_DIR)/sdc/$(DESIGN).func.sdc
 	sed -e '1a source $(abspath constraints)/$(DESIGN).common.sdc' $(VIEWS_DIR)/$(DESIGN).func.sdc > $(BAD_VIEWS_DIR)/sdc/$(DESIGN).func.sdc
+	ln -s $(abspath $(VIEWS_DIR))/* $(BAD_VIEWS_DIR)/port_case/
+	rm $(BAD_VIEWS_DIR)/port_case/$(DESIGN).shift.sdc
+	sed -e '/^set_case_analysis 1 \[get_pins .*\/SE}\]$$/d' -e '$$a set_case_analysis 1 [get_ports {scan_en}]' \
+	  $(VIEWS_DIR)/$(DESIGN).shift.sdc > $(BAD_VIEWS_DIR)/port_case/$(DESIGN).shift.sdc
 	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
 	  layout.top_cell().name = "renamed"; layout.write(sys.argv[2])' $(VIEWS_DIR)/$(DESIGN).gds $(BAD_VIEWS_DIR)/renamed_top.gds
 	$(call expect_read_back_failure,$(call read_back_lef,$(BAD_VIEWS_DIR)/truncated.lef,$(VIEWS_DIR)/$(DESIGN).v,0),truncated.lef)
 	$(call expect_read_back_failure,$(call read_back_lef,$(VIEWS_DIR)/$(DESIGN).lef,$(BAD_VIEWS_DIR)/unknown_cell.v,0),unknown_cell.v)
 	$(call expect_read_back_failure,$(call read_back_liberty,$(BAD_VIEWS_DIR)/liberty),broken_slow.lib)
 	$(call expect_read_back_failure,$(call read_back_sdc,$(BAD_VIEWS_DIR)/sdc,func),sourcing_func.sdc)
+	$(call expect_read_back_failure,$(call read_back_sdc,$(BAD_VIEWS_DIR)/port_case,shift),port_case_shift.sdc)
 	$(call expect_read_back_failure,$(call read_back_gds,$(BAD_VIEWS_DIR)/renamed_top.gds),renamed_top.gds)
 	@echo "test-views: every read-back fails on its bad input"
 
@@ -299,7 +334,7 @@ ci-early: $(LAYOUT_DIR)/place_global.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/place_global.def --out $(BUILD_DIR)/signoff_early
 
 # The test command
-ci: ci-signoff ci-flow equiv-placed ci-early test-check-floorplan scan-sim test-scan-sim xcheck test-xcheck powerup
+ci: ci-signoff ci-flow test-check-constraints equiv-placed ci-early test-check-floorplan scan-sim test-scan-sim xcheck test-xcheck powerup
 	@echo "ci: every step passed"
 
 # A whole rebuild to GDS, then the sign-off command and the project's own checks

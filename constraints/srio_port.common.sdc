@@ -16,8 +16,17 @@ set_clock_uncertainty -setup 150 [get_clocks rclk]
 set_clock_uncertainty -hold 10 [get_clocks rclk]
 
 # Test mode
-# The mode file chooses scan_en, which holds the regional gates open and the memories idle in shift.
-set_case_analysis $scan_enable_value [get_ports scan_en]
+if {$scan_enable_value} {
+  # Shift holds SE at 1 on the scan flops that a clock reaches, not on scan_en. With SE at 1 the
+  # kit's ICG keeps only falling arcs from CLK to GCLK, so a constant on the port would stop every
+  # gated clock in the timer. The clock gates and the memories' enables keep scan_en free, and
+  # the spare flops, whose clocks are tied low, keep their SE tied low.
+  set scan_flops [all_registers -clock [all_clocks] -edge_triggered -cells]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+} else {
+  # Functional use holds scan_en at 0, so every clock gate follows its enable.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -63,6 +72,16 @@ for {set chain 0} {$chain < 12} {incr chain} {
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside -max $scan_budget [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
+# Scan enable in shift, against each clock whose gates and memories it reaches
+if {$scan_enable_value} {
+  foreach clock {lclk fclk rclk} {
+    set scan_budget [expr {0.2 * [set ${clock}_period]}]
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max $scan_budget -add_delay [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
+  }
 }
 
 # Crossing flops by clock and name; a two-clock memory belongs to both its clocks, so memories stay out

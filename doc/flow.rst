@@ -41,8 +41,11 @@ inputs changes, so touching a file does not rebuild anything.
    * - ``vt-swap``
      - flavour of each routed cell by its slack (a list of swaps)
      - ``vt_swap.tsv``
+   * - ``shift-hold``
+     - the swaps applied, shift hold repaired and checked with both modes
+     - ``shift_hold``
    * - ``final``
-     - the swaps applied, fill, final netlist
+     - fill, final netlist
      - ``final``
    * - ``gds``, ``image``, ``views``
      - GDS stream, layout picture, hand-off views
@@ -267,19 +270,21 @@ Routing and finishing
 Signals and clocks route on M1 to M7. Global routing runs, the timing is read
 on its estimates and repaired, and global routing runs again. The stage stops
 unless overflow is zero and setup WNS is above -40 ps, so detailed routing
-starts only on a layout that can close. Detailed routing runs on eight
-threads. Between the second global route and the detailed route,
+starts only on a layout that can close. Detailed routing runs on
+``NUM_THREADS`` threads. Between the second global route and the detailed route,
 ``flow/decaps.tcl`` fills free sites with decoupling cells beside the clock
 drivers, along the memories and over the highest drop (plan, "Decoupling");
 the cells are set firm, so later legalization leaves them. The finishing stage extracts the routed wires, writes and reads them
 back as SPEF (the timer sees the extraction only that way), balances the
 branches again, repairs setup and hold as an incremental change with the
 touched nets routed again, then extracts that route and repairs setup once
-more to a margin of 15 ps, and routes the changes again. The second round
+more to a margin of 25 ps, and routes the changes again. The second round
 exists because the first repair sees its own changes and the new delay cells
 only through estimates: in release 1.2 the extraction after it read 27 ps
 below the one before it, and the second round brought the worst setup back to
-+16 ps.
++16 ps. The margin is the release's 15 ps plus 10 ps, since the repair
+stops at its margin and sign-off's extraction reads about 3 ps below the
+flow's.
 
 Every cell is placed and routed in LVT or SLVT. The ``vt-swap`` stage
 (``flow/vt_swap.tcl``) then extracts the routed wires and moves cells one
@@ -290,9 +295,17 @@ back every swap of that round on a path below 22 ps of setup at SS or 10 ps
 of hold at FF, and on any driver beyond a slew or capacitance limit. The clock
 trees, clock gates and spare cells keep their flavour. The stage writes its
 swaps as ``vt_swap.tsv``, since the extraction drops the router's patches
-from the database that it reads, and the ``final`` stage applies them to the
-routed database. An RVT twin has its cell's footprint and pin shapes (the
-stage checks both), so no wire changes. The ``final`` stage then fills the
+from the database that it reads, and the ``shift-hold`` stage applies them to
+the routed database. An RVT twin has its cell's footprint and pin shapes (the
+swap stage checks both), so no wire changes.
+
+The swap times hold with the functional constraints, in which ``scan_en`` is
+0 and the scan inputs are not timed. The ``shift-hold`` stage
+(``flow/shift_hold.tcl``) therefore reads the shift constraints on the swap
+stage's extraction, repairs every shift hold path below 10 ps at FF with hold
+buffers on the scan inputs, routes the changes, extracts again, and fails
+unless shift hold, functional setup and functional hold all meet. Shift setup
+at 100 MHz is left to sign-off. The ``final`` stage then fills the
 rows with fill cells of every flavour, joins the supplies, and writes
 ``final.odb``, ``final.def`` and ``final.v``. The GDS is streamed from the
 DEF with KLayout, with the platform's layer map and the memories as empty
@@ -362,10 +375,18 @@ of the following:
 
 * a constraint that reads with a warning in either mode, such as a name that
   matches nothing;
-* an endpoint that neither mode constrains;
+* an endpoint that neither mode constrains, a flop's D input that the
+  functional mode leaves unconstrained, or a scan flop's SI input that the
+  shift mode leaves unconstrained;
 * a supply pin that is not on its supply net, or a supply net whose shapes
   are not all connected;
 * a floorplan or scan target that ``scripts/check_floorplan.tcl`` finds missed.
+
+The constraint check runs in OpenSTA, the timer that sign-off uses, on the
+placed netlist. ``make test-check-constraints`` runs it in shift mode on a
+copy of the constraints that holds ``scan_en`` at 1 on the port, where the
+kit's clock gates pass no rising edge, and passes only if the check fails
+there.
 
 The floorplan check reads a DEF and holds it, and the settings, to these
 targets: the L's proportions, utilization over the L (50 to 65% once placed),

@@ -543,8 +543,12 @@ their order are new again.
 the block, from the mean arrival of the chain's clock.
 
 ``scan_en`` high holds every regional clock gate open and every memory
-disabled, and must be low in functional use. Neither mode times it, because
-each holds it constant. It reaches its last scan flop 1.1 ns after the pin
+disabled, and must be low in functional use. The functional constraints hold
+it at 0. The shift constraints hold SE at 1 on the scan flops instead of on
+the port, since with the kit's clock gate at SE 1 the timer passes no rising
+edge through the gate, and they time ``scan_en`` into the gates' test enables
+and the memories' enables with a fifth of the period against each clock. It
+reaches its last scan flop 1.1 ns after the pin
 at SS (r008), so change it only while the clocks are stopped, or early enough
 before the next rising edge of any clock that it has settled. The project's
 scan shift simulation shifts a pattern through every chain of the final

@@ -1,30 +1,11 @@
 # Fill and final checks of srio_port
 
 source [file join [file dirname [info script]] load.tcl]
-open_checkpoint finish 0
+open_checkpoint shift_hold 0
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
-set db [ord::get_db]
-set block [ord::get_db_block]
-
-# Apply the flavour swaps chosen on the extracted wires. Each twin has its cell's footprint and pins,
-# so no wire changes.
-set file [open $out/vt_swap.tsv]
-gets $file header
-set swaps 0
-while {[gets $file line] >= 0} {
-  lassign [split $line \t] name from to
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
-    error "final: $name is not a $from in the routed database"
-  }
-  $inst swapMaster [$db findMaster $to]
-  incr swaps
-}
-close $file
-puts "final: $swaps cells change flavour"
 
 # Fill every gap in the rows; decap cells are left out, as they can break spacing to the wires
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -5,15 +5,11 @@ source [file join [file dirname [info script]] clock_tree.tcl]
 open_checkpoint route_detail 0
 set_dont_use $dont_use_cells
 
-# Route changes on eight threads
-set routing_threads 8
-set_thread_count $routing_threads
-
 # Settings of the last repair
 set delay_cell BUFx2_ASAP7_75t_L
 set delay_step 20
 set hold_margin 10
-set setup_margin 15
+set setup_margin 25
 
 # Time the routed wires: extract first, so that port budgets count from the mean arrival on them,
 # and leave scan_en free so that the repair keeps the shift paths' hold. The timer takes the
@@ -40,9 +36,11 @@ check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $out/finish.drc.rpt -verbose 1
 
-# Repair setup again on the extracted wires of that route, to the release's margin at SS. The first
-# repair saw the new delay cells and its own changes only through estimates, and in release 1.2 the
-# extraction after it read up to 27 ps below the extraction before it.
+# Repair setup again on the extracted wires of that route, to the release's margin of 15 ps at SS
+# plus 10 ps. The first repair saw the new delay cells and its own changes only through estimates,
+# and in release 1.2 the extraction after it read up to 27 ps below the extraction before it. The
+# repair stops at its margin, and sign-off's extraction reads about 3 ps below the flow's, so a
+# margin of 15 ps left the one-cycle CRC-16 path at the release's bar.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/finish_round.spef
 read_spef $out/finish_round.spef

@@ -4,10 +4,6 @@ source [file join [file dirname [info script]] load.tcl]
 open_checkpoint cts 0
 set_dont_use $dont_use_cells
 
-# Route on eight threads
-set routing_threads 8
-set_thread_count $routing_threads
-
 # Route settings
 set trunk_layers M6-M7
 set layer_adjustment 0.1

@@ -278,12 +278,13 @@ Parasitics. The kit has one set of extraction rules, so the three SPEF files hol
 
 Constraints. Each mode's file holds its constraints as the timer read them on the routed layout:
 the port budgets refer to the flop whose clock arrival is nearest the mean, and the crossing
-exceptions list their flops. The files source nothing. In shift mode scan_en is held at 1, which
-in OpenSTA makes a conditional arc of the kit's clock gate (ICGx5) disable its plain arc, so no
-rising edge passes the regional gates and the flops behind them show as unconstrained. Hold the
-value at the flops' SE pins instead of at the port to time shift mode in OpenSTA, leaving out
-the spare flops (spare_*), whose SE pins are tied low. Their clock pins are tied low too, so a
-timer reports them as unclocked registers in both modes.
+exceptions list their flops. The files source nothing. Shift mode holds SE at 1 on the pins of the
+clocked scan flops, not on scan_en. With its SE pin held at 1 the kit's clock gate (ICGx5) keeps
+only falling arcs from CLK to GCLK, so a constant on the port would pass no rising edge through the
+regional gates and leave the flops behind them untimed. scan_en is instead timed as a scan input
+against each clock, into the clock gates' SE pins and the memories' enables. The spare flops
+(spare_*) keep their SE pins tied low. Their clock pins are tied low too, so a timer reports them
+as unclocked registers in both modes.
 
 Timing models. Each corner's model is written in a session of its own, from the functional
 constraints without their driving cells. The memories have a typical view only, which every

@@ -128,40 +128,11 @@ foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
     }
   }
 }
-
-# Where that happens, hold the case values at the flops' scan enables alone, where the gates keep
-# both edges, and check again. The port itself and the gates' enables then lose their constant, and
-# the spare flops keep their scan enables tied low.
-if {[llength $cut_gates]} {
-  puts "read-back: [llength $cut_gates] clock gates pass no rising edge under the case values: $cut_gates"
-  set case_ports {}
-  foreach {- value port} [regexp -all -inline {set_case_analysis (\d) \[get_ports \{([^\}]+)\}\]} $text] {
-    lappend case_ports $port
-    unset_case_analysis [get_ports $port]
-    set flop_enables {}
-    foreach pin [get_pins -quiet */SE] {
-      set cell [get_cells -of_objects $pin]
-      if {[string match ICG* [get_property $cell ref_name]]} continue
-      if {[string first $spare_prefix [get_full_name $cell]] == 0} continue
-      lappend flop_enables $pin
-    }
-    set_case_analysis $value $flop_enables
-    puts "read-back: $port held at $value on [llength $flop_enables] scan enables of flops instead of at the port"
-  }
-  set at_flops {}
-  foreach warning [unexplained [setup_warnings]] {
-    set moved [lmap port $case_ports {format "input ports missing set_input_delay: %s" $port}]
-    set gate_enables [lmap gate $cut_gates {format "unconstrained endpoints: %s/SE" $gate}]
-    if {$warning ni [concat $moved $gate_enables]} {
-      lappend at_flops $warning
-    }
-  }
-  verdict sdc/constrained [expr {[llength $at_flops] == 0}] [expr {[llength $at_flops] ? [lrange $at_flops 0 5] : \
-    "[llength $as_read] unexplained as read, none once the case values sit at the flops (the port and the gates' enables aside)"}]
-} else {
-  verdict sdc/constrained [expr {[llength $as_read] == 0}] [expr {[llength $as_read] ? [lrange $as_read 0 5] : \
-    "every endpoint constrained, inputs without a delay only where a maximum delay bounds them ([join [lsort -unique $bounded] {, }])"}]
-}
+verdict sdc/gates [expr {[llength $cut_gates] == 0}] [expr {[llength $cut_gates] ? \
+  "[llength $cut_gates] clock gates pass no rising edge under the case values: [lrange $cut_gates 0 5]" : \
+  "every clock gate passes both edges"}]
+verdict sdc/constrained [expr {[llength $as_read] == 0}] [expr {[llength $as_read] ? [lrange $as_read 0 5] : \
+  "every endpoint constrained, inputs without a delay only where a maximum delay bounds them ([join [lsort -unique $bounded] {, }])"}]
 
 # Report the worst paths of each group
 report_checks -path_delay max -format end
