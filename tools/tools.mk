@@ -6,10 +6,6 @@ synth_step = gatesyn tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log
 # Place and route: laypnr runs one flow script, which takes OpenROAD commands
 layout_step = laypnr -exit flow/$(1).tcl 2>&1 | tee $(LAYOUT_DIR)/$(1).log
 
-# Constraint check of the placed database in one mode, against the modes checked before it
-constraint_check = CHECK_MODE=$(1) CHECK_SDC=$(2) CHECK_OTHER=$(3) \
-  laypnr -exit flow/check_constraints.tcl 2>&1 | tee $(LAYOUT_DIR)/check_constraints.$(1).log
-
 # Floorplan and scan targets of a DEF
 floorplan_check = CHECK_DEF=$(1) laypnr -exit scripts/check_floorplan.tcl 2>&1 | tee $(2)
 
