@@ -1288,3 +1288,77 @@ The items carried open from release 1.4 stand as follows after release 1.5:
        not below it before; 73 control registers are below 35 ps before the
        swap and 71 after it
      - ``make unit-slack``; run r011
+
+Faults of release 1.5, corrected in release 1.6
+-----------------------------------------------
+
+Four faults of release 1.5 were shown by concrete cases after its release:
+three in the RTL and one in the shift-mode constraints. Each fix was made at
+its cause, each has a test that fails on release 1.5 and passes on 1.6, and
+the block was laid out once more for all four (run r012).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - R10-1
+     - A partner sends status symbols ``32'h80FF_0F00``. The block takes
+       each as a control symbol with a bad CRC-5 and sends
+       ``32'h80FF_1D00``, so the link never initializes with a RapidIO
+       partner (RapidIO serial testbench with parallel symbols, test case
+       TC2, step 1). The CRC-5 stopped after bits 31:13 without RapidIO's
+       closing zero bit, in the RTL, the page, the model and the bench alike.
+     - serious
+     - Page, model, bench and RTL: the CRC-5 runs one zero bit after the 19
+       field bits; five vectors typed from the reference document.
+     - every bench run (vectors, first status on ``pcs_tx``, the partner's
+       check of every control symbol)
+   * - R10-2
+     - Packet A of 18 to 66 bytes from slot 1, or 92 to 268 bytes (4 mod 8)
+       from slot 0, ended by the start-of-packet of an 8-byte packet B that
+       is refused: A is accepted and counted, but its last 64-bit word on
+       ``m_axis`` is stale memory. A cancel in the queue bank dropped every
+       staged write, A's last word included.
+     - serious
+     - RTL: a cancel drops only the staged word that came without its
+       packet's commit. A retry, ``SET_INBOUND_ACKID`` and a destination
+       drop of B reach the bank by the same cancel and failed the same way
+       in a trial outside the bench.
+     - ``errors`` (28 trials, bad CRC-16 and wrong ackID of B, both lclk
+       phases); retry, ``SET_INBOUND_ACKID`` and destination-drop variants
+       have no bench case
+   * - R10-3
+     - All three resets fall together and rise 5.0 to 6.0 ns later from a
+       random power-up state: in about one power-up in twelve lclk takes a
+       command (``SET_INBOUND_ACKID`` with a random ackID) or a configuration
+       that was never written, because the rclk half of the handshakes
+       restarted through a synchronizer that is not reset. The status mirror
+       restarted the same way.
+     - moderate
+     - RTL: while an lclk reset overlaps an rclk reset, lclk takes nothing
+       until it sees the rclk logic out of reset; the mirror's live mark
+       waits for the same.
+     - ``make powerup`` (all ones and 200 random states; 14 of 201 failed
+       on release 1.5); the STATUS read after every run's power-up
+   * - R10-4
+     - Shift mode held ``scan_en`` at 1 on the port. The kit's ICGx5 then
+       leaves only conditional falling arcs from CLK to GCLK, so OpenSTA
+       passes no rising edge through the five regional gates: at global
+       placement the scan inputs of 8,479 flops were unconstrained in
+       shift, and the memories' pins and 90 of the 100 clock-gate checks
+       went untimed. The CI check failed an endpoint only when both modes
+       left it unconstrained, and the flavour swap judged hold in
+       functional mode alone.
+     - minor
+     - Constraints: SE held at 1 on every clocked scan flop, found by
+       query, and ``scan_en`` timed into the gates and memory enables; the
+       hand-off SDC follows. Flow: a shift-hold stage after the swap that
+       repairs and checks shift hold with both modes. The check fails a
+       flop's D or a scan flop's SI that its mode leaves unconstrained.
+     - ``make test-check-constraints``; the shift-hold stage; sign-off's
+       shift timing in run r012
