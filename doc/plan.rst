@@ -506,9 +506,9 @@ it (from release 1.4 the memory's clock gate, see Power). When the tree is
 built, delay cells set each memory's clock about 60 ps ahead of the mean of
 its registers, which pays for the memories' long hold times out of their
 setup slack. In r008 the clock tree stage reports leads of 43 to 65 ps at SS,
-and in r010, with the gates, 13 to 62 ps. On the routed layout of r011,
-with extracted wires, ``make clock-table`` gives leads of 17.2 to 55.9 ps at
-SS and 9.1 to 38.8 ps at FF. The fclk
+and in r010, with the gates, 13 to 62 ps. On the routed layout of r012,
+with extracted wires, ``make check-final`` gives leads of 12.5 to 57.7 ps at
+SS and 7.1 to 37.8 ps at FF (r011: 17.2 to 55.9 ps and 9.1 to 38.8 ps). The fclk
 memory tap is meant to stand at the fclk pin, but no row is left between the
 two FIFO pairs there, so placement moves it to the first free site east of the
 inbound FIFO.
