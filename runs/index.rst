@@ -113,3 +113,14 @@ uncertainties. The record of each run is the file named in its first column.
      - 0
      - 0
      - 9,152
+   * - ``r012_release_1_6``
+     - corrective revision (RapidIO's CRC-5, a refused packet's cancel, a
+       short power-up reset, shift constraints with a shift-hold stage) on
+       new base layers, routed GDS, whole sign-off from a clean checkout,
+       recorded, release; two trial layouts before it
+     - +23.5 ps
+     - 0
+     - +6.3 ps (shift; +10.9 ps func)
+     - 0
+     - 0
+     - 9,144
