@@ -12,17 +12,30 @@ supply connections, SPEF and the SDC of both modes, all written by
 of srio_port*, and the clock trees are described in *Plan of srio_port*,
 section Clock trunks.
 
-This page describes release 1.5, a functional revision on new base layers.
-It adds the control ``HOLD_INIT``, which holds the link-request of each
-link initialization so that software can bring a reset partner back without
-loss, ends a packet cut by a link drop without an error, and answers a
-link-request in the cycle of ``SET_INBOUND_ACKID`` with the command's ackID.
-Everything else behaves as in release 1.4, and *Interface of srio_port*,
-section Telling releases apart, lists each change. Its outline, pins and
-their order, and the places of its memories are those of release 1.2, which
-are those of release 1.0, and it keeps release 1.4's power cuts: a clock
-gate at each memory clock pin and most cells in RVT (see Power). Its cells,
-their places, the clock trees and every mask layer are new.
+This page describes release 1.6, a corrective revision of release 1.5 on
+new base layers. It sends and checks RapidIO's control-symbol CRC-5, so that
+the link initializes with a RapidIO partner, keeps the last word of a packet
+that the next, refused packet ends, and takes no command or configuration
+at power-up that was not written. Release 1.5 added the control
+``HOLD_INIT``, which holds the link-request of each link initialization so
+that software can bring a reset partner back without loss, ended a packet
+cut by a link drop without an error, and answered a link-request in the
+cycle of ``SET_INBOUND_ACKID`` with the command's ackID. *Interface of
+srio_port*, section Telling releases apart, lists each change. Its outline,
+pins and their order, and the places of its memories are those of release
+1.2, which are those of release 1.0, and it keeps release 1.4's power cuts: a
+clock gate at each memory clock pin and most cells in RVT (see Power). Its
+cells, their places, the clock trees and every mask layer are new.
+
+Telling release 1.6 from release 1.5
+------------------------------------
+
+Release 1.6 reads ``32'h5352_0007`` in ``ID``, and release 1.5
+``32'h5352_0006``. Software written for release 1.5 runs unchanged on
+release 1.6. The link partner must use RapidIO's CRC-5, which releases up
+to 1.5 do not, so a chip with release 1.6 does not link with a block of an
+earlier release. The views of release 1.6 come from commit ``2e872fa`` or
+later.
 
 Telling release 1.5 from release 1.4
 ------------------------------------
@@ -48,12 +61,13 @@ them apart, such as its mask revision or a revision register of the chip,
 so record the release of the block in the chip's revision table when the
 GDS is taken in.
 
-Figures marked r011 were measured on the routed layout of the release run
-r011 of release 1.5, and those marked r010 on that of release 1.4. Those
-marked r009, r008 and r006 come from the layouts of releases 1.3, 1.2 and
-1.0 and were not measured again; they describe what release 1.5 keeps from
-them (outline, pins, memory places, chains by clock) or are marked where
-they differ. The one marked
+Figures marked r012 were measured on the routed layout of the release run
+r012 of release 1.6. Those marked r011 come from release 1.5 and r010 from
+release 1.4, and were not measured again on release 1.6 unless a figure
+marked r012 stands beside them. Those marked r009, r008 and r006 come from
+the layouts of releases 1.3, 1.2 and 1.0; they describe what release 1.6
+keeps from them (outline, pins, memory places, chains by clock) or are
+marked where they differ. The one marked
 r004 comes from an earlier layout of release 1.0.
 
 Outline
@@ -291,12 +305,12 @@ at 100 MHz.
 regional gates stand in a column beside that pin, where the trunks start.
 The insertion delay from each clock pin to the block's registers is given
 per branch in the trunk plan's table (*Plan of srio_port*, section Clock
-trunks), measured on release 1.5 (r011). The mean arrivals of release 1.4
+trunks), measured on release 1.6 (r012). The mean arrivals of release 1.4
 (r010, sign-off's figures), which the port budgets below count from, are
-below. In release 1.5 the trunk plan's table gives means over every flop of
-263.0 ps (lclk), 142.7 ps (fclk) and 125.9 ps (rclk) at SS, and 150.4, 81.1
-and 73.2 ps at FF (r011, ``make clock-table``), each within 9 ps of release
-1.4's figures from the same table.
+below. In release 1.6 the trunk plan's table gives means over every flop of
+251.4 ps (lclk), 140.4 ps (fclk) and 131.5 ps (rclk) at SS, and 144.0, 81.0
+and 76.3 ps at FF (r012, ``make clock-table``), each within 10 ps of release
+1.4's figures in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -448,8 +462,11 @@ section Fabric streams.
 Link partner
 ------------
 
-Release 1.5 asks two things of the port at the other end of the link
+Release 1.6 asks three things of the port at the other end of the link
 (*Interface of srio_port*, section Link operation):
+
+- It uses RapidIO's control-symbol CRC-5, run over the 19 field bits and one
+  zero bit (*Interface of srio_port*, section Symbols at the PCS).
 
 - When its lanes are lost, it clears the control symbols that it had
   queued, as this block does. A packet-accepted sent after the link-response
@@ -483,7 +500,7 @@ A read of ``ID`` (address ``8'h00``) returns ``32'h5352_0005`` in release
 Software tells the releases apart by this value alone (*Interface of
 srio_port*, section Telling releases apart).
 
-Release 1.5 reads ``32'h5352_0006`` and makes ``CONTROL`` bit 1 the control
+Release 1.6 reads ``32'h5352_0007``. Release 1.5 reads ``32'h5352_0006`` and makes ``CONTROL`` bit 1 the control
 ``HOLD_INIT``, which holds the link-request of every link initialization.
 Software written for release 1.4 that writes that bit as one, for example by
 writing all ones to ``CONTROL``, holds the link on release 1.5 so that no
@@ -494,7 +511,7 @@ Scan
 
 The block has twelve scan chains, each on one clock, stitched by location
 after placement. Each chain runs from ``scan_in[i]`` to ``scan_out[i]``. The
-lengths below are traced from the final netlist of r011 by the scan shift
+lengths below are traced from the final netlist of r012 by the scan shift
 simulation. A chain marked inverted returns the complement of the bits that
 you shift in.
 
@@ -505,13 +522,13 @@ you shift in.
      - Clock
      - Flops in each
      - Output
-   * - 0, 2, 3, 5, 7
+   * - 1, 5
      - ``lclk``
-     - 1,236
+     - 1,238
      - not inverted
-   * - 1, 4, 6
+   * - 0, 2, 3, 4, 6, 7
      - ``lclk``
-     - 1,235
+     - 1,237
      - inverted
    * - 8
      - ``fclk``
@@ -526,8 +543,8 @@ you shift in.
      - 165
      - inverted
 
-The chains hold 11,530 flops (r011). The flops of the three reset
-synchronizers and the 245 spare flops stay out of them. Shift with all three clocks at
+The chains hold 11,543 flops (r012). The flops of the three reset
+synchronizers and the 203 spare flops stay out of them. Shift with all three clocks at
 100 MHz. A full load of the longest chain takes 1,236 cycles. The chains of
 release 1.0 held 11,521 flops, so its test patterns do not fit release 1.2.
 Release 1.3 uses no spare flop, so its chains are those of release 1.2, but
@@ -538,7 +555,8 @@ its chains have release 1.2's lengths and clocks, but its flops and their
 order are new, so test patterns are written again from its final netlist.
 Release 1.5 adds four flops (``HOLD_INIT`` in the ring node and in both
 halves of the configuration copy, and the cut packet's drop register), and its chains and
-their order are new again.
+their order are new again. Release 1.6 adds the synchronizers and flags of
+its corrections, and its chains and their order are new too.
 ``scan_in`` and ``scan_out`` each have a fifth of the period (2 ns) outside
 the block, from the mean arrival of the chain's clock.
 
@@ -553,7 +571,7 @@ at SS (r008), so change it only while the clocks are stopped, or early enough
 before the next rising edge of any clock that it has settled. The project's
 scan shift simulation shifts a pattern through every chain of the final
 netlist with the resets released, and passed on the final netlists of
-r008, r009, r010 and r011.
+r008, r009, r010, r011 and r012.
 
 Power grid
 ----------
@@ -714,8 +732,8 @@ only once real memories take their place.
 Spare cells and decaps
 ----------------------
 
-Release 1.5 carries 4,900 spare cells in 245 groups (r011; release 1.4:
-4,140 in 207, release 1.2: 3,800 in 190), placed anew by the plan's rules,
+Release 1.6 carries 4,060 spare cells in 203 groups (r012; release 1.5:
+4,900 in 245, release 1.4: 4,140 in 207, release 1.2: 3,800 in 190), placed anew by the plan's rules,
 so that a fix found after tape-out can change metal only. Each group holds 15 gates and one scan
 flop (``SDFHx1``) of the kit's LVT cells, and four ``TIELOx1`` tie cells.
 Every input of a spare, the flop's clock, scan input and scan enable
@@ -727,44 +745,45 @@ They keep the kit's LVT since release 1.4, where the swap by slack moved
 most other cells to RVT, so that a fix is as fast as in release 1.2. From
 release 1.5 the swap also leaves every control register at least its slack
 before the swap, or 40 ps, so that a spare gate still fits in front of it
-(71 control registers have less than 35 ps, all of them before the swap
-too, r011).
+(38 control registers have less than 35 ps, all of them before the swap
+too, r012).
 
-Release 1.5 places 5,014 decoupling cells (r011; release 1.4: 4,510) (``DECAPx1`` to ``DECAPx10``,
-LVT) in free sites of the rows, beside the clock drivers, along the memories
-and over the logic with the highest static drop. They take 774 um\ :sup:`2`
-(r011) and have supply pins only.
+Release 1.6 places 4,553 decoupling cells (r012; release 1.5: 5,014,
+release 1.4: 4,510) (``DECAPx1`` to ``DECAPx10``, LVT) in free sites of the
+rows, beside the clock drivers, along the memories and over the logic with
+the highest static drop. They take 706.5 um\ :sup:`2` (r012) and have
+supply pins only.
 
 .. list-table::
    :header-rows: 1
 
    * - Cells
      - Instance names
-     - Count (r011)
+     - Count (r012)
    * - spare gates and flops
      - ``spare_g<group>_<cell>_<index>`` (``spare_g042_ao21x1_3``)
-     - 3,920
+     - 3,248
    * - spare tie cells
      - ``spare_g<group>_tielo_<index>``
-     - 980
+     - 812
    * - spare tie nets
      - ``spare_g<group>_tielo_net_<index>``
-     - 980
+     - 812
    * - decaps beside the clock drivers
      - ``decap_clock_<index>``
-     - 2,806
+     - 2,394
    * - decaps along the memories
      - ``decap_macro_<index>``
-     - 203
+     - 190
    * - decaps over the highest drop
      - ``decap_logic_<index>``
-     - 2,005
+     - 1,969
 
 Keep every cell and net whose name starts with ``spare_`` as it is. A step of
 your flow that removes cells without a load or merges tie cells must leave
 them alone, because a fix can only use cells that are already in the base
 layers. Your checks may report spare outputs without a load, tie nets that
-reach spare inputs only, and 207 flops whose clock is tied low and which are
+reach spare inputs only, and 203 flops whose clock is tied low and which are
 in no scan chain. These are expected, and you can waive them by the prefix
 ``spare_``.
 
@@ -799,8 +818,8 @@ static drop analysis.
 Open items
 ----------
 
-The release run r011 (``runs/r011_release_1_5.rst``) is the record of
-release 1.5, r010 that of release 1.4, r009 that of release 1.3 and r008 that of release 1.2. Those of
+The release run r012 (``runs/r012_release_1_6.rst``) is the record of
+release 1.6, r011 that of release 1.5, r010 that of release 1.4, r009 that of release 1.3 and r008 that of release 1.2. Those of
 releases 1.0 and 1.1 are r006 (``runs/r006_release_1_0.rst``) and r007
 (``runs/r007_release_1_1.rst``).
 
