@@ -207,6 +207,10 @@ stage read shift hold +10.4 ps, functional setup +22.0 ps and functional
 hold +10.9 ps with no buffer added. The spares are 203 groups (4,060 cells)
 and the decaps 4,553 cells (706.5 um\ :sup:`2`).
 
+After the documents had landed, ``.ci/run`` ran alone in a fresh clone of
+commit ``6aec580`` with an empty HOME and passed in 479 s (8.0 minutes),
+``make powerup`` and ``make test-check-constraints`` included.
+
 Release 1.5 against 1.6
 -----------------------
 
