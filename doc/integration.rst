@@ -650,9 +650,11 @@ per ``fakeram_256x64`` and 1.0 mW per ``fakeregfile_64x64``.
      - Release 1.0 (r006)
      - Release 1.4 (r010)
      - Release 1.5 (r011)
+     - Release 1.6 (r012)
    * - static IR drop, VDD
      - 3%
      - 2.22% (estimate)
+     - 1.05% (estimate)
      - 1.05% (estimate)
      - 1.05% (estimate)
    * - static IR drop, VSS
@@ -660,21 +662,25 @@ per ``fakeram_256x64`` and 1.0 mW per ``fakeregfile_64x64``.
      - 2.26% (estimate)
      - 1.07% (estimate)
      - 1.07% (estimate)
+     - 1.07% (estimate)
    * - power, testbench ``workload`` run at TT
      -
      - 85.7 mW (estimate)
      - 60.5 mW (estimate)
      - 60.5 mW (estimate)
+     - 60.3 mW (estimate)
    * - power of an idle link at TT (``make power-idle``)
      -
      -
      - 36.3 mW (estimate)
      - 36.3 mW (estimate)
+     - 36.2 mW (estimate)
    * - standard-cell leakage at SS, 100 C
      -
      -
      - 0.41 mW
      - 0.44 mW
+     - 0.41 mW
 
 Of each power figure, 28 mW is the memories' assumed power. Release 1.4
 stops each memory's clock in cycles without an access, so its power follows
@@ -828,7 +834,7 @@ releases 1.0 and 1.1 are r006 (``runs/r006_release_1_0.rst``) and r007
   it never accepted (Link partner).
 
 - Sign-off's DRC checks 85 of the die's 425 windows in its default draw.
-  r011 records the two further draws that ran on release 1.5.
+  r012 records the further draws that ran on release 1.6.
 - IR drop and power are estimates, as above.
 - Four credits per priority give one priority of 8-byte packets the
   four-priority rate with no margin. With the acknowledgements held, one

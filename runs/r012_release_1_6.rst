@@ -249,9 +249,13 @@ Not run
 -------
 
 ``make model`` did not run for this release: no rule of the link protocol
-changed. ``make power-table`` did not run, since release 1.5's build was not
-at hand on this machine, so the power table page still compares releases
-1.4 and 1.5. No further drc draw ran beyond sign-off's default one. The
+changed. ``make power-table`` ran on release 1.6 alone, since release 1.5's build
+was not at hand on this machine: the memories' clock pins draw 9.14 mW
+(6.69 mW on lclk, 2.46 mW on fclk), and ``make test-power-table`` failed on
+its bad input, as it must. After the release run the drc check ran alone with two more seeds, side by
+side on the same build (``--only drc --seed 61`` and ``--seed 62``, 9
+minutes): both passed, with 57,423 and 54,590 markers in the rules that
+stock blocks break too, which are not judged. The
 page figures that changed without an RTL change (the edge convention at the
 PCS, the send-to-start-of-packet figure, the stomp boundary, the timeout's
 link-request and the room release) were read from the bench's runs with a
