@@ -245,8 +245,8 @@ Release 1.5 against 1.6
      - 47,920, 21
      - 49,217, 22
 
-Not run
--------
+After the release, and what was not run
+---------------------------------------
 
 ``make model`` did not run for this release: no rule of the link protocol
 changed. ``make power-table`` ran on release 1.6 alone, since release 1.5's build
