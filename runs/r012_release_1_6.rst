@@ -249,15 +249,18 @@ After the release, and what was not run
 ---------------------------------------
 
 ``make model`` did not run for this release: no rule of the link protocol
-changed. ``make power-table`` ran on release 1.6 alone, since release 1.5's build
-was not at hand on this machine: the memories' clock pins draw 9.14 mW
+changed. ``make power-table`` ran on release 1.6 alone, since release 1.5's
+build was not at hand on this machine: the memories' clock pins draw 9.14 mW
 (6.69 mW on lclk, 2.46 mW on fclk), and ``make test-power-table`` failed on
-its bad input, as it must. After the release run the drc check ran alone with two more seeds, side by
+its bad input, as it must.
+
+After the release run the drc check ran alone with two more seeds, side by
 side on the same build (``--only drc --seed 61`` and ``--seed 62``, 9
 minutes): both passed, with 57,423 and 54,590 markers in the rules that
-stock blocks break too, which are not judged. The
-page figures that changed without an RTL change (the edge convention at the
-PCS, the send-to-start-of-packet figure, the stomp boundary, the timeout's
-link-request and the room release) were read from the bench's runs with a
-monitor outside the repository, on release 1.5's RTL; no bench case checks
-them.
+stock blocks break too, which are not judged.
+
+The page figures that changed without an RTL change (the edge convention at
+the PCS, the send-to-start-of-packet figure, the stomp boundary, the
+timeout's link-request and the room release) were read from the bench's runs
+with a monitor outside the repository, on release 1.5's RTL; no bench case
+checks them.
