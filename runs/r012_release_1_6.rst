@@ -132,7 +132,7 @@ Sign-off
          crossings, coverage, electrical, parasitics, slack, corners,
          bench, rtl, power, routing, gatesim, ir, drc, mutants,
          constrained, clocks, exceptions, sdc, goals
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock beside the clone, so nothing was compared)
    N/A   record       25 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS srio_port: 27 passed; not applicable: lock, frozen,
          antenna, rebuilt, levels, faults, record
