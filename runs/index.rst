@@ -124,3 +124,13 @@ uncertainties. The record of each run is the file named in its first column.
      - 0
      - 0
      - 9,144
+   * - ``r013_bench_read_order``
+     - release 1.6 with a new bench case (48 packets of four priorities
+       held on ``m_axis``), routed GDS, whole sign-off from a clean
+       checkout, release
+     - +23.5 ps
+     - 0
+     - +6.3 ps (shift; +10.9 ps func)
+     - 0
+     - 0
+     - 9,144
