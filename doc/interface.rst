@@ -271,11 +271,12 @@ CRC-5 restarts the count of error-free status symbols, and so stops the count
 of status symbols sent until the next error-free status arrives. The block
 sends no packet-not-accepted for it and discards any received packet without
 a response, as the RapidIO serial testbench with parallel symbols expects in
-its test case TC2. Both counts restart when ``pcs_link_up`` falls. The block
-sends its status symbols every 16 cycles from ``pcs_link_up`` on; test case
-TC2 (steps 1 to 3) expects a slower rate before the partner's first
-error-free status and a faster one after it, and this difference is intended:
-the faster rate only shortens initialization.
+its test case TC2. A restart-from-retry received then returns a retry-stopped
+input to normal and is otherwise ignored. Both counts restart when
+``pcs_link_up`` falls. The block sends its status symbols every 16 cycles from
+``pcs_link_up`` on; test case TC2 (steps 1 to 3) expects a slower rate before
+the partner's first error-free status and a faster one after it, and this
+difference is intended: the faster rate only shortens initialization.
 
 Each time the link is initialized, the output side learns the partner's
 expected ackID by a link-request (input-status) before it sends any packet,
@@ -685,7 +686,9 @@ Clock compensation
 
 The block leaves a gap of nine consecutive cycles with both transmit slots idle
 every ``CLOCK_COMP`` cycles, counted from the start of one gap to the start of
-the next. The gap may fall inside a packet. No control symbol is sent in it.
+the next. A new ``CLOCK_COMP`` value shorter than the count left to the next
+gap starts a gap at once, and the count restarts from it. The gap may fall
+inside a packet. No control symbol is sent in it.
 
 Fabric streams
 --------------
@@ -884,9 +887,9 @@ writes nothing, and is acknowledged.
        so in a stream of minimum packets acknowledged at once they show 5
        where 2 packets are on the line unacknowledged. A packet selected and
        then cancelled while the output leaves normal keeps its ackID until
-       the rewind, so bits 20:16 can run up to four ahead of the last packet
-       on ``pcs_tx``. Bits 20:16 minus bits 29:24, the oldest outstanding
-       ackID, is exact
+       the rewind, so bits 20:16 can run ahead of the last packet on
+       ``pcs_tx`` by every such packet. Bits 20:16 minus bits 29:24, the
+       oldest outstanding ackID, is exact
    * - ``8'h20``
      - ``RX_PACKETS``
      - read
